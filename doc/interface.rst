@@ -116,8 +116,10 @@ it falls, the sender must stop within eight words. The receive FIFO holds
 16 words and lowers ``rx_ready`` while fewer than nine entries are free,
 counting the word captured on the same edge, so eight more words always fit. A word that arrives with the FIFO full is lost.
 ``rx_ready`` is low while the link domain, the core datapath or either FIFO is
-in reset, and while MBIST runs or holds the datapath. Words that arrive while
-``rx_ready`` is low because of a reset are discarded.
+in reset, and while MBIST runs or holds the datapath. After every reset it
+stays low until the ring writes RESUME (see Resets). Words that arrive while
+``rx_ready`` is low because of a reset, or while the link waits for RESUME,
+are discarded.
 
 Output link
 -----------
@@ -144,8 +146,9 @@ next rising edge.
 
 Transitions of a line come in increasing x, at most one for each x. Every line
 ends with exactly one delimiter, also a line with no transition. Lines come
-out in the order in which they complete on the input, numbered by the banks'
-line count.
+out in the order in which they complete on the input. The delimiters are
+numbered from ``RESTART_LINE`` upward, modulo 64, so they carry the line
+numbers of the input headers.
 
 Function
 --------
@@ -223,12 +226,12 @@ core soft reset as well.
    * - 0x01
      - ``CONTROL``
      - RW, config
-     - 0
+     - 0x20
      - See below.
    * - 0x02
      - ``STATUS``
      - RO
-     - 0x1
+     - 0
      - ``[0]`` link ready (the level of ``rx_ready``), ``[1]`` MBIST busy,
        ``[2]`` line in merge
    * - 0x03
@@ -240,7 +243,7 @@ core soft reset as well.
      - ``RESTART_LINE``
      - RO
      - 0
-     - ``[5:0]`` the line at which the sender must restart after a link reset
+     - ``[5:0]`` the line at which the sender must restart after a reset
    * - 0x05
      - ``LINES_OUT``
      - RO
@@ -307,11 +310,18 @@ core soft reset as well.
      - While 1, the core datapath and the link domain are held in reset.
        MBIST sets it at its start, and a write of 0 is ignored while MBIST is
        busy.
+   * - 5
+     - RESUME
+     - Write 1: the link accepts words again after a reset. Reads 1 from the
+       start of every reset until a write of 1 is taken. A write made while a
+       reset is still active is ignored.
 
 A line boundary is any cycle in which the boolean stage holds no line, that is
 after a line's delimiter and before the next line's first endpoint, and every
 cycle in which the core datapath is in reset. A line therefore always uses
-exactly one table. Writes to ``TABLEk`` while ``COMMIT`` reads 1 may or may
+exactly one table. A commit written while no line is in the boolean stage, for
+example before the sender starts, takes effect within a few core cycles, so
+``COMMIT`` reads 0 again at once and the next line uses the new table. Writes to ``TABLEk`` while ``COMMIT`` reads 1 may or may
 not be part of the copy, so wait for ``COMMIT`` to read 0 first.
 
 Resets
@@ -333,38 +343,49 @@ and then released through a reset synchronizer in each clock domain.
      - The core datapath (parser, sorter, banks, merge, boolean stage),
        both FIFOs whole with the receiver and the transmitter, the status,
        error and counter registers, and the core side of the ring handshake.
-     - Config registers, MBIST and the ring slave.
+     - Config registers, ``RESTART_LINE``, MBIST and the ring slave.
    * - Link soft reset
-     - The receiver, the transmitter and both FIFOs whole.
-     - The core datapath and every register.
+     - The core datapath, both FIFOs whole with the receiver and the
+       transmitter.
+     - Every register and the ring handshake.
    * - ``HOLD``
      - As a core soft reset, except the ring handshake.
-     - Config registers, MBIST, the ring slave and the ring handshake, so
-       that registers stay accessible while it is set.
+     - Config registers, ``RESTART_LINE``, MBIST, the ring slave and the ring
+       handshake, so that registers stay accessible while it is set.
 
-A FIFO that crosses two domains is reset whole: a reset of either side clears
+Every reset empties the whole datapath, so no part of a line survives it. A
+FIFO that crosses two domains is reset whole: a reset of either side clears
 both pointers, and the other side sees the FIFO empty. No port accepts a
 transfer while the logic behind it is in reset. ``rx_ready`` is low and
 ``tx_valid`` is low until every domain and both FIFOs are out of reset.
 
-A link soft reset discards every word in the receive FIFO. The parser restarts
-at a header, and the banks drop every layer-line of the oldest line that is not
-complete in all eight banks. ``RESTART_LINE`` gives that line's number, and the
-sender must restart there. Lines already complete in all eight banks are kept
-and merged.
+When a reset ends, ``RESTART_LINE`` holds the line field of the last delimiter
+that left on ``tx_data`` plus 1 (modulo 64), or 0 if no delimiter has left
+since ``rst_n``. Every bank expects that number in its next header, and the
+boolean stage numbers its delimiters from it. A line whose delimiter had not
+left when the reset began is therefore produced again once the sender resends
+it, and the receiver sees every line exactly once and in order. A line that the
+reset cut on ``tx_data`` is closed first by an abort delimiter (``0xC000``:
+abort set, start level 0, line 0), sent as the transmitter's first word after
+the reset. The transmitter remembers a part-sent line through soft resets and
+forgets it only at ``rst_n``. A word that is on ``tx_data`` when a reset
+begins is held for its whole ``tx_clk`` cycle.
 
-A core soft reset, ``HOLD`` and ``rst_n`` empty every bank and set every bank's
-line count, the merge's line count and ``RESTART_LINE`` to 0. The sender then
-restarts with line number 0.
+After every reset, ``rst_n`` included, the link waits for the ring:
+``rx_ready`` stays low and every word that arrives is discarded until
+``CONTROL.RESUME`` is written. No bit of the input word tells a header from an
+endpoint, so the sender must not go on from where it paused. To restart the
+input:
 
-On the output side, a reset that clears the output FIFO loses every word in it.
-The boolean stage discards the rest of a line that it was writing when the FIFO
-was reset, up to and including that line's delimiter. If the transmitter had
-sent part of a line, its first word after the reset is an abort delimiter
-(``0xC000``: abort set, start level 0, line 0). The transmitter remembers a
-part-sent line through core and link soft resets, and forgets it only at
-``rst_n``. The receiver sees the lost lines as a gap in the delimiters' line
-numbers.
+1. Wait until the reset is over (a soft reset by its length, ``HOLD`` by
+   writing it 0, MBIST by ``MBIST_RESULT`` done).
+2. Read ``RESTART_LINE``.
+3. Rewind the sender to the first header of that line.
+4. Write RESUME. ``rx_ready`` rises within a few link cycles.
+
+A RESUME written while a reset is still active is ignored, and ``CONTROL``
+then still reads RESUME as 1. After ``rst_n`` the sequence is the same, with
+``RESTART_LINE`` at 0, and a table can be written and committed before RESUME.
 
 The ring slave and the core share a toggle handshake. A core soft reset clears
 the ring's request toggle through a reset synchronizer in the ring domain,
@@ -389,7 +410,14 @@ through port A and then port B of all nine macros in parallel. It holds every
 change. When it ends, it switches the read clock back to the link clock, sets
 ``MBIST_RESULT`` done and clears busy. ``HOLD`` stays 1 until the ring writes
 0, so the banks and FIFOs start empty and no test pattern reaches
-``tx_data``. The test takes about 6,000 core cycles.
+``tx_data``. The input then waits for RESUME, as after any reset. The test
+takes about 6,000 core cycles.
+
+MBIST does not need ``rx_clk``. The switch of the read clock waits for the link
+clock to acknowledge, and if no acknowledgement arrives within 255 core cycles,
+because ``rx_clk`` is stopped, it goes ahead without one. With ``rx_clk``
+stopped the test therefore takes about 260 core cycles more, and its result is
+the same.
 
 Test mode
 ---------

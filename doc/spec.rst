@@ -75,8 +75,8 @@ sender may still send therefore always fit.
 The parser takes one word every core cycle, headers included. A header with a
 count above D sets ``ERROR.COUNT_OVER``. The parser then reads and drops that
 many endpoints and hands the sorter an empty layer-line, so the stream stays
-in step. While ``link_reset_core`` is high the parser drops its state and
-restarts at the next header.
+in step. The parser passes the header's line field on less ``RESTART_LINE``,
+so the banks count their lines from 0 after every reset.
 
 Sorter
 ~~~~~~
@@ -104,9 +104,8 @@ pointer, a read pointer and a table of the endpoint count of every line that
 it holds. Port A writes from the sorter and port B reads for the merge leaf.
 The bank counts the lines that it has stored. A header whose line field
 differs from that count (modulo 64) sets ``ERROR.LINE_MISMATCH``, and the
-layer-line is stored as the bank's next line all the same. When
-``link_reset_core`` rises, every bank drops its layer-line of the oldest line
-that is not complete in all eight banks.
+layer-line is stored as the bank's next line all the same. Every reset
+empties every bank.
 
 Merge
 ~~~~~
@@ -157,9 +156,21 @@ Output link
 
 ``sbe_link_tx`` reads the output FIFO on the FIFO read clock, which is the
 link clock in functional use, registers ``tx_data`` and ``tx_valid`` on it and
-forwards it on ``tx_clk``. After a FIFO reset the write side drops the rest of
-the line that it was writing, up to and including its delimiter, and the
-transmitter closes a part-sent line with an abort delimiter.
+forwards it on ``tx_clk``. It keeps the line field of the last delimiter that
+it sent, plus 1, in a register that only ``rst_n`` clears, and ``sbe_regs``
+loads that value into ``RESTART_LINE`` in every cycle in which the core
+datapath is in reset. The transmitter's read side is then in reset too, so the
+value stands still for the whole reset. The boolean stage adds
+``RESTART_LINE`` to its own line count in every delimiter. The transmitter
+closes a part-sent line with an abort delimiter. Its pins are cleared on the
+first ``tx_clk`` edge of a reset rather than at once, so a word already on the
+pins is not cut short.
+
+The receiver's ``rx_ready`` is also gated by a level from ``sbe_regs`` that is
+low from the start of every reset until the ring writes RESUME, synchronized
+into the link domain. The receiver keeps no word until it has seen
+``rx_ready`` high once after its reset, so the words that a sender sends while
+it waits are discarded.
 
 Register ring
 ~~~~~~~~~~~~~
@@ -349,6 +360,8 @@ Receive FIFO pointers      link and core        Gray code through ``sbe_sync``
 Output FIFO pointers       core and FIFO read   Gray code through ``sbe_sync``
 Ring access                ring and core        Toggles through ``sbe_sync``, held fields
 Resets and soft resets     every domain         ``sbe_reset_sync`` in the receiving domain
+RESUME level               core and link        Level through ``sbe_sync``
+Restart line               FIFO read and core   Static, sampled only during a reset
 ``rx_ready``               link and sender      Level, synchronized by the sender
 =========================  ===================  ==========================================
 
@@ -370,20 +383,22 @@ core soft reset, a link soft reset and ``HOLD`` through ``CONTROL``.
 Net                        Domain       Asserted by
 =========================  ===========  =============================================
 ``core_rst_n``             core         ``rst_n``
-``datapath_rst_n``         core         ``rst_n``, core soft reset, ``HOLD``
-``link_rst_n``             link         ``rst_n``, link soft reset, ``HOLD``
-``fifo_core_rst_n``        core         any reset of the datapath or the link side
-``fifo_link_rst_n``        link         any reset of the datapath or the link side
-``fifo_rd_rst_n``          FIFO read    any reset of the datapath or the link side
+``datapath_rst_n``         core         ``rst_n``, core soft reset, link soft reset,
+                                        ``HOLD``
+``fifo_link_rst_n``        link         ``datapath_rst_n``, synchronized to the link
+``fifo_rd_rst_n``          FIFO read    ``datapath_rst_n``, synchronized to the read
+                                        clock
+``fifo_rd_chip_rst_n``     FIFO read    ``rst_n``
 ``ring_rst_n``             ring         ``rst_n``
-``ring_core_rst_n``        ring         ``datapath_rst_n``, synchronized to the ring
-``link_reset_core``        core         the link side in reset, as seen in the core
+``ring_core_rst_n``        ring         core soft reset, synchronized to the ring
 =========================  ===========  =============================================
 
-``core_rst_n`` resets only the configuration registers, MBIST and the
-soft-reset generator. A FIFO that crosses two domains is always reset whole,
-because a reset of one side alone would leave the other side's pointer on old
-words. ``ring_core_rst_n`` clears the ring's request toggle so that no access
+``core_rst_n`` resets only the configuration registers, ``RESTART_LINE``, MBIST
+and the soft-reset generator. ``datapath_rst_n`` also resets the write side of
+both FIFOs, and the link and read sides release only after it, so a side that
+leaves reset never sees the other side's pointers moving. A FIFO that crosses
+two domains is always reset whole, because a reset of one side alone would
+leave the other side's pointer on old words. ``ring_core_rst_n`` clears the ring's request toggle so that no access
 is replayed after a core reset. The outcome of each reset at the ports and
 registers, with the restart rules for the sender, is given in Interface,
 section Resets.
