@@ -60,6 +60,20 @@ class LineFunction(unittest.TestCase):
         lines[0] = [endpoint(5, 0), endpoint(9, 1), endpoint(12, 1)]
         self.assertEqual(line_output(lines, UNION, 0), [12, 0x8000])
 
+    def test_zero_width_span_in_either_order(self):
+        for order in ((1, 0), (0, 1)):
+            lines = [[] for _ in range(8)]
+            lines[0] = [endpoint(100, order[0]), endpoint(100, order[1])]
+            lines[2] = [endpoint(100, 1), endpoint(200, 0)]
+            self.assertEqual(line_output(lines, UNION, 0), [100, 200, 0x8000])
+            self.assertEqual(line_output(lines, INVERTED_0, 0), [delimiter(1, 0)])
+
+    def test_deepest_nesting(self):
+        lines = [[] for _ in range(8)]
+        lines[0] = [endpoint(x, 1) for x in range(10, 42)]
+        lines[1] = [endpoint(x, 1) for x in range(16)] + [endpoint(x, 0) for x in range(50, 66)]
+        self.assertEqual(line_output(lines, INTERSECTION_01, 0), [10, 65, 0x8000])
+
     def test_endpoint_order_is_free(self):
         lines = layers(layer0=[(10, 30), (5, 8)], layer4=[(1, 50)])
         shuffled = [list(reversed(layer_line)) for layer_line in lines]
@@ -128,6 +142,16 @@ class Stream(unittest.TestCase):
             lines = self.send_line(engine, number, layers())
         self.assertEqual(lines, [[delimiter(0, 0)]])
         self.assertEqual(engine.error, 0)
+
+    def test_restart_line(self):
+        engine = Engine(48, UNION, first_line=62)
+        lines = self.send_line(engine, 62, layers(layer0=[(1, 2)]))
+        lines += self.send_line(engine, 63, layers())
+        lines += self.send_line(engine, 0, layers())
+        self.assertEqual(lines, [[1, 2, 0x803e], [0x803f], [0x8000]])
+        self.assertEqual(engine.error, 0)
+        self.send_line(engine, 7, layers())
+        self.assertEqual(engine.error, LINE_MISMATCH)
 
 
 class Tables(unittest.TestCase):
