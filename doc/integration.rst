@@ -118,8 +118,11 @@ Bring the chip up in this order:
    with only COMMIT set (0x0000_0004). Read ``CONTROL`` until COMMIT reads 0.
    The datapath holds no line after reset, so the copy is done at once. You
    can compare ``ACTIVE0`` to ``ACTIVE7`` with what you wrote.
-6. Read ``STATUS`` until bit 0 (link ready) is 1, then start the stream at
-   line 0.
+6. Write ``CONTROL`` with only RESUME set (0x0000_0020). Read ``STATUS``
+   until bit 0 (link ready) is 1, then start the stream at line 0.
+
+The input waits for RESUME after every reset, ``rst_n`` included, so a
+sender that was paused in mid-line can never go on from there.
 
 A ring access takes at most 42 + 16 + 35 = 93 ``ring_clk`` cycles (9.3 us),
 so polling the registers during traffic costs little. ``ERROR``,
@@ -153,12 +156,23 @@ you write the shadow table again.
 Recovery
 ~~~~~~~~
 
-If the input stream is lost, write ``CONTROL`` with LINK_RESET set, read
-``RESTART_LINE``, wait for link ready in ``STATUS`` and restart the stream at
-that line. Lines already complete in all eight banks are kept. If the core
-itself must be cleared, write CORE_RESET and restart the stream at line 0. The truth table is kept in both
-cases. Lines cut on the output show as an abort delimiter (0xC000) and a gap
-in the delimiters' line numbers, as described in Interface, section Resets.
+If the input stream is lost, write ``CONTROL`` with LINK_RESET set (0x0000_0002).
+If the core itself must be cleared, write CORE_RESET (0x0000_0001) and wait
+10 us for its reset to end. Then, in both cases:
+
+1. Stop the sender.
+2. Read ``RESTART_LINE``.
+3. Rewind the sender to the first header of that line.
+4. Write ``CONTROL`` with only RESUME set, and read ``CONTROL`` until RESUME
+   reads 0. A RESUME written during the reset is ignored, so write it again
+   if it still reads 1.
+5. Read ``STATUS`` until link ready is 1 and restart the stream.
+
+Every reset empties the banks, and ``RESTART_LINE`` is the line after the
+last delimiter sent on ``tx_data``, so the receiver gets every line exactly
+once and in order. A line cut on the output is closed first by an abort
+delimiter (0xC000). The truth table is kept in both cases. Interface, section
+Resets, gives the rules.
 
 MBIST
 -----
@@ -174,8 +188,12 @@ between jobs.
 4. Bits ``[8:0]`` of ``MBIST_RESULT`` flag the failing macros, bit 8 being the
    output FIFO. For each flagged macro m, ``MBIST_FAILm`` gives the first
    failing address and port.
-5. Write ``CONTROL`` as 0 to clear ``HOLD``, wait for link ready in
-   ``STATUS`` and restart the stream at line 0. The truth table is kept.
+5. Write ``CONTROL`` as 0 to clear ``HOLD``, then restart the input as in
+   Recovery, from step 2. The truth table is kept.
+
+MBIST does not need ``rx_clk``, so it can run before the sender starts its
+clock. The read-clock switch then waits 255 core cycles for the stopped link
+clock before it goes ahead.
 
 A line that was cut on the output ends with an abort delimiter before any new
 word, and no test pattern is ever sent on ``tx_data``.
