@@ -17,6 +17,12 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_pins core.clock_reset.
 set_max_delay 7.14 -ignore_clock_latency -to [get_pins core.clock_reset.read_reset_to_core.stage1_reg/D]
 set_false_path -hold -to [get_pins core.clock_reset.read_reset_to_core.stage1_reg/D]
 
+# The core loads the restart line only while the datapath is in reset. The
+# read side is then in reset too, so the value stands still for at least 16
+# core cycles before the last load and only needs a bound.
+set_max_delay 7.14 -ignore_clock_latency -from [get_cells core.link_tx.sent_line_next*_reg] -to [get_cells core.boolean.restart_line*_reg]
+set_false_path -hold -from [get_cells core.link_tx.sent_line_next*_reg] -to [get_cells core.boolean.restart_line*_reg]
+
 # The FIFO's BIST port works only in MBIST, on the core clock. Here its
 # inputs and its read-back flops hold still, so they only need a bound.
 set_max_delay 7.14 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {core.out_fifo.sram.macro/B_BIST_MEN core.out_fifo.sram.macro/B_BIST_WEN core.out_fifo.sram.macro/B_BIST_REN core.out_fifo.sram.macro/B_BIST_ADDR* core.out_fifo.sram.macro/B_BIST_DIN*}]

@@ -89,10 +89,10 @@ set_false_path -hold -from [get_cells {core.answer_data*_reg core.answer_status*
 # Soft resets and reset levels
 # A reset asserts asynchronously in the other domain and is released there
 # through that domain's own reset synchronizer.
-set_max_delay 7.14 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {core.clock_reset.link_reset_sync.stage*_reg/RESET_B core.clock_reset.fifo_link_reset_sync.stage*_reg/RESET_B core.clock_reset.ring_core_reset_sync.stage*_reg/RESET_B}]
-set_false_path -hold -from [get_clocks core_clk] -to [get_pins {core.clock_reset.link_reset_sync.stage*_reg/RESET_B core.clock_reset.fifo_link_reset_sync.stage*_reg/RESET_B core.clock_reset.ring_core_reset_sync.stage*_reg/RESET_B}]
+set_max_delay 7.14 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {core.clock_reset.fifo_link_reset_sync.stage*_reg/RESET_B core.clock_reset.ring_core_reset_sync.stage*_reg/RESET_B}]
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins {core.clock_reset.fifo_link_reset_sync.stage*_reg/RESET_B core.clock_reset.ring_core_reset_sync.stage*_reg/RESET_B}]
 
-# The link reset level and the link clock gate enable cross both ways
-# through two-stage synchronizers.
-set_max_delay 7.14 -ignore_clock_latency -to [get_pins {core.clock_reset.link_reset_to_core.stage1_reg/D core.clock_reset.link_enable_to_link.stage1_reg/D core.clock_reset.link_enable_to_core.stage1_reg/D}]
-set_false_path -hold -to [get_pins {core.clock_reset.link_reset_to_core.stage1_reg/D core.clock_reset.link_enable_to_link.stage1_reg/D core.clock_reset.link_enable_to_core.stage1_reg/D}]
+# The link clock gate enable crosses both ways, and the RESUME level into
+# the link, through two-stage synchronizers.
+set_max_delay 7.14 -ignore_clock_latency -to [get_pins {core.clock_reset.link_enable_to_link.stage1_reg/D core.clock_reset.link_enable_to_core.stage1_reg/D core.link_rx.resume_sync.stage1_reg/D}]
+set_false_path -hold -to [get_pins {core.clock_reset.link_enable_to_link.stage1_reg/D core.clock_reset.link_enable_to_core.stage1_reg/D core.link_rx.resume_sync.stage1_reg/D}]

@@ -160,16 +160,29 @@ proc scan_in_net {index} {
     return [[$pad findITerm p2c] getNet]
 }
 
+# Synthesis may build the test-mode output mux from two or three gates, so
+# the tie cell is searched a few levels back from the pad.
 proc scan_out_tie {index} {
     global block
     set pad [$block findInst pad_tx_data_$index]
-    set mux [[[[$pad findITerm c2p] getNet] getFirstOutput] getInst]
-    foreach iterm [$mux getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set driver [[$iterm getNet] getFirstOutput]
-        if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sg13g2_tielo"} {
-            return [$driver getInst]
+    set level [list [[[[$pad findITerm c2p] getNet] getFirstOutput] getInst]]
+    for {set depth 0} {$depth < 3} {incr depth} {
+        set next {}
+        foreach cell $level {
+            foreach iterm [$cell getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+                set driver [[$iterm getNet] getFirstOutput]
+                if {$driver eq "NULL"} continue
+                set master [[$driver getInst] getMaster]
+                if {[$master getName] eq "sg13g2_tielo"} {
+                    return [$driver getInst]
+                }
+                if {![$master isSequential] && [$master getType] eq "CORE"} {
+                    lappend next [$driver getInst]
+                }
+            }
         }
+        set level $next
     }
     error "scan: no tie cell drives the scan output of pad_tx_data_$index"
 }

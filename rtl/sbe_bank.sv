@@ -5,7 +5,6 @@ module sbe_bank #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        link_reset_core,
 
     input  logic        write_valid,
     input  logic [31:0] write_word,
@@ -53,24 +52,18 @@ module sbe_bank #(
     logic [SLOT_BITS-1:0]  write_slot;
     logic [7:0]            write_base;
     logic [7:0]            write_address;
-    logic [SLOT_BITS-1:0]  commit_slot;
-    logic [7:0]            commit_base;
     logic [SLOT_BITS-1:0]  read_slot;
     logic [7:0]            read_base;
     logic [COUNT_BITS-1:0] total_lines;
     logic [COUNT_BITS-1:0] committed_lines;
     logic [6:0]            line_table [LINES];
     logic [5:0]            line_count;
-    logic [5:0]            committed_line_count;
 
     logic [SLOT_BITS-1:0]  write_slot_next;
     logic [7:0]            write_base_next;
-    logic [SLOT_BITS-1:0]  commit_slot_next;
-    logic [7:0]            commit_base_next;
     logic [SLOT_BITS-1:0]  read_slot_next;
     logic [7:0]            read_base_next;
     logic [COUNT_BITS-1:0] committed_lines_next;
-    logic [5:0]            committed_line_count_next;
 
     logic       store;
     logic       reading;
@@ -90,26 +83,21 @@ module sbe_bank #(
     logic [1:0]  stage_endpoints [3];
     logic [2:0]  stage_marker;
 
-    assign store = store_valid && !link_reset_core;
+    assign store = store_valid;
 
     // Advance the ring pointers
     assign write_slot_next  = (write_slot == LAST_SLOT) ? '0 : write_slot + 1'b1;
     assign write_base_next  = (write_slot == LAST_SLOT) ? '0 : write_base + STRIDE;
-    assign commit_slot_next = line_commit ? ((commit_slot == LAST_SLOT) ? '0 : commit_slot + 1'b1) : commit_slot;
-    assign commit_base_next = line_commit ? ((commit_slot == LAST_SLOT) ? '0 : commit_base + STRIDE) : commit_base;
     assign read_slot_next   = (read_slot == LAST_SLOT) ? '0 : read_slot + 1'b1;
     assign read_base_next   = (read_slot == LAST_SLOT) ? '0 : read_base + STRIDE;
 
-    assign committed_lines_next      = committed_lines + COUNT_BITS'(line_commit) - COUNT_BITS'(done);
-    assign committed_line_count_next = committed_line_count + 6'(line_commit);
+    assign committed_lines_next = committed_lines + COUNT_BITS'(line_commit) - COUNT_BITS'(done);
 
     assign space       = (total_lines != FULL);
     assign line_stored = (total_lines != committed_lines);
     assign line_ready  = (committed_lines != '0) && !reading;
 
-    // Write side. A link reset drops every line that is not committed in
-    // all eight banks, so the ring and the line count fall back to the
-    // commit pointer.
+    // Write side
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_slot    <= '0;
@@ -120,12 +108,6 @@ module sbe_bank #(
             for (int i = 0; i < LINES; i++) begin
                 line_table[i] <= '0;
             end
-        end else if (link_reset_core) begin
-            write_slot    <= commit_slot_next;
-            write_base    <= commit_base_next;
-            write_address <= commit_base_next;
-            line_count    <= committed_line_count_next;
-            line_mismatch <= 1'b0;
         end else begin
             line_mismatch <= store && (store_line != line_count);
 
@@ -141,24 +123,14 @@ module sbe_bank #(
         end
     end
 
-    // Commit pointer and line counts
+    // Line counts
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            commit_slot          <= '0;
-            commit_base          <= '0;
-            committed_line_count <= '0;
-            committed_lines      <= '0;
-            total_lines          <= '0;
+            committed_lines <= '0;
+            total_lines     <= '0;
         end else begin
-            commit_slot          <= commit_slot_next;
-            commit_base          <= commit_base_next;
-            committed_line_count <= committed_line_count_next;
-            committed_lines      <= committed_lines_next;
-            if (link_reset_core) begin
-                total_lines <= committed_lines_next;
-            end else begin
-                total_lines <= total_lines + COUNT_BITS'(store) - COUNT_BITS'(done);
-            end
+            committed_lines <= committed_lines_next;
+            total_lines     <= total_lines + COUNT_BITS'(store) - COUNT_BITS'(done);
         end
     end
 
@@ -169,7 +141,7 @@ module sbe_bank #(
             a_addr <= '0;
             a_din  <= '0;
         end else begin
-            a_men <= write_valid && !link_reset_core;
+            a_men <= write_valid;
             if (write_valid) begin
                 a_addr <= write_address;
                 a_din  <= write_word;

@@ -10,6 +10,7 @@ module sbe_boolean (
 
     input  logic         line_start,
     input  logic [255:0] table_active,
+    input  logic [5:0]   restart_line,
 
     output logic         write_valid,
     output logic [15:0]  write_data,
@@ -186,7 +187,7 @@ module sbe_boolean (
             end
             if (emit_line) begin
                 write_valid <= 1'b1;
-                write_data  <= {1'b1, 1'b0, table_active[0], 7'd0, line_number};
+                write_data  <= {1'b1, 1'b0, table_active[0], 7'd0, line_number + restart_line};
                 first_group <= 1'b1;
                 line_number <= line_number + 6'd1;
             end

@@ -20,15 +20,12 @@ module sbe_clock_reset (
 
     output logic core_rst_n,
     output logic datapath_rst_n,
-    output logic link_rst_n,
-    output logic fifo_core_rst_n,
     output logic fifo_link_rst_n,
     output logic fifo_rd_rst_n,
     output logic fifo_rd_chip_rst_n,
     output logic ring_rst_n,
     output logic ring_core_rst_n,
 
-    output logic link_reset_core,
     output logic fifo_read_in_reset,
     output logic fifo_clock_switched
 );
@@ -44,10 +41,7 @@ module sbe_clock_reset (
 
     logic          link_chip_rst_n;
     logic          datapath_request;
-    logic          link_request;
-    logic          fifo_request;
     logic          handshake_request;
-    logic          link_sync_q;
     logic          read_reset_sync_q;
     switch_state_t switch_state;
     logic [7:0]    stop_wait;
@@ -110,16 +104,14 @@ module sbe_clock_reset (
     );
 
     // Register the soft reset requests
+    // Every soft reset empties the whole datapath and both FIFOs, so that
+    // the line numbers can restart after the last delimiter sent.
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             datapath_request  <= 1'b0;
-            link_request      <= 1'b0;
-            fifo_request      <= 1'b0;
             handshake_request <= 1'b0;
         end else begin
-            datapath_request  <= core_soft_reset | hold;
-            link_request      <= link_soft_reset | hold;
-            fifo_request      <= core_soft_reset | link_soft_reset | hold;
+            datapath_request  <= core_soft_reset | link_soft_reset | hold;
             handshake_request <= core_soft_reset;
         end
     end
@@ -131,14 +123,6 @@ module sbe_clock_reset (
         .test_mode  (test_mode),
         .test_rst_n (rst_n_in),
         .rst_n_out  (datapath_rst_n)
-    );
-
-    sbe_reset_sync link_reset_sync (
-        .clk        (link_clk),
-        .rst_n      (core_rst_n & ~link_request),
-        .test_mode  (test_mode),
-        .test_rst_n (rst_n_in),
-        .rst_n_out  (link_rst_n)
     );
 
     // HOLD leaves the ring handshake alone, so that the ring can still read
@@ -154,17 +138,9 @@ module sbe_clock_reset (
     // FIFO resets
     // The link and read sides release only after the core side, so a side
     // that leaves reset never sees the other side's pointers still moving.
-    sbe_reset_sync fifo_core_reset_sync (
-        .clk        (core_clk),
-        .rst_n      (core_rst_n & ~fifo_request),
-        .test_mode  (test_mode),
-        .test_rst_n (rst_n_in),
-        .rst_n_out  (fifo_core_rst_n)
-    );
-
     sbe_reset_sync fifo_link_reset_sync (
         .clk        (link_clk),
-        .rst_n      (fifo_core_rst_n),
+        .rst_n      (datapath_rst_n),
         .test_mode  (test_mode),
         .test_rst_n (rst_n_in),
         .rst_n_out  (fifo_link_rst_n)
@@ -172,20 +148,13 @@ module sbe_clock_reset (
 
     sbe_reset_sync fifo_read_reset_sync (
         .clk        (fifo_rd_clk),
-        .rst_n      (fifo_core_rst_n),
+        .rst_n      (datapath_rst_n),
         .test_mode  (test_mode),
         .test_rst_n (rst_n_in),
         .rst_n_out  (fifo_rd_rst_n)
     );
 
-    // Reset levels seen in the core domain
-    sbe_sync link_reset_to_core (
-        .clk   (core_clk),
-        .rst_n (core_rst_n),
-        .d     (link_rst_n),
-        .q     (link_sync_q)
-    );
-
+    // Read-side reset seen in the core domain
     sbe_sync read_reset_to_core (
         .clk   (core_clk),
         .rst_n (core_rst_n),
@@ -193,7 +162,6 @@ module sbe_clock_reset (
         .q     (read_reset_sync_q)
     );
 
-    assign link_reset_core    = !link_sync_q;
     assign fifo_read_in_reset = !read_reset_sync_q;
 
     // Switch the read clock while the read side is in reset

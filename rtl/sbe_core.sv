@@ -32,13 +32,11 @@ module sbe_core #(
 
     logic core_rst_n;
     logic datapath_rst_n;
-    logic fifo_core_rst_n;
     logic fifo_link_rst_n;
     logic fifo_rd_rst_n;
     logic fifo_rd_chip_rst_n;
     logic ring_rst_n;
     logic ring_core_rst_n;
-    logic link_reset_core;
     logic fifo_read_in_reset;
     logic fifo_clock_switched;
 
@@ -49,6 +47,9 @@ module sbe_core #(
     logic [255:0] table_active;
     logic         mbist_start;
     logic         link_ready;
+    logic         resume;
+    logic [5:0]   restart_line;
+    logic [5:0]   sent_line_next;
 
     // Ring handshake
     logic        request_toggle;
@@ -89,7 +90,6 @@ module sbe_core #(
     logic [7:0]       bank_line_ready;
     logic             line_commit;
     logic             line_start;
-    logic [5:0]       restart_line;
     logic [7:0]       refill_request;
     logic [7:0]       response_valid;
     logic [7:0][1:0]  response_endpoints;
@@ -150,14 +150,11 @@ module sbe_core #(
         .fifo_rd_clk         (fifo_read_clock),
         .core_rst_n          (core_rst_n),
         .datapath_rst_n      (datapath_rst_n),
-        .link_rst_n          (),
-        .fifo_core_rst_n     (fifo_core_rst_n),
         .fifo_link_rst_n     (fifo_link_rst_n),
         .fifo_rd_rst_n       (fifo_rd_rst_n),
         .fifo_rd_chip_rst_n  (fifo_rd_chip_rst_n),
         .ring_rst_n          (ring_rst_n),
         .ring_core_rst_n     (ring_core_rst_n),
-        .link_reset_core     (link_reset_core),
         .fifo_read_in_reset  (fifo_read_in_reset),
         .fifo_clock_switched (fifo_clock_switched)
     );
@@ -169,8 +166,9 @@ module sbe_core #(
         .rx_valid        (rx_valid),
         .rx_data         (rx_data),
         .rx_ready        (rx_ready),
+        .resume          (resume),
         .core_clk        (core_clock),
-        .fifo_core_rst_n (fifo_core_rst_n),
+        .fifo_core_rst_n (datapath_rst_n),
         .word_valid      (word_valid),
         .word_data       (word_data),
         .word_take       (word_take),
@@ -182,7 +180,7 @@ module sbe_core #(
     ) parser (
         .clk                (core_clock),
         .rst_n              (datapath_rst_n),
-        .link_reset_core    (link_reset_core),
+        .restart_line       (restart_line),
         .word_valid         (word_valid),
         .word_data          (word_data),
         .word_take          (word_take),
@@ -203,7 +201,6 @@ module sbe_core #(
         .clk                (core_clock),
         .rst_n              (datapath_rst_n),
         .scan_en            (scan_en),
-        .link_reset_core    (link_reset_core),
         .token_valid        (token_valid),
         .token_has_endpoint (token_has_endpoint),
         .token_endpoint     (token_endpoint),
@@ -226,7 +223,6 @@ module sbe_core #(
         ) layer_bank (
             .clk                (core_clock),
             .rst_n              (datapath_rst_n),
-            .link_reset_core    (link_reset_core),
             .write_valid        (bank_write[i]),
             .write_word         (bank_word),
             .store_valid        (bank_store[i]),
@@ -264,12 +260,10 @@ module sbe_core #(
     sbe_merge merge (
         .clk                (core_clock),
         .rst_n              (datapath_rst_n),
-        .link_reset_core    (link_reset_core),
         .bank_line_stored   (bank_line_stored),
         .line_commit        (line_commit),
         .bank_line_ready    (bank_line_ready),
         .line_start         (line_start),
-        .restart_line       (restart_line),
         .refill_request     (refill_request),
         .response_valid     (response_valid),
         .response_endpoints (response_endpoints),
@@ -290,6 +284,7 @@ module sbe_core #(
         .item_pop          (item_pop),
         .line_start        (line_start),
         .table_active      (table_active),
+        .restart_line      (restart_line),
         .write_valid       (write_valid),
         .write_data        (write_data),
         .write_ready       (write_ready),
@@ -301,8 +296,7 @@ module sbe_core #(
     // Output FIFO and link
     sbe_out_fifo out_fifo (
         .core_clk        (core_clock),
-        .fifo_core_rst_n (fifo_core_rst_n),
-        .datapath_rst_n  (datapath_rst_n),
+        .fifo_core_rst_n (datapath_rst_n),
         .write_valid     (write_valid),
         .write_data      (write_data),
         .write_ready     (write_ready),
@@ -334,7 +328,8 @@ module sbe_core #(
         .read_data          (read_data),
         .read_take          (read_take),
         .tx_valid           (tx_valid),
-        .tx_data            (tx_data)
+        .tx_data            (tx_data),
+        .sent_line_next     (sent_line_next)
     );
 
     assign tx_clk = link_clock;
@@ -373,9 +368,11 @@ module sbe_core #(
         .hold               (hold),
         .table_active       (table_active),
         .mbist_start        (mbist_start),
+        .resume             (resume),
+        .restart_line       (restart_line),
         .line_boundary      (line_boundary),
         .line_active        (line_active),
-        .restart_line       (restart_line),
+        .sent_line_next     (sent_line_next),
         .line_mismatch      (line_mismatch),
         .count_over         (count_over),
         .word_taken         (word_taken),
@@ -390,7 +387,7 @@ module sbe_core #(
     );
 
     // Memory test
-    assign datapath_in_reset = !datapath_rst_n && link_reset_core && fifo_read_in_reset;
+    assign datapath_in_reset = !datapath_rst_n && fifo_read_in_reset;
 
     sbe_mbist mbist (
         .core_clk            (core_clock),

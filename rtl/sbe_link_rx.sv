@@ -6,6 +6,7 @@ module sbe_link_rx (
     input  logic        rx_valid,
     input  logic [15:0] rx_data,
     output logic        rx_ready,
+    input  logic        resume,
 
     input  logic        core_clk,
     input  logic        fifo_core_rst_n,
@@ -28,6 +29,7 @@ module sbe_link_rx (
     logic        write_enable;
     logic [4:0]  write_pointer_next;
     logic [4:0]  fill_next;
+    logic        resumed;
 
     logic [4:0]  read_pointer;
     logic [4:0]  read_gray;
@@ -68,6 +70,14 @@ module sbe_link_rx (
     assign write_pointer_next = write_pointer + {4'd0, write_enable};
     assign fill_next          = write_pointer_next - read_pointer_link;
 
+    // Keep rx_ready low after a reset until the ring resumes the input
+    sbe_sync resume_sync (
+        .clk   (link_clk),
+        .rst_n (fifo_link_rst_n),
+        .d     (resume),
+        .q     (resumed)
+    );
+
     always_ff @(posedge link_clk or negedge fifo_link_rst_n) begin
         if (!fifo_link_rst_n) begin
             write_pointer <= '0;
@@ -76,7 +86,7 @@ module sbe_link_rx (
         end else begin
             write_pointer <= write_pointer_next;
             write_gray    <= write_pointer_next ^ (write_pointer_next >> 1);
-            rx_ready      <= (fill_next + {4'd0, capture_next} <= 5'd7);
+            rx_ready      <= resumed && (fill_next + {4'd0, capture_next} <= 5'd7);
         end
     end
 

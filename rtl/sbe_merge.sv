@@ -3,13 +3,11 @@
 module sbe_merge (
     input  logic             clk,
     input  logic             rst_n,
-    input  logic             link_reset_core,
 
     input  logic [7:0]       bank_line_stored,
     output logic             line_commit,
     input  logic [7:0]       bank_line_ready,
     output logic             line_start,
-    output logic [5:0]       restart_line,
 
     output logic [7:0]       refill_request,
     input  logic [7:0]       response_valid,
@@ -35,21 +33,12 @@ module sbe_merge (
     // Commit a line once every bank has stored its layer-line. The commit
     // is registered because it fans out to the pointers of every bank, and
     // it is held off in the cycle after a commit, while the banks still
-    // show the old counts. A line not yet committed when a link reset
-    // starts is dropped.
+    // show the old counts.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             line_commit <= 1'b0;
         end else begin
-            line_commit <= (&bank_line_stored) && !line_commit && !link_reset_core;
-        end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            restart_line <= '0;
-        end else if (line_commit) begin
-            restart_line <= restart_line + 6'd1;
+            line_commit <= (&bank_line_stored) && !line_commit;
         end
     end
 

@@ -3,7 +3,6 @@
 module sbe_out_fifo (
     input  logic        core_clk,
     input  logic        fifo_core_rst_n,
-    input  logic        datapath_rst_n,
     input  logic        write_valid,
     input  logic [15:0] write_data,
     output logic        write_ready,
@@ -30,9 +29,6 @@ module sbe_out_fifo (
 
     localparam int QUEUE_DEPTH = 4;
 
-    logic        line_open;
-    logic        discarding;
-    logic        accept;
     logic        store;
     logic [8:0]  write_pointer;
     logic [8:0]  write_pointer_next;
@@ -63,26 +59,7 @@ module sbe_out_fifo (
     logic [31:0] b_dout;
 
     // Write side
-
-    // Follow the line being written
-    // The state survives a FIFO reset, so the rest of a line that the reset
-    // cut is dropped, up to and including its delimiter.
-    assign accept = write_valid & write_ready;
-    assign store  = accept & ~discarding;
-
-    always_ff @(posedge core_clk or negedge datapath_rst_n) begin
-        if (!datapath_rst_n) begin
-            line_open  <= 1'b0;
-            discarding <= 1'b0;
-        end else if (!fifo_core_rst_n) begin
-            discarding <= discarding | line_open;
-        end else if (accept) begin
-            line_open <= ~write_data[15];
-            if (write_data[15]) begin
-                discarding <= 1'b0;
-            end
-        end
-    end
+    assign store = write_valid & write_ready;
 
     // Convert the freed pointer
     for (genvar i = 0; i < 9; i++) begin : freed_binary

@@ -5,7 +5,7 @@ module sbe_parser #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        link_reset_core,
+    input  logic [5:0]  restart_line,
 
     input  logic        word_valid,
     input  logic [15:0] word_data,
@@ -34,7 +34,7 @@ module sbe_parser #(
     assign header_count = word_data[12:6];
 
     // Take a word whenever the token register is free or being emptied
-    assign word_take  = word_valid && !link_reset_core && (!token_valid || token_ready);
+    assign word_take  = word_valid && (!token_valid || token_ready);
     assign word_taken = word_take;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -48,11 +48,6 @@ module sbe_parser #(
             token_close        <= 1'b0;
             token_layer        <= '0;
             token_line         <= '0;
-        end else if (link_reset_core) begin
-            remaining   <= '0;
-            discard     <= 1'b0;
-            count_over  <= 1'b0;
-            token_valid <= 1'b0;
         end else begin
             count_over <= 1'b0;
 
@@ -61,10 +56,12 @@ module sbe_parser #(
             end
 
             // Decode a header. An empty or oversized layer-line is closed at
-            // once, and the endpoints of an oversized one are skipped.
+            // once, and the endpoints of an oversized one are skipped. The
+            // banks count lines from 0 after a reset, so the line field is
+            // taken relative to the restart line.
             if (word_take && header) begin
                 token_layer        <= word_data[15:13];
-                token_line         <= word_data[5:0];
+                token_line         <= word_data[5:0] - restart_line;
                 token_has_endpoint <= 1'b0;
                 remaining          <= header_count;
                 discard            <= (header_count > DEPTH);

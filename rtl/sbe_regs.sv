@@ -20,10 +20,12 @@ module sbe_regs #(
     output logic         hold,
     output logic [255:0] table_active,
     output logic         mbist_start,
+    output logic         resume,
+    output logic [5:0]   restart_line,
 
     input  logic         line_boundary,
     input  logic         line_active,
-    input  logic [5:0]   restart_line,
+    input  logic [5:0]   sent_line_next,
     input  logic         line_mismatch,
     input  logic         count_over,
     input  logic         word_taken,
@@ -74,6 +76,7 @@ module sbe_regs #(
     logic         commit_pending;
     logic         commit_now;
     logic         hold_bit;
+    logic         status_clear;
     logic [255:0] table_shadow;
     logic [31:0]  shadow_words [8];
     logic [31:0]  active_words [8];
@@ -133,7 +136,7 @@ module sbe_regs #(
         read_value    = '0;
         case (access_address)
             ADDRESS_ID:        read_value = {24'h5be000, 8'(SORT_DEPTH)};
-            ADDRESS_CONTROL:   read_value = {27'd0, hold_bit, 1'b0, commit_pending, 2'b00};
+            ADDRESS_CONTROL:   read_value = {26'd0, !resume, hold_bit, 1'b0, commit_pending, 2'b00};
             ADDRESS_STATUS:    read_value = {29'd0, line_active, mbist_busy, link_ready};
             ADDRESS_ERROR:     read_value = {30'd0, error_bits};
             ADDRESS_RESTART:   read_value = {26'd0, restart_line};
@@ -256,10 +259,41 @@ module sbe_regs #(
         end
     end
 
+    // Hold the input after every reset until the ring writes RESUME
+    // The register feeds the link's synchronizer directly.
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            resume <= 1'b0;
+        end else if (!datapath_rst_n) begin
+            resume <= 1'b0;
+        end else if (write_control && access_data[5]) begin
+            resume <= 1'b1;
+        end
+    end
+
+    // Take the restart line from the transmitter during every reset
+    // The transmitter's read side is in reset whenever the datapath is, so
+    // sent_line_next stands still while it is sampled here.
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            restart_line <= '0;
+        end else if (!datapath_rst_n) begin
+            restart_line <= sent_line_next;
+        end
+    end
+
     // Errors and counters
-    // A new error in the cycle of its clearing write stays set.
-    always_ff @(posedge core_clk or negedge datapath_rst_n) begin
-        if (!datapath_rst_n) begin
+    // A link soft reset keeps them. A new error in the cycle of its clearing
+    // write stays set.
+    assign status_clear = core_soft_reset | hold_bit;
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            error_bits   <= '0;
+            lines_out    <= '0;
+            words_in     <= '0;
+            merge_cycles <= '0;
+        end else if (status_clear) begin
             error_bits   <= '0;
             lines_out    <= '0;
             words_in     <= '0;

@@ -6,7 +6,6 @@ module sbe_sort_array #(
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_en,
-    input  logic        clear,
 
     input  logic        insert_valid,
     input  logic [15:0] insert_endpoint,
@@ -44,13 +43,11 @@ module sbe_sort_array #(
                 key[g]        <= '0;
                 drain_copy[g] <= 1'b0;
             end else begin
-                key_valid[g] <= insert_valid && !clear;
+                key_valid[g] <= insert_valid;
                 if (insert_valid) begin
                     key[g] <= insert_endpoint;
                 end
-                if (clear) begin
-                    drain_copy[g] <= 1'b0;
-                end else if (drain_copy[g]) begin
+                if (drain_copy[g]) begin
                     drain_copy[g] <= valid[2];
                 end else begin
                     drain_copy[g] <= drain_start;
@@ -64,7 +61,7 @@ module sbe_sort_array #(
     assign drain_last  = drain_copy[0] && !valid[2];
 
     // Gate the array while it neither inserts nor drains
-    assign array_enable = key_valid[0] || drain_copy[0] || clear;
+    assign array_enable = key_valid[0] || drain_copy[0];
 
     sbe_clock_gate array_gate (
         .clk     (clk),
@@ -117,8 +114,6 @@ module sbe_sort_array #(
                 valid[i]     <= 1'b0;
                 direction[i] <= 1'b0;
                 position[i]  <= '0;
-            end else if (clear) begin
-                valid[i] <= 1'b0;
             end else if (drain_copy[G]) begin
                 valid[i]     <= drain_valid;
                 direction[i] <= drain_direction;

@@ -6,7 +6,6 @@ module sbe_sorter #(
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_en,
-    input  logic        link_reset_core,
 
     input  logic        token_valid,
     input  logic        token_has_endpoint,
@@ -89,7 +88,6 @@ module sbe_sorter #(
             .clk             (clk),
             .rst_n           (rst_n),
             .scan_en         (scan_en),
-            .clear           (link_reset_core),
             .insert_valid    (insert_valid[a]),
             .insert_endpoint (token_endpoint),
             .key_pending     (key_pending[a]),
@@ -115,8 +113,6 @@ module sbe_sorter #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fill_ready <= 2'b01;
-        end else if (link_reset_core) begin
-            fill_ready <= 2'b01;
         end else begin
             fill_ready[0] <= filling_next[0] && !fill_select_next;
             fill_ready[1] <= filling_next[1] && fill_select_next;
@@ -134,11 +130,6 @@ module sbe_sorter #(
             array_line[1]  <= '0;
             fill_select    <= 1'b0;
             drain_select   <= 1'b0;
-        end else if (link_reset_core) begin
-            state[0]     <= FILLING;
-            state[1]     <= FILLING;
-            fill_select  <= 1'b0;
-            drain_select <= 1'b0;
         end else begin
             if (closing) begin
                 state[fill_select]       <= CLOSED;
@@ -165,10 +156,6 @@ module sbe_sorter #(
             store_count <= '0;
             store_line  <= '0;
             drained     <= '0;
-        end else if (link_reset_core) begin
-            bank_write <= '0;
-            bank_store <= '0;
-            drained    <= '0;
         end else begin
             bank_write <= '0;
             bank_store <= '0;

@@ -70,12 +70,12 @@ extra_rules = false
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["core.answer_toggle_reg", "core.clock_reset.link_enable_reg", "core.clock_reset.link_enable_request_reg", "core.link_rx.read_gray[*]_reg", "core.link_rx.ready_sync.d_reg", "core.link_rx.write_gray[*]_reg", "core.out_fifo.freed_gray[*]_reg", "core.out_fifo.written_gray[*]_reg", "core.regs.request_sync.d_reg"]
+from = ["core.answer_toggle_reg", "core.clock_reset.link_enable_reg", "core.clock_reset.link_enable_request_reg", "core.link_rx.read_gray[*]_reg", "core.link_rx.ready_sync.d_reg", "core.link_rx.resume_reg", "core.link_rx.write_gray[*]_reg", "core.out_fifo.freed_gray[*]_reg", "core.out_fifo.written_gray[*]_reg", "core.regs.request_sync.d_reg"]
 reason = "handshake toggles, enable levels and Gray pointers, each into a two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
-from = ["core.clock_reset.core_reset_sync.stage2_reg", "core.clock_reset.fifo_core_reset_sync.stage2_reg", "core.clock_reset.fifo_read_reset_sync.stage2_reg", "core.clock_reset.handshake_request_reg", "core.clock_reset.link_request_reg", "core.clock_reset.link_reset_sync.stage2_reg", "rst_n"]
+from = ["core.clock_reset.core_reset_sync.stage2_reg", "core.clock_reset.datapath_reset_sync.stage2_reg", "core.clock_reset.fifo_read_reset_sync.stage2_reg", "core.clock_reset.handshake_request_reg", "rst_n"]
 modes = ["func", "mbist"]
 reason = "chip and soft resets, each released into another domain through that domain's reset synchronizer"
 
@@ -115,3 +115,10 @@ modes = ["mbist"]
 from = ["core.clock_reset.fifo_read_reset_sync.stage2_reg", "core.link_tx.abort_pending_reg", "core.out_fifo.queue_count[*]_reg", "core.out_fifo.queue[*]_reg", "core.out_fifo.queue_head[*]_reg"]
 to = ["core.link_tx.tx_data[*]_reg", "core.link_tx.tx_valid_reg"]
 reason = "MBIST holds the link domain in reset for the whole test, so the transmitter takes nothing from the FIFO read side while that side runs on the core clock"
+
+[[crossing]]
+scheme = "static"
+modes = ["func"]
+from = ["core.link_tx.sent_line_next[*]_reg"]
+to = ["core.boolean.restart_line[*]_reg"]
+reason = "the core loads the restart line only while the datapath is in reset, when the transmitter's read side is held in reset as well and the value stands still"
