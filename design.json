@@ -68,7 +68,9 @@
       "+test=mbist",
       "+test=table",
       "+test=registers",
-      "+test=flow_control"
+      "+test=flow_control",
+      "+test=review_depth,review_commit,review_mbist_stopped",
+      "+test=review_resume,review_restart"
     ],
     "timescale": "1ns/1ps"
   },

@@ -76,9 +76,11 @@ channel fixes"), and ``scripts/check_floorplan`` in ``make ci``.
        parser still expects 28 endpoints and reads the next header as one. A
        restart of line 12 banks layers 0 to 4 twice, and a cut output line
        runs into the next.
-     - Words in flight are discarded, the parser restarts at a header, the
-       banks drop the incomplete line, ``RESTART_LINE`` gives the line to
-       resend, and a cut output line ends with an abort delimiter.
+     - Words in flight are discarded, the parser restarts at a header,
+       ``RESTART_LINE`` gives the line to resend, and a cut output line ends
+       with an abort delimiter. The banks first kept the lines complete in
+       all eight banks. Since the second review (S2, S3) every reset empties
+       the whole datapath and the input waits for RESUME.
      - ``+test=link_reset`` and ``+test=core_reset`` check
        ``RESTART_LINE``, the abort delimiter and the lines that follow.
    * - R6
@@ -149,3 +151,82 @@ layer order within a line.
 
 A later change to the architecture gets the same review, and its findings are
 added to the table above.
+
+Second review
+-------------
+
+A second review read the plan and the requirements again after RTL freeze and
+worked five cases through them. Each held for the plan as written. Three were
+already handled by the design, whose specification settles the behaviour that
+the plan left open. Two were faults of the design as well, and both were fixed
+at their cause in the RTL and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - medium
+     - The plan gives the winding depth no width and lets it saturate, and
+       orders endpoints by x only. A zero-width span on layer 0 (rising and
+       falling at x = 100) with the falling endpoint first would saturate at
+       0, then rise to 1, and leave the layer covered to the end of the line.
+       A narrow counter would also lose a deeply nested span.
+     - Already handled. The depth is a signed 7-bit counter (-64 to 63) and
+       every endpoint of one x is applied before the table is read, so the
+       order at equal x never matters. A layer-line holds at most D = 32
+       endpoints, so no valid input reaches a limit.
+     - ``review_depth`` in the bench run ``+test=review_depth,review_commit,review_mbist_stopped`` against the reference model, and the model's own
+       cases for zero-width spans and the deepest nesting.
+   * - S2
+     - high
+     - A sender paused by a core soft reset in mid-line goes on with its next
+       endpoint once ``rx_ready`` rises. No bit tells a header from an
+       endpoint, so the parser takes the endpoint as a header and framing is
+       lost. ``RESTART_LINE`` cannot help, because one ring access lasts
+       hundreds of link words.
+     - Fixed. After every reset ``rx_ready`` stays low and arriving words are
+       discarded until the ring writes ``CONTROL.RESUME``. The host reads
+       ``RESTART_LINE`` and rewinds the sender first.
+     - ``review_resume`` in the bench run ``+test=review_resume,review_restart``, and the RESUME step in every reset run.
+   * - S3
+     - high
+     - A link soft reset just after line 7's delimiter was written into the
+       output FIFO cleared the FIFO with most of line 7 in it. The banks had
+       already given up line 7 and kept only complete lines, so the sender
+       restarted at line 8 and line 7 was never produced.
+     - Fixed. Every reset empties the whole datapath, and ``RESTART_LINE``
+       is the line after the last delimiter that left on ``tx_data``, held in
+       flops that only ``rst_n`` clears. The banks and the delimiters number
+       their lines from it. A line cut on ``tx_data`` is closed by an abort
+       delimiter first.
+     - ``review_restart`` in the bench run ``+test=review_resume,review_restart``, ``+test=link_reset`` and
+       ``+test=core_reset``, each checking that every line arrives exactly
+       once and in order.
+   * - S4
+     - medium
+     - The plan copies a committed table at the first line boundary after
+       the commit. A host that commits before it starts the sender and polls
+       ``COMMIT`` would wait forever if a boundary meant the end of a line,
+       and the first line would use the old table.
+     - Already handled. A line boundary is any cycle in which the boolean
+       stage holds no line, so an idle commit takes effect at once and the
+       first line uses the new table.
+     - ``review_commit`` in the bench run ``+test=review_depth,review_commit,review_mbist_stopped``.
+   * - S5
+     - medium
+     - MBIST at power-up with ``rx_clk`` stopped. A glitch-free mux releases
+       its present clock only on an edge of that clock, so the FIFO's read
+       clock would never switch to ``core_clk``.
+     - Already handled. The switch waits at most 255 core cycles for the link
+       clock's acknowledgement and then goes ahead. A stopped clock cuts no
+       pulse, and the read side is held in reset during both switches, so the
+       single edge that a clock stopped high gives at the switch back does
+       nothing.
+     - ``review_mbist_stopped`` in the bench run ``+test=review_depth,review_commit,review_mbist_stopped``, with ``rx_clk`` held low and held
+       high.

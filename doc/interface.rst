@@ -384,8 +384,15 @@ input:
 4. Write RESUME. ``rx_ready`` rises within a few link cycles.
 
 A RESUME written while a reset is still active is ignored, and ``CONTROL``
-then still reads RESUME as 1. After ``rst_n`` the sequence is the same, with
-``RESTART_LINE`` at 0, and a table can be written and committed before RESUME.
+then still reads RESUME as 1. So is a RESUME written together with CORE_RESET,
+LINK_RESET or MBIST_START, or with ``HOLD`` set to 1. After ``rst_n`` the
+sequence is the same, with ``RESTART_LINE`` at 0, and a table can be written
+and committed before RESUME.
+
+``RESTART_LINE`` keeps the value that it took at the end of the last reset
+until the next reset begins. ``WORDS_IN`` and ``LINES_OUT`` count every word
+and delimiter again when a line is resent after a link soft reset, because a
+link soft reset keeps them.
 
 The ring slave and the core share a toggle handshake. A core soft reset clears
 the ring's request toggle through a reset synchronizer in the ring domain,
