@@ -15,18 +15,35 @@ create_clock -name ring_clk -period 100.0 [get_ports ring_clk]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# Bound the scan data pins without timing them. The kit's scan flops check
+# Leave the hold of the scan data pins untimed. The kit's scan flops check
 # SCD against CLK with no condition on SCE, so the case analysis on scan_en
 # cannot remove those checks, although with scan_en at 0 no flop ever takes
-# SCD. Where a chain crosses between clocks the hop keeps the crossings'
-# bound of one core clock period.
+# SCD.
 set scan_data [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdfrbpq*" *] -filter "lib_pin_name == SCD"]
-set_max_delay 7.14 -ignore_clock_latency -to $scan_data
 set_false_path -hold -to $scan_data
 
 # Choose the output FIFO read clock. The select only changes while the read
 # side is held in reset, so each mode times one clock through the mux.
 set_case_analysis $fifo_read_select [get_pins core.clock_reset.read_clock_mux.mux/S]
+
+# Scan hops between clocks
+# A chain passes from one clock to another only through a lockup latch, and
+# each chain starts in the input link's own clock, so its first hop from the
+# scan input is a plain link clock path. The flops are sorted by the clock
+# that reaches them under the case analysis above. A session that reads these
+# constraints before it defines its scenes finds no clock at any flop, and
+# sets these bounds only when it reads them again.
+set entering {}
+foreach cell [get_cells -filter "ref_name =~ sg13g2_sdfrbpq*" *] {
+    set clock [get_property [get_pins -of_objects $cell -filter "lib_pin_name == CLK"] clocks]
+    if {[llength $clock] != 1} continue
+    dict lappend entering [get_name $clock] [get_pins -of_objects $cell -filter "lib_pin_name == SCD"]
+}
+dict for {clock pins} $entering {
+    set others [get_clocks [lsearch -all -inline -not -exact {core_clk link_clk tx_clk ring_clk} $clock]]
+    # A hop that enters this clock from another keeps the crossings' bound
+    set_max_delay 7.14 -ignore_clock_latency -from $others -to $pins
+}
 
 source [file join [file dirname [info script]] board.sdc]
 

@@ -72,6 +72,45 @@ foreach flop $flops {
     }
 }
 
+# Start each chain on a flop of its scan input's own clock domain, the one
+# nearest the input pad. In the functional modes the input is timed against
+# that clock, so the first hop keeps a whole clock period and no crossing
+# bound, and there is room for the hold cells that shift needs on it.
+set heads {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set pad_pin [[$block findInst pad_rx_data_$chain] findITerm p2c]
+    set head_root ""
+    foreach iterm [[$pad_pin getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"
+            && [string match "sg13g2_sdfrbpq*" [[$inst getMaster] getName]]} {
+            set head_root [clock_root [$inst findITerm CLK]]
+            break
+        }
+    }
+    if {$head_root eq ""} {
+        error "scan: no flop captures the input of pad_rx_data_$chain"
+    }
+    lassign [$pad_pin getAvgXY] found pad_x pad_y
+    set nearest ""
+    foreach member [dict get $domains $head_root] {
+        lassign $member name x y
+        if {[dict exists $stage1 $name]} continue
+        set distance [expr {abs($x - $pad_x) + abs($y - $pad_y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+            set nearest [list $member $distance]
+        }
+    }
+    if {$nearest eq ""} {
+        error "scan: no flop of [lindex $head_root 0] can start chain $chain"
+    }
+    set head [lindex $nearest 0]
+    dict set heads $chain [list $head_root $head]
+    dict set domains $head_root [lsearch -all -inline -exact -not [dict get $domains $head_root] $head]
+    puts [format "scan: chain %d starts on %s, %.1f um from its pad" $chain [lindex $head 0] \
+        [expr {[lindex $nearest 1] / double($dbu)}]]
+}
+
 # Order the domains: the largest last, the others from west to east
 set largest ""
 dict for {root members} $domains {
@@ -185,11 +224,40 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set count 0
     set latches 0
     set entries {}
-    set chain_segments [lindex $segments $chain]
-    set remaining [llength $chain_segments]
+    set last_root ""
+    set last_flop ""
+    set chain_segments [linsert [lindex $segments $chain] 0 [dict get $heads $chain]]
+    lset chain_segments 0 1 [list [lindex $chain_segments 0 1]]
+    set changes 0
     foreach segment $chain_segments {
         lassign $segment root members
-        incr remaining -1
+
+        # Put a lockup latch behind the last flop of the domain before, open
+        # while the launching clock is low
+        if {$last_root ne "" && $root ne $last_root} {
+            set name scan_lockup_${chain}_$latches
+            set latch [odb::dbInst_create $block $latch_master $name]
+            set tie [odb::dbInst_create $block $tie_master ${name}_tie]
+            set output [odb::dbNet_create $block ${name}_q]
+            set high [odb::dbNet_create $block ${name}_reset]
+            [$latch findITerm D] connect $previous
+            [$latch findITerm GATE_N] connect [[$last_flop findITerm CLK] getNet]
+            [$latch findITerm RESET_B] connect $high
+            [$latch findITerm Q] connect $output
+            [$tie findITerm L_HI] connect $high
+            lassign [$last_flop getLocation] x y
+            foreach cell [list $latch $tie] {
+                $cell setLocation $x $y
+                $cell setPlacementStatus PLACED
+            }
+            set previous $output
+            lappend entries "lockup $name [lindex $last_root 0]"
+            incr latches
+        }
+        if {$root ne $last_root} {
+            incr changes
+        }
+
         set names [settle_end [sweep $members]]
         foreach name $names {
             set flop [$block findInst $name]
@@ -200,28 +268,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             lappend entries "flop $name [lindex $root 0]"
             incr count
         }
-        if {!$remaining} continue
-
-        # Put a lockup latch behind the last flop of the domain, open while
-        # the launching clock is low
-        set name scan_lockup_${chain}_$latches
-        set latch [odb::dbInst_create $block $latch_master $name]
-        set tie [odb::dbInst_create $block $tie_master ${name}_tie]
-        set output [odb::dbNet_create $block ${name}_q]
-        set high [odb::dbNet_create $block ${name}_reset]
-        [$latch findITerm D] connect $previous
-        [$latch findITerm GATE_N] connect [[$flop findITerm CLK] getNet]
-        [$latch findITerm RESET_B] connect $high
-        [$latch findITerm Q] connect $output
-        [$tie findITerm L_HI] connect $high
-        lassign [$flop getLocation] x y
-        foreach cell [list $latch $tie] {
-            $cell setLocation $x $y
-            $cell setPlacementStatus PLACED
-        }
-        set previous $output
-        lappend entries "lockup $name [lindex $root 0]"
-        incr latches
+        set last_root $root
+        set last_flop $flop
     }
 
     # Replace the tie cell on the scan output with the chain end
@@ -239,7 +287,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend listing [list $chain $entries]
     incr lockups $latches
     puts [format "scan: chain %d, %d flops, %d lockup latches, %d domains" \
-        $chain $count $latches [llength $chain_segments]]
+        $chain $count $latches $changes]
 }
 
 # List the chain order, and the flops left off with the register behind their reset
