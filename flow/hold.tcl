@@ -34,6 +34,9 @@ report_checks -path_delay min -group_path_count 10 -format end
 # 3 ns clock tree. Delay cells at the pad serve all 7,500 reset pins at once,
 # where repair would put them at the far ends of the reset tree and slow the
 # functional reset with them. In the functional modes rst_n is asynchronous.
+# The target of 0.5 ns leaves room for routing, which took 0.44 ns from the
+# removal slack of the output FIFO's read-side reset synchronizer, clocked
+# 2 ns late through the read-clock gate and mux.
 proc reset_hold_slack {} {
     set paths [find_timing_paths -from [get_ports rst_n] -path_delay min]
     if {![llength $paths]} {
@@ -48,7 +51,7 @@ if {$mode in {shift capture}} {
     set place [list [expr {$x / 1000.0}] [expr {$y / 1000.0 + 20.0}]]
     set before [reset_hold_slack]
     set added 0
-    while {[reset_hold_slack] < 0.1} {
+    while {[reset_hold_slack] < 0.5} {
         if {$added == 16} {
             error "hold: 16 delay cells on rst_n leave [reset_hold_slack] ns of hold"
         }
@@ -62,10 +65,128 @@ if {$mode in {shift capture}} {
         $before [reset_hold_slack] $added]
 }
 
+# Buffer the shared MBIST nets inside the pin channels
+# These nets reach the same BIST pin of several macros, spread along the
+# 700 um of a channel, and a driver outside the channel missed the macros'
+# slew limit of 0.6 ns by up to 0.45 ns on the routed wires. Each group of
+# up to eight pins of one net in one channel gets a buffer among them, and
+# the nets above are repaired. The buffers are not made dont_touch, because
+# hold repair then fails (RSZ-3009) where it puts a cell in front of one.
+proc sta_pin {iterm} {
+    set pin [sta::find_pin "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "hold: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return $pin
+}
+
+set dbu [$block getDbUnitsPerMicron]
+if {$mode eq "mbist"} {
+    set by_net {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "BLOCK"} continue
+        foreach iterm [$inst getITerms] {
+            set pin_name [[$iterm getMTerm] getName]
+            if {![$iterm isInputSignal] || ![string match "*_BIST_*" $pin_name] || [string match "*_CLK" $pin_name]} continue
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver eq "NULL" || [string match "sg13g2_tie*" [[[$driver getInst] getMaster] getName]]} continue
+            lassign [$iterm getAvgXY] found x y
+            dict lappend by_net [[$iterm getNet] getName] [list $x $y $iterm]
+        }
+    }
+    set added 0
+    dict for {net_name pins} $by_net {
+
+        # Split the pins into channels, then into runs of eight from west to east
+        set groups {}
+        set group {}
+        set last_y ""
+        foreach pin [lsort -integer -index 1 $pins] {
+            if {$last_y ne "" && [lindex $pin 1] - $last_y > 100 * $dbu} {
+                lappend groups $group
+                set group {}
+            }
+            lappend group $pin
+            set last_y [lindex $pin 1]
+        }
+        lappend groups $group
+        foreach channel $groups {
+            set channel [lsort -integer -index 0 $channel]
+            for {set first 0} {$first < [llength $channel]} {incr first 8} {
+                set run [lrange $channel $first [expr {$first + 7}]]
+                set sum_x 0
+                set sum_y 0
+                foreach pin $run {
+                    incr sum_x [lindex $pin 0]
+                    incr sum_y [lindex $pin 1]
+                }
+                set place [list [expr {$sum_x / double([llength $run] * $dbu)}] [expr {$sum_y / double([llength $run] * $dbu)}]]
+                set name bist_channel_$added
+                insert_buffer -buffer_cell sg13g2_buf_4 -location $place \
+                    -load_pins [lmap pin $run {sta_pin [lindex $pin 2]}] -buffer_name $name -net_name $name
+                incr added
+            }
+        }
+    }
+    puts "hold: $added channel buffers on [dict size $by_net] MBIST nets"
+    if {!$added} {
+        error "hold: no MBIST net found at the macro pins"
+    }
+    estimate_parasitics -placement
+    repair_design -slew_margin 20 -cap_margin 20
+    clear_keepouts hold
+    estimate_parasitics -placement
+}
+
 # Repair hold with setup kept
 repair_timing -hold -hold_margin 0.1
 global_connect
 clear_keepouts hold
+
+# Delay the BIST inputs of a late port further in capture
+# In the scan modes the output FIFO's read port is clocked 2 ns after its
+# write port, through the read-clock gate and mux, so the shared BIST nets
+# need more hold delay in front of that port than anywhere else. No mode of
+# the routing stage times these pins, and routing took 0.2 ns from them in
+# run 07, so each of them gets delay cells until it keeps 0.3 ns of hold.
+if {$mode eq "capture"} {
+    estimate_parasitics -placement
+    set late_pins {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "BLOCK"} continue
+        set port_a [get_property [sta_pin [$inst findITerm A_CLK]] arrival_max_rise]
+        set port_b [get_property [sta_pin [$inst findITerm B_CLK]] arrival_max_rise]
+        if {$port_b - $port_a < 0.5} continue
+        foreach iterm [$inst getITerms] {
+            set pin_name [[$iterm getMTerm] getName]
+            if {[$iterm isInputSignal] && [string match "B_BIST_*" $pin_name] && ![string match "*_CLK" $pin_name]} {
+                lappend late_pins $iterm
+            }
+        }
+    }
+    set delayed 0
+    for {set round 0} {$round < 4} {incr round} {
+        set short {}
+        foreach iterm $late_pins {
+            set pin [sta_pin $iterm]
+            if {[get_property $pin slack_min] < 0.3} {
+                dict lappend short [[$iterm getNet] getName] $pin
+            }
+        }
+        if {![dict size $short]} break
+        dict for {net_name pins} $short {
+            lassign [[sta::sta_to_db_pin [lindex $pins 0]] getAvgXY] found x y
+            set name bist_hold_$delayed
+            insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pins \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name $name
+            incr delayed
+        }
+        estimate_parasitics -placement
+    }
+    puts "hold: [llength $late_pins] BIST pins on late ports, $delayed delay cells in $round rounds"
+    global_connect
+    clear_keepouts hold
+}
 
 # Legalize the new cells
 detailed_placement
