@@ -140,11 +140,37 @@ so the paths that only ``mbist``, ``shift`` and ``capture`` time are not seen.
 alone, at both corners, with setup kept.
 
 The scan modes time every input against ``scan_clk`` at the pin, with no
-allowance for the 3 ns core clock tree. The scan inputs get hold cells from
-repair. The chip reset reaches all 7,500 reset pins through the test-mode
-muxes, so it gets delay cells at its pad instead, until its hold slack is
-0.1 ns. In the functional modes ``rst_n`` is asynchronous and meets a reset
-synchronizer, so the delay costs nothing there.
+allowance for the 3 ns clock tree, so each hop from a scan input into the
+first flop of its chain needs about 3 ns of hold cells. Every chain starts on
+a flop of the link clock domain, the one nearest its ``rx_data`` pad, so in
+the functional modes that hop is a link clock path with the whole 10 ns
+period and the hold cells fit. Only the hops that pass a lockup latch into
+another clock keep the crossings' bound of 7.14 ns. When the chains started
+on core clock flops, that bound left about 3 ns for the hop after the input
+link's 4 ns, and repair on the global routes took the hold cells out again.
+
+The chip reset reaches all 7,500 reset pins through the test-mode muxes, so
+it gets delay cells at its pad instead, until its hold and removal slack is
+0.5 ns. The margin is for the output FIFO's read-side reset synchronizer,
+which the scan modes clock 2 ns late through the read-clock gate and mux,
+and which lost 0.44 ns of removal slack to routing. In the functional modes
+``rst_n`` is asynchronous and meets a reset synchronizer, so the delay only
+uses part of its 7.14 ns bound there.
+
+The shared MBIST nets reach the same BIST pin of all nine macros, and their
+pins are spread along the 700 um of each pin channel. Before hold repair in
+``mbist``, every group of up to eight pins of one such net in one channel
+gets a ``sg13g2_buf_4`` among the pins, and the nets above are repaired.
+With the drivers at the channel mouths, the routed pins missed their slew
+limit of 0.6 ns by up to 0.45 ns. The buffers cannot be made ``dont_touch``,
+because hold repair then stops with RSZ-3009 where it puts a cell in front
+of one.
+
+In ``capture`` the output FIFO's read port is clocked 2 ns after its write
+port, so the shared nets need more hold delay in front of its ``B_BIST_*``
+pins than anywhere else, and no mode of the routing stage times these pins.
+After hold repair, each of them gets delay cells until it keeps 0.3 ns of
+hold. The ports are found by comparing the two clock pins of each macro.
 
 ``flow/report_tree_timing.tcl`` then times each mode and corner in a session
 of its own, as sign-off does.
@@ -162,12 +188,15 @@ netlist, as follows. The sign-off command lists them as needing a proof.
    * - Constraint
      - Modes
      - Why no such path can carry data
-   * - False path to every ``SCD`` pin
+   * - False path to every ``SCD`` pin, hold only in ``func`` and
+       ``mbist``
      - ``func``, ``mbist``, ``capture``
      - ``sg13g2_sdfrbpq_1`` takes ``SCD`` only while ``SCE`` is 1. Every
        ``SCE`` pin is driven from the ``scan_en`` pad through non-inverting
        buffers only (the scan stage connects them, and repair adds only
-       buffers), and these modes hold ``scan_en`` at 0.
+       buffers), and these modes hold ``scan_en`` at 0. In ``func`` and
+       ``mbist`` the setup of these pins stays timed, so that a hop between
+       two clocks keeps its bound.
    * - False path to every ``D`` pin of a scan flop
      - ``shift``
      - The same cell takes ``D`` only while ``SCE`` is 0, and shift holds
