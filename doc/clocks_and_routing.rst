@@ -140,22 +140,23 @@ so the paths that only ``mbist``, ``shift`` and ``capture`` time are not seen.
 alone, at both corners, with setup kept.
 
 The scan modes time every input against ``scan_clk`` at the pin, with no
-allowance for the 3 ns clock tree, so each hop from a scan input into the
-first flop of its chain needs about 3 ns of hold cells. Every chain starts on
-a flop of the link clock domain, the one nearest its ``rx_data`` pad, so in
-the functional modes that hop is a link clock path with the whole 10 ns
-period and the hold cells fit. Only the hops that pass a lockup latch into
-another clock keep the crossings' bound of 7.14 ns. When the chains started
-on core clock flops, that bound left about 3 ns for the hop after the input
-link's 4 ns, and repair on the global routes took the hold cells out again.
+allowance for the 3 ns clock tree. Each hop from a scan input into the first
+flop of its chain therefore needs about 3 ns of hold cells. Every chain
+starts on the flop of the link clock domain nearest its ``rx_data`` pad (a
+receiver flop). In the functional modes that hop is then a link clock path
+with the whole 10 ns period, and the hold cells fit. Only the hops that pass
+a lockup latch into another clock keep the crossings' bound of 7.14 ns. When
+the chains started on core clock flops, that bound left about 3 ns for the
+hop after the input link's 4 ns, and repair on the global routes took the
+hold cells out again.
 
-The chip reset reaches all 7,500 reset pins through the test-mode muxes, so
-it gets delay cells at its pad instead, until its hold and removal slack is
-0.5 ns. The margin is for the output FIFO's read-side reset synchronizer,
-which the scan modes clock 2 ns late through the read-clock gate and mux,
-and which lost 0.44 ns of removal slack to routing. In the functional modes
-``rst_n`` is asynchronous and meets a reset synchronizer, so the delay only
-uses part of its 7.14 ns bound there.
+The chip reset reaches all 7,500 reset pins through the test-mode muxes. It
+gets delay cells at its pad instead of hold cells at the far ends, until its
+hold and removal slack is 0.5 ns. The margin is for the output FIFO's
+read-side reset synchronizer, which the scan modes clock 2 ns late through
+the read-clock gate and mux, and which lost 0.44 ns of removal slack to
+routing. In the functional modes ``rst_n`` is asynchronous and meets a reset
+synchronizer, and the delay only uses part of its 7.14 ns bound.
 
 The shared MBIST nets reach the same BIST pin of all nine macros, and their
 pins are spread along the 700 um of each pin channel. Before hold repair in
@@ -167,10 +168,11 @@ because hold repair then stops with RSZ-3009 where it puts a cell in front
 of one.
 
 In ``capture`` the output FIFO's read port is clocked 2 ns after its write
-port, so the shared nets need more hold delay in front of its ``B_BIST_*``
-pins than anywhere else, and no mode of the routing stage times these pins.
-After hold repair, each of them gets delay cells until it keeps 0.3 ns of
-hold. The ports are found by comparing the two clock pins of each macro.
+port. The shared nets therefore need more hold delay in front of its
+``B_BIST_*`` pins than anywhere else, and no mode of the routing stage times
+these pins. After hold repair each of them gets delay cells until it keeps
+0.3 ns of hold. The late port is found by comparing the two clock pins of
+each macro.
 
 ``flow/report_tree_timing.tcl`` then times each mode and corner in a session
 of its own, as sign-off does.
