@@ -115,6 +115,167 @@ foreach blockage $blockages {
 }
 puts "cts: removed [llength $blockages] channel blockages"
 
+# Pin channels of the bank pairs, and the one below the output FIFO
+proc channel_boxes {} {
+    set block [ord::get_db_block]
+    set banks {}
+    set others {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "BLOCK"} continue
+        if {[string match "core.bank*" [$inst getName]]} {
+            lappend banks [list [[$inst getBBox] yMin] $inst]
+        } else {
+            lappend others $inst
+        }
+    }
+    set boxes {}
+    foreach {lower upper} [lmap entry [lsort -integer -index 0 $banks] {lindex $entry 1}] {
+        lappend boxes [list [[$lower getBBox] xMin] [[$lower getBBox] yMax] \
+            [[$upper getBBox] xMax] [[$upper getBBox] yMin] [list $lower $upper]]
+    }
+    foreach inst $others {
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [expr {[$box yMin] - round(60.0 * $::dbu)}] [$box xMax] [$box yMin] [list $inst]]
+    }
+    return $boxes
+}
+
+# A cell may stand in a channel if it is a buffer, delay, tie, fill, decap
+# or diode cell, carries only clock and supply nets, or connects to the
+# channel's own macros
+proc channel_cell {inst macros} {
+    if {[regexp {^sg13g2_(buf|dlygate|tie|fill|decap|antennanp)} [[$inst getMaster] getName]]} {
+        return 1
+    }
+    set clock_only 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+        set clock_only 0
+        foreach other [$net getITerms] {
+            if {[$other getInst] in $macros} {
+                return 1
+            }
+        }
+    }
+    return $clock_only
+}
+
+# Legalize, then move any logic that the legalizer put in a channel out of it
+# The second legalization holds the channel cells in place and blocks the
+# channels, so that the moved cells settle outside.
+proc legalize_outside_channels {stage} {
+    set block [ord::get_db_block]
+    clear_keepouts $stage
+    detailed_placement
+    set held {}
+    set intruders {}
+    foreach box [channel_boxes] {
+        lassign $box x0 y0 x1 y1 macros
+        foreach inst [$block getInsts] {
+            if {[$inst isFixed] || ![[$inst getMaster] isCore]} continue
+            set cell [$inst getBBox]
+            if {[$cell xMax] <= $x0 || [$cell xMin] >= $x1 || [$cell yMax] <= $y0 || [$cell yMin] >= $y1} continue
+            if {[channel_cell $inst $macros]} {
+                lappend held $inst
+            } else {
+                lappend intruders [$inst getName]
+            }
+        }
+    }
+    puts "$stage: [llength $intruders] logic cells in the pin channels after legalization"
+    if {![llength $intruders]} {
+        return
+    }
+    foreach inst $held {
+        $inst setPlacementStatus FIRM
+    }
+    set blockages [lmap box [channel_boxes] {odb::dbBlockage_create $block {*}[lrange $box 0 3]}]
+    clear_keepouts $stage
+    detailed_placement
+    foreach blockage $blockages {
+        odb::dbBlockage_destroy $blockage
+    }
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Cut the rows whose n-well would face an SRAM's n-well
+# The SRAM draws n-well 0.225 um beyond its pin edge, and a row's cells draw
+# it 0.39 um beyond the row's VDD edge. NW.b1 asks 1.8 um between the two,
+# so a row whose VDD edge faces the pin edge closer than 2.415 um is cut
+# along the macro and its 5 um side halo. Cells standing there, the fixed
+# capture flops too, are legalized into the rows beside it and fixed again.
+set well_reach [expr {round((1.8 + 0.225 + 0.39) * $dbu)}]
+set side_halo [expr {round(5.0 * $dbu)}]
+set cut_cells {}
+foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getType] ne "BLOCK"} continue
+    set box [$macro getBBox]
+    set x0 [expr {[$box xMin] - $side_halo}]
+    set x1 [expr {[$box xMax] + $side_halo}]
+    foreach row [$block getRows] {
+        set area [$row getBBox]
+        if {[$area xMax] <= $x0 || [$area xMin] >= $x1} continue
+        if {[$macro getOrient] eq "R0"} {
+            set gap [expr {[$box yMin] - [$area yMax]}]
+            set facing [expr {[$row getOrient] eq "R0"}]
+        } else {
+            set gap [expr {[$area yMin] - [$box yMax]}]
+            set facing [expr {[$row getOrient] eq "MX"}]
+        }
+        if {!$facing || $gap < 0 || $gap >= $well_reach} continue
+
+        # Keep the parts of the row west and east of the cut
+        set site [$row getSite]
+        set step [$row getSpacing]
+        lassign [$row getOrigin] origin_x origin_y
+        set name [$row getName]
+        set orient [$row getOrient]
+        set west_sites [expr {($x0 - $origin_x) / $step}]
+        set east_start [expr {$origin_x + (($x1 - $origin_x + $step - 1) / $step) * $step}]
+        set east_sites [expr {([$area xMax] - $east_start) / $step}]
+        foreach inst [$block getInsts] {
+            set cell [$inst getBBox]
+            if {[$cell yMin] != [$area yMin] || [$cell xMax] <= $x0 || [$cell xMin] >= $x1} continue
+            lappend cut_cells [list $inst [$inst getPlacementStatus]]
+        }
+        odb::dbRow_destroy $row
+        if {$west_sites > 0} {
+            odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $west_sites $step
+        }
+        if {$east_sites > 0} {
+            odb::dbRow_create $block ${name}_east $site $east_start $origin_y $orient HORIZONTAL $east_sites $step
+        }
+        puts [format "cts: cut %s under %s from %.2f to %.2f um, %d cells to move" $name [$macro getName] \
+            [microns $x0] [microns $x1] [llength $cut_cells]]
+    }
+}
+
+# Legalize the cells of the cut rows alone, and fix them again
+if {[llength $cut_cells]} {
+    set moving [lmap entry $cut_cells {lindex $entry 0}]
+    set held {}
+    foreach inst [$block getInsts] {
+        if {![$inst isFixed] && [[$inst getMaster] isCore] && $inst ni $moving} {
+            $inst setPlacementStatus FIRM
+            lappend held $inst
+        }
+    }
+    foreach inst $moving {
+        $inst setPlacementStatus PLACED
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    foreach entry $cut_cells {
+        lassign $entry inst status
+        $inst setPlacementStatus $status
+    }
+}
+
 # Core clock trunk
 # It runs north from the pad to the pin channel nearest the core's middle,
 # then east through that channel to its east mouth. The tree builder moves
@@ -209,6 +370,27 @@ foreach inst [$block getInsts] {
 }
 puts "cts: detached [llength $macro_ports] SRAM clock ports"
 
+# Put the clock gates of a clock mux beside it
+# The gates stood where their enable logic pulled them, up to 480 um from the
+# read-clock mux, and the gate's weak output took 0.9 ns over that wire.
+foreach mux [$block getInsts] {
+    if {![string match "*clock_mux.mux" [$mux getName]]} continue
+    lassign [$mux getLocation] mux_x mux_y
+    set offset 0
+    foreach pin {A0 A1} {
+        set net [[$mux findITerm $pin] getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            set gate [$iterm getInst]
+            if {![$iterm isOutputSignal] || [[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
+            set offset [expr {$offset + [[$gate getMaster] getWidth]}]
+            lassign [pin_place [$gate findITerm GCLK]] x y
+            $gate setLocation [expr {$mux_x - $offset}] $mux_y
+            puts [format "cts: %s moved beside %s from (%.0f %.0f)" [$gate getName] [$mux getName] $x $y]
+        }
+    }
+}
+
 # Clock nets that get a tree
 set tree_nets [list $core_tap $link_tap $receiver_tap]
 foreach inst [$block getInsts] {
@@ -298,7 +480,8 @@ for {set round 0} {$round < 4} {incr round} {
         $driver swapMaster [[ord::get_db] findMaster $half]
         for {set first 8} {$first < [llength $loads]} {incr first 8} {
             set group [lrange $loads $first [expr {$first + 7}]]
-            set name "[$driver getName]_split_$first"
+            # Escaped brackets in a new name do not survive the SPEF round trip
+            set name "[regsub -all {[][\\]} [$driver getName] _]_split_$first"
             set copy [odb::dbInst_create $block [$driver getMaster] $name]
             set group_net [odb::dbNet_create $block $name]
             $group_net setSigType CLOCK
@@ -323,7 +506,7 @@ if {$copies} {
 global_connect
 
 # Legalize the trees and the trunks
-detailed_placement
+legalize_outside_channels cts
 check_placement -verbose
 foreach mode {func mbist} {
     set_mode $mode
@@ -401,7 +584,7 @@ foreach inst [$block getInsts] {
 set receiver_start [lindex $trunk_buffers end-1]
 delay_branch [$receiver_start findITerm A] [clock_sinks [$block findNet $receiver_tap]] \
     [mean_arrival [clock_sinks [$block findNet $link_tap]]]
-detailed_placement
+legalize_outside_channels cts
 check_placement -verbose
 
 # Keep repair off the trunks, once their supplies are connected
@@ -489,10 +672,9 @@ foreach inst [$block getInsts] {
         -location [list [expr {$core_east - 10.0}] $y] -buffer_name [$inst getName]_hold -net_name [$inst getName]_hold
 }
 global_connect
-clear_keepouts cts
 
 # Legalize the repair buffers
-detailed_placement
+legalize_outside_channels cts
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
