@@ -20,6 +20,97 @@ set dbu [$block getDbUnitsPerMicron]
 set_false_path -to [get_ports {tx_data* tx_valid}]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 
+# Pin channels of the bank pairs, and the one below the output FIFO
+proc channel_boxes {} {
+    set block [ord::get_db_block]
+    set banks {}
+    set others {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "BLOCK"} continue
+        if {[string match "core.bank*" [$inst getName]]} {
+            lappend banks [list [[$inst getBBox] yMin] $inst]
+        } else {
+            lappend others $inst
+        }
+    }
+    set boxes {}
+    foreach {lower upper} [lmap entry [lsort -integer -index 0 $banks] {lindex $entry 1}] {
+        lappend boxes [list [[$lower getBBox] xMin] [[$lower getBBox] yMax] \
+            [[$upper getBBox] xMax] [[$upper getBBox] yMin] [list $lower $upper]]
+    }
+    foreach inst $others {
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [expr {[$box yMin] - round(60.0 * [[ord::get_db_block] getDbUnitsPerMicron])}] [$box xMax] [$box yMin] [list $inst]]
+    }
+    return $boxes
+}
+
+# A cell may stand in a channel if it is a buffer, delay, tie, fill, decap
+# or diode cell, carries only clock and supply nets, or connects to the
+# channel's own macros
+proc channel_cell {inst macros} {
+    if {[regexp {^sg13g2_(buf|dlygate|tie|fill|decap|antennanp)} [[$inst getMaster] getName]]} {
+        return 1
+    }
+    set clock_only 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+        set clock_only 0
+        foreach other [$net getITerms] {
+            if {[$other getInst] in $macros} {
+                return 1
+            }
+        }
+    }
+    return $clock_only
+}
+
+# Legalize, then move any logic that the legalizer put in a channel out of it
+# The second legalization holds the channel cells in place and blocks the
+# channels, so that the moved cells settle outside.
+proc legalize_outside_channels {stage} {
+    set block [ord::get_db_block]
+    clear_keepouts $stage
+    detailed_placement
+    set held {}
+    set intruders {}
+    foreach box [channel_boxes] {
+        lassign $box x0 y0 x1 y1 macros
+        foreach inst [$block getInsts] {
+            if {[$inst isFixed] || ![[$inst getMaster] isCore]} continue
+            set cell [$inst getBBox]
+            if {[$cell xMax] <= $x0 || [$cell xMin] >= $x1 || [$cell yMax] <= $y0 || [$cell yMin] >= $y1} continue
+            if {[channel_cell $inst $macros]} {
+                lappend held $inst
+            } else {
+                lappend intruders [$inst getName]
+            }
+        }
+    }
+    puts "$stage: [llength $intruders] logic cells in the pin channels after legalization"
+    if {![llength $intruders]} {
+        return
+    }
+    foreach inst $held {
+        $inst setPlacementStatus FIRM
+    }
+    set blockages [lmap box [channel_boxes] {odb::dbBlockage_create $block {*}[lrange $box 0 3]}]
+    clear_keepouts $stage
+    detailed_placement
+    foreach blockage $blockages {
+        odb::dbBlockage_destroy $blockage
+    }
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Take out the logic that hold repair put in the channels
+legalize_outside_channels route
+check_placement -verbose
+
+
 # Put a diode in the rows beside a pin, toward the core side of a macro edge
 proc add_diode {iterm name} {
     set block [ord::get_db_block]
@@ -88,7 +179,7 @@ puts "route: $diodes diodes on the clock trunks and pad inputs"
 
 # Legalize the diodes
 global_connect
-detailed_placement
+legalize_outside_channels route
 check_placement -verbose
 
 # Route signals and clocks on Metal2 to Metal5
@@ -111,13 +202,13 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 repair_design
 global_route -start_incremental
-detailed_placement
+legalize_outside_channels route
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.1
 global_route -start_incremental
-detailed_placement
+legalize_outside_channels route
 global_route -end_incremental -congestion_report_file $reports/6_groute_congestion.rpt
 global_connect
 check_placement -verbose
