@@ -370,27 +370,6 @@ foreach inst [$block getInsts] {
 }
 puts "cts: detached [llength $macro_ports] SRAM clock ports"
 
-# Put the clock gates of a clock mux beside it
-# The gates stood where their enable logic pulled them, up to 480 um from the
-# read-clock mux, and the gate's weak output took 0.9 ns over that wire.
-foreach mux [$block getInsts] {
-    if {![string match "*clock_mux.mux" [$mux getName]]} continue
-    lassign [$mux getLocation] mux_x mux_y
-    set offset 0
-    foreach pin {A0 A1} {
-        set net [[$mux findITerm $pin] getNet]
-        if {$net eq "NULL"} continue
-        foreach iterm [$net getITerms] {
-            set gate [$iterm getInst]
-            if {![$iterm isOutputSignal] || [[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
-            set offset [expr {$offset + [[$gate getMaster] getWidth]}]
-            lassign [pin_place [$gate findITerm GCLK]] x y
-            $gate setLocation [expr {$mux_x - $offset}] $mux_y
-            puts [format "cts: %s moved beside %s from (%.0f %.0f)" [$gate getName] [$mux getName] $x $y]
-        }
-    }
-}
-
 # Clock nets that get a tree
 set tree_nets [list $core_tap $link_tap $receiver_tap]
 foreach inst [$block getInsts] {
@@ -422,6 +401,30 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] \
     -distance_between_buffers 400 \
     -repair_clock_nets \
     -apply_ndr none
+
+# Put the clock gates of a clock mux beside it
+# The gates stood where their enable logic pulled them, up to 480 um from the
+# read-clock mux, and the gate's weak output took 0.9 ns over that wire.
+# The tree builder moves the mux, as the driver of a tree's root net, to the
+# centre of its sinks, so the gates follow it only once the tree is built. The
+# tree's own buffers then drive the longer wire to the gates' clock pins.
+foreach mux [$block getInsts] {
+    if {![string match "*clock_mux.mux" [$mux getName]]} continue
+    lassign [$mux getLocation] mux_x mux_y
+    set offset 0
+    foreach pin {A0 A1} {
+        set net [[$mux findITerm $pin] getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            set gate [$iterm getInst]
+            if {![$iterm isOutputSignal] || [[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
+            set offset [expr {$offset + [[$gate getMaster] getWidth]}]
+            lassign [pin_place [$gate findITerm GCLK]] x y
+            $gate setLocation [expr {$mux_x - $offset}] $mux_y
+            puts [format "cts: %s moved beside %s from (%.0f %.0f)" [$gate getName] [$mux getName] $x $y]
+        }
+    }
+}
 
 # Hang each SRAM port on a copy of its capture flop's leaf buffer
 foreach entry $macro_ports {
