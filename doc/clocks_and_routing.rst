@@ -93,6 +93,33 @@ mean clock arrival of each gated branch is compared with that of the ungated
 core registers, and ``sg13g2_buf_4`` cells are put in front of the gate's
 clock pin until the two agree within 75 ps.
 
+The split buffers and their nets are named after the driver with its brackets
+replaced by underscores. With the escaped brackets kept, the routed SPEF
+named these nets in a form that the timer did not find again, so the sorter
+branches and the ring tree were timed without their wires.
+
+Balancing on the routed tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On placement estimates the tree meets 0.6 ns of skew, but the routed wires
+differ. In run 07 the latest pins were the registers under one north branch
+and the capture flops of ``bank[4]``, whose branch nets cross the macros on
+Metal5 (up to 0.25 ns of wire delay a net), and the earliest were sorter
+registers behind their clock gates. The ECO stage therefore balances the core
+clock on the extracted wires, before its timing repair:
+
+#. Every register clock pin with an edge slower than 0.22 ns at the slow
+   corner (about 150 ps at the typical corner) gets a ``sg13g2_buf_4`` beside
+   it.
+#. Every core clock pin earlier than 0.5 ns before the latest is delayed. A
+   gated branch gets up to four ``sg13g2_buf_4`` cells in front of its clock
+   gate, as long as its latest pin stays below the latest of the tree. Other
+   early pins get one buffer for each net that drives them, at their centre,
+   in up to three rounds.
+
+The new nets are routed with the rest of the ECO's changes. The stage prints
+the core clock's range before and after, as the project's check counts it.
+
 Link and ring clocks
 --------------------
 
@@ -104,11 +131,21 @@ channel between ``bank[6]`` and ``bank[7]``. The forwarded ``tx_clk`` is
 driven from the east tree, next to the ``tx_data`` registers.
 
 Both link ports are timed against the forwarded clock at the pin, and
-sign-off holds the port registers of one clock within 300 ps of their mean.
-The receiver's branch is therefore delayed by buffers in front of its trunk
-until its registers' mean arrival matches the transmitter's. The output
-FIFO's read side is clocked through the read-clock gate and mux and arrives
-later, which only helps the hold of its paths to the transmitter.
+sign-off holds the port registers of a clock within 0.5 ns of the mean
+arrival of all its registers, the output FIFO's read side included. The
+receiver's branch is delayed by buffers in front of its trunk until its
+registers' mean arrival matches the transmitter's. The read side is clocked
+through the read-clock gate and mux and arrives later, so it pulls the mean
+away from the port registers.
+
+The tree builder moves the read-clock mux to the centre of the read side's
+registers, since it drives the root of their tree, but leaves the two clock
+gates in front of it where placement put them. In run 07 they stood 480 um
+from the mux, and the gate's output took 0.92 ns over that wire at the slow
+corner. The tree stage therefore moves both gates next to the mux once the
+tree is built. In the scan modes the read side is clocked from ``core_clk``
+through the link clock mux, the link trunk, the gate and the mux, and it was
+2.2 ns later than the mean of all scan flops against a limit of 1.5 ns.
 
 Every ``tx_data`` and ``tx_valid`` output has a ``sg13g2_dlygate4sd3_1`` in
 front of its pad. Timed one corner at a time, these outputs missed hold
@@ -194,6 +231,11 @@ The SRAM abstract has no antenna values, so before global routing a
 gate that a macro output drives. The trunk buffers' inputs and the loads of
 pad input nets with up to eight loads get a diode as well, because these
 nets run up to 300 um on one layer into a single gate.
+
+Every legalization in the routing stage keeps logic out of the SRAM pin
+channels, as described in "Floorplan and power grid", section "Channel
+contents". The first one, before the diodes, moves the cells that hold
+repair in the tree stage has put there.
 
 After global routing, the design is repaired again on the global routes
 (slew, capacitance and fanout, then setup with a margin of 0.05 ns and hold

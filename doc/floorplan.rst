@@ -195,6 +195,27 @@ macro is 5 um on its sides and 2 um on its pin and back edges, where no rows
 are made. The clock tree stage must remove the channel blockages before hold
 repair, so that the hold buffers can go next to the macro inputs.
 
+Without the blockages the legalizer treats the free channel sites as the
+nearest room for any cell that repair has grown or added nearby, and run 07
+ended with 23 logic gates in the channels. The tree, routing and ECO stages
+therefore check the channels after every legalization. A cell may stay in a
+channel if it is a buffer, delay, tie, decap, fill or diode cell, if it carries
+only clock and supply nets, or if it connects to one of the channel's macros,
+as ``make check_floorplan`` allows. Any other cell is moved out beside the
+channel, and the design is legalized again with the channel cells held in
+place and the channels blocked. Each stage prints how many cells it found.
+
+The SRAM draws n-well 0.225 um beyond its pin edge, and a standard cell draws
+it 0.39 um beyond the VDD edge of its row. NW.b1 asks 1.8 um between n-wells
+on different nets, so a row whose VDD edge faces a pin edge within 2.415 um
+breaks the rule along the whole macro. Which rows do so depends on the row
+parity at each channel, and in this floorplan it is only the row under
+``bank[5]`` (R0 rows have VDD on top). The tree stage cuts such a row along
+the macro and its 5 um side halos, legalizes the capture flops that stood in
+it into the rows beside it, and fixes them again. A 3 um halo on every pin
+edge also cleared the rule, but it took a row from every channel and the
+legalizer then failed in one of them.
+
 Placement
 ---------
 
