@@ -14,6 +14,92 @@ read_spef $build/6_route_func_slow.spef
 report_worst_slack -max -digits 3
 report_tns -digits 3
 
+# Pin channels of the bank pairs, and the one below the output FIFO
+proc channel_boxes {} {
+    set block [ord::get_db_block]
+    set banks {}
+    set others {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "BLOCK"} continue
+        if {[string match "core.bank*" [$inst getName]]} {
+            lappend banks [list [[$inst getBBox] yMin] $inst]
+        } else {
+            lappend others $inst
+        }
+    }
+    set boxes {}
+    foreach {lower upper} [lmap entry [lsort -integer -index 0 $banks] {lindex $entry 1}] {
+        lappend boxes [list [[$lower getBBox] xMin] [[$lower getBBox] yMax] \
+            [[$upper getBBox] xMax] [[$upper getBBox] yMin] [list $lower $upper]]
+    }
+    foreach inst $others {
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [expr {[$box yMin] - round(60.0 * [[ord::get_db_block] getDbUnitsPerMicron])}] [$box xMax] [$box yMin] [list $inst]]
+    }
+    return $boxes
+}
+
+# A cell may stand in a channel if it is a buffer, delay, tie, fill, decap
+# or diode cell, carries only clock and supply nets, or connects to the
+# channel's own macros
+proc channel_cell {inst macros} {
+    if {[regexp {^sg13g2_(buf|dlygate|tie|fill|decap|antennanp)} [[$inst getMaster] getName]]} {
+        return 1
+    }
+    set clock_only 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+        set clock_only 0
+        foreach other [$net getITerms] {
+            if {[$other getInst] in $macros} {
+                return 1
+            }
+        }
+    }
+    return $clock_only
+}
+
+# Legalize, then move any logic that the legalizer put in a channel out of it
+# The second legalization holds the channel cells in place and blocks the
+# channels, so that the moved cells settle outside.
+proc legalize_outside_channels {stage} {
+    set block [ord::get_db_block]
+    clear_keepouts $stage
+    detailed_placement
+    set held {}
+    set intruders {}
+    foreach box [channel_boxes] {
+        lassign $box x0 y0 x1 y1 macros
+        foreach inst [$block getInsts] {
+            if {[$inst isFixed] || ![[$inst getMaster] isCore]} continue
+            set cell [$inst getBBox]
+            if {[$cell xMax] <= $x0 || [$cell xMin] >= $x1 || [$cell yMax] <= $y0 || [$cell yMin] >= $y1} continue
+            if {[channel_cell $inst $macros]} {
+                lappend held $inst
+            } else {
+                lappend intruders [$inst getName]
+            }
+        }
+    }
+    puts "$stage: [llength $intruders] logic cells in the pin channels after legalization"
+    if {![llength $intruders]} {
+        return
+    }
+    foreach inst $held {
+        $inst setPlacementStatus FIRM
+    }
+    set blockages [lmap box [channel_boxes] {odb::dbBlockage_create $block {*}[lrange $box 0 3]}]
+    clear_keepouts $stage
+    detailed_placement
+    foreach blockage $blockages {
+        odb::dbBlockage_destroy $blockage
+    }
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 # Note each cell's master and place, to find what repair changes
 proc cell_state {inst} {
     return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -154,7 +240,7 @@ report_core_clock balanced
 # Hold is left to the reports, since this session holds the slow corner only.
 repair_timing -setup -setup_margin 0.03 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 global_connect
-detailed_placement
+legalize_outside_channels eco
 check_placement -verbose
 
 # Unroute every net of a new, resized or moved cell, and route them again
