@@ -33,12 +33,15 @@ step() {
 step function signoff run signoff/lielupe_sbe.toml -j "$threads" \
     --only lock,design,bench,coverage,mutants --out "$signoff_out/ci-function"
 
-# Build through global placement, with its constraint checks in func and mbist
-step gplace make gplace BUILD="$build" THREADS="$threads"
+# Build through placement with the scan chains, with the constraint checks of
+# global placement in func and mbist
+step place make gplace place BUILD="$build" THREADS="$threads"
 
 # Hold the constraints to the specification on the placed database
+# The scan hop bounds match paths only once the chains are stitched, so the
+# early run reads the database after the scan stage.
 step early signoff run signoff/lielupe_sbe.toml -j "$threads" \
-    --early "$build/4_gplace.odb" --out "$signoff_out/ci-early"
+    --early "$build/4_place.odb" --out "$signoff_out/ci-early"
 
 # Check the floorplan and scan targets, and that the check rejects a bad floorplan
 step check_floorplan make check_floorplan BUILD="$build" THREADS="$threads"
