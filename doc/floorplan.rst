@@ -270,7 +270,8 @@ The stage writes the order of every chain to ``reports/scan_chains.txt``.
 
 Every flop belongs to the clock domain of the cell at the root of its clock
 net. In shift mode every domain runs from ``core_clk``, but each has its own
-tree, so the chains change domain only through a lockup latch.
+tree, so the chains change domain only through a lockup latch. The figures
+below are from the build of commit 57bde90.
 
 .. list-table::
    :header-rows: 1
@@ -280,7 +281,7 @@ tree, so the chains change domain only through a lockup latch.
      - Scan flops
    * - ``pad_core_clk``
      - ``core_clk``
-     - 5,789
+     - 5,640
    * - ``core.sorter.array[0].sort.array_gate.gate``
      - ``core_clk`` behind the sort array's clock gate
      - 544
@@ -289,22 +290,28 @@ tree, so the chains change domain only through a lockup latch.
      - 544
    * - ``core.clock_reset.link_clock_mux.mux``
      - link clock
-     - 317
+     - 311 and the 8 chain heads
    * - ``core.clock_reset.read_clock_mux.mux``
      - output FIFO read clock
-     - 172
+     - 178
    * - ``core.clock_reset.ring_clock_mux.mux``
      - ring clock
      - 98
 
-The stage lays the domains end to end, the smaller ones from west to east and
-the core clock last, and cuts the sequence into eight equal parts. A domain
-that falls into several chains is shared out in bands from south to north.
-Within a chain, each domain's flops are taken in 40 um columns from west to
-east, up one column and down the next. This gives five domain changes in all,
-one in chain 0 (from one sort array to the other) and four in chain 1 (sort
-array, link, ring, FIFO read, core). Chains 2 to 7 hold only ``core_clk``
-flops.
+Each chain starts on a flop of the link domain, the one nearest its
+``rx_data[i]`` pad among the receiver's capture and FIFO entry flops. The
+scan-in hop is then a link clock path in functional mode, with the input
+link's 10 ns period, and has room for the hold delay that shift mode needs.
+A first flop in the core domain would have to meet the crossing bound of one
+core period from the same pin.
+
+After the heads are taken, the stage lays the domains end to end, the smaller
+ones from west to east and the core clock last, and cuts the sequence into
+eight equal parts. A domain that falls into several chains is shared out in
+bands from south to north. Within a chain, each domain's flops are taken in
+40 um columns from west to east, up one column and down the next. Every chain
+therefore changes domain at least once, from its link-domain head, and chains
+0 and 1 also pass through the other small domains.
 
 At each domain change an ``sg13g2_dllrq_1`` latch (``scan_lockup_<chain>_<n>``)
 stands between the last flop of one domain and the first of the next. Its
@@ -326,35 +333,38 @@ stage moves such a flop away from the end of its segment.
      - Lockup latches
    * - 0
      - ``rx_data[0]``, ``tx_data[0]``
-     - 933
-     - 1
+     - 916
+     - 2
    * - 1
      - ``rx_data[1]``, ``tx_data[1]``
-     - 933
+     - 916
      - 4
-   * - 2 to 7
+   * - 2
+     - ``rx_data[2]``, ``tx_data[2]``
+     - 916
+     - 1
+   * - 3 to 7
      - ``rx_data[i]``, ``tx_data[i]``
-     - 933 each
-     - 0
+     - 915 each
+     - 1 each
 
 Flops left off the chains
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Eight flops stay off the chains, with their scan input still parked on their
-own output: both stages of ``datapath_reset_sync``, ``fifo_core_reset_sync``,
-``link_reset_sync`` and ``ring_core_reset_sync`` in ``core.clock_reset``. Test
-mode bypasses only the outputs of these reset synchronizers. Their own flops
-are reset by the chip reset gated with a soft-reset request flop
-(``datapath_request_reg``, ``fifo_request_reg``, ``link_request_reg``,
+Four flops stay off the chains, with their scan input still parked on their
+own output: both stages of ``datapath_reset_sync`` and
+``ring_core_reset_sync`` in ``core.clock_reset``. Test mode bypasses only the
+outputs of these reset synchronizers. Their own flops are reset by the chip
+reset gated with a soft-reset request flop (``datapath_request_reg``,
 ``handshake_request_reg``), and that flop is itself on a chain. Every 1 that
 shifts through it would clear the synchronizer in the middle of its chain.
-Stitched in, they made chains 1 and 6 fail the shift simulation with 114 and
+Stitched in, such flops made two chains fail the shift simulation with 114 and
 247 mismatches of 600 bits.
 
 The stage finds these flops by tracing the fan-in of every reset pin with the
 shift-mode case analysis (``constraints/shift.sdc``), so it needs no list of
 names. If the reset synchronizers take ``rst_n`` on their own flops in test
-mode, the eight flops are stitched with no change to the script. Until then
+mode, the four flops are stitched with no change to the script. Until then
 scan can neither load nor observe them.
 
 Shift simulation

@@ -72,13 +72,17 @@ proc ring_side {net layer south} {
     return $found
 }
 
+# A strap of the other net counts as blocking within the layer's spacing rule
+# too (TM1.b asks 1.64 um), so the search checks a box widened by 2 um.
 proc blocked {net layer x0 y0 x1 y1} {
+    set margin [expr {round(2.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
     foreach other [[ord::get_db_block] getNets] {
         if {![$other isSpecial] || [$other getName] eq $net} continue
         foreach swire [$other getSWires] {
             foreach box [$swire getWires] {
                 if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
-                if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+                if {[$box xMin] < $x1 + $margin && $x0 - $margin < [$box xMax] &&
+                    [$box yMin] < $y1 + $margin && $y0 - $margin < [$box yMax]} {
                     return 1
                 }
             }

@@ -112,9 +112,9 @@ reason = "the output FIFO's BIST port is used only in MBIST, when its read side 
 [[crossing]]
 scheme = "static"
 modes = ["mbist"]
-from = ["core.clock_reset.fifo_read_reset_sync.stage2_reg", "core.link_tx.abort_pending_reg", "core.out_fifo.queue_count[*]_reg", "core.out_fifo.queue[*]_reg", "core.out_fifo.queue_head[*]_reg"]
+from = ["core.clock_reset.fifo_read_reset_sync.stage2_reg", "core.clock_reset.read_chip_reset_sync.stage2_reg", "core.link_tx.abort_pending_reg", "core.out_fifo.queue_count[*]_reg", "core.out_fifo.queue[*]_reg", "core.out_fifo.queue_head[*]_reg"]
 to = ["core.link_tx.tx_data[*]_reg", "core.link_tx.tx_valid_reg"]
-reason = "MBIST holds the link domain in reset for the whole test, so the transmitter takes nothing from the FIFO read side while that side runs on the core clock"
+reason = "MBIST holds the link domain in reset for the whole test, so the transmitter takes nothing from the FIFO read side while that side runs on the core clock, and the chip reset is not released during a test"
 
 [[crossing]]
 scheme = "static"
