@@ -427,26 +427,57 @@ foreach flop $flops {
 }
 
 # Find the chain end behind each scan output, through the test-mode mux
+# Synthesis may build the mux from two or three gates, so the cone in front
+# of the pad is searched three gates deep. It must hold the test_mode pad and
+# exactly one scan flop that no other flop follows, and every gate in it must
+# be combinational. The other flop there is the functional tx_data register.
 set tails {}
 for {set index 0} {$index < 8} {incr index} {
     set pad [$block findInst pad_tx_data_$index]
     set driver [source_of [[$pad findITerm c2p] getNet]]
-    set mux [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
-    if {$mux eq "NULL" || ![string match "sg13g2_mux2_*" [[$mux getMaster] getName]]} {
-        lappend problems "pad_tx_data_$index is not driven by the test-mode mux"
+    if {$driver eq "NULL"} {
+        lappend problems "pad_tx_data_$index is not driven"
         continue
     }
-    set select [source_of [[$mux findITerm S] getNet]]
-    if {$select eq "NULL" || [[$select getInst] getName] ne "pad_test_mode"} {
-        lappend problems "the mux of pad_tx_data_$index is not selected by test_mode"
+    set level [list [$driver getInst]]
+    set flops_found {}
+    set selected 0
+    for {set depth 0} {$depth < 3 && [llength $level]} {incr depth} {
+        set following {}
+        foreach gate $level {
+            if {[[$gate getMaster] isSequential]} {
+                lappend problems "pad_tx_data_$index is driven through the register [$gate getName]"
+                continue
+            }
+            foreach iterm [$gate getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+                set source [source_of [$iterm getNet]]
+                if {$source eq "NULL"} continue
+                set inst [$source getInst]
+                set master [[$inst getMaster] getName]
+                if {[$inst getName] eq "pad_test_mode"} {
+                    set selected 1
+                } elseif {[string match "sg13g2_sdfrb*" $master]} {
+                    if {[$inst getName] ni $flops_found} {
+                        lappend flops_found [$inst getName]
+                    }
+                } elseif {![string match "sg13g2_IOPad*" $master]} {
+                    lappend following $inst
+                }
+            }
+        }
+        set level $following
+    }
+    if {!$selected} {
+        lappend problems "the output mux of pad_tx_data_$index is not selected by test_mode"
         continue
     }
-    set driver [source_of [[$mux findITerm A1] getNet]]
-    if {$driver eq "NULL" || ![string match "sg13g2_sdfrb*" [[[$driver getInst] getMaster] getName]]} {
-        lappend problems "no scan flop drives the scan output of pad_tx_data_$index"
+    set ends [lmap name $flops_found {expr {[dict exists $next $name] ? [continue] : $name}}]
+    if {[llength $ends] != 1} {
+        lappend problems "[llength $ends] chain ends reach the output mux of pad_tx_data_$index"
         continue
     }
-    dict set tails [[$driver getInst] getName] $index
+    dict set tails [lindex $ends 0] $index
 }
 
 # Parked flops must be those whose reset a register controls
