@@ -313,7 +313,7 @@ window density (22.1% and 24.4% in run 06). It takes about two minutes.
 Results
 -------
 
-The figures below are from run 07 (the build of commit 9249042), on the
+The figures below are from run 08 (the build of commit 57bde90), on the
 routed and extracted database at the slow corner unless stated otherwise.
 The sign-off run's own figures are in ``runs/signoff.csv``.
 
@@ -325,34 +325,34 @@ The sign-off run's own figures are in ``runs/signoff.csv``.
      - Value
    * - Core clock insertion, latest register or SRAM pin
      - 3.5 ns
-     - 3.194 ns
+     - 3.260 ns
    * - Core clock skew over its register and SRAM pins
      - 0.6 ns
-     - 0.673 ns
+     - 0.517 ns
    * - Link clock, port registers from their mean (sign-off)
      - 0.5 ns
-     - 0.652 ns
+     - 0.385 ns
+   * - Scan clock, port registers from their mean (sign-off)
+     - 1.5 ns
+     - 1.365 ns
    * - Setup WNS, ``func`` and ``mbist`` (sign-off)
      - 0
-     - -0.002 ns
+     - -0.009 ns, 1 endpoint
    * - Hold WNS, ``func`` and ``mbist``, fast corner (flow report)
      - 0
-     - 0.067 ns
-   * - Hold WNS, ``shift`` (sign-off)
+     - 0.085 ns
+   * - Hold WNS, ``shift``, fast corner (sign-off)
      - 0
-     - -1.958 ns
+     - -0.017 ns, 1 endpoint
    * - Detailed route markers, antenna violations
      - 0
      - 0, 0
 
-Detailed routing at 8 threads took about 15 minutes and antenna repair two
-rounds (13 nets, then none). Timed on the extraction scaled as sign-off
-reads it, the routed database missed setup by 1.205 ns, mostly on long nets
-that the global routes had underestimated, and the ECO stage's resizing of
-13 cells took that to -0.002 ns.
-
-The core clock skew misses its target by 0.07 ns. The earliest pins are in the
-sorter's gated branches and the latest at the SRAM capture flops. The link
-clock's transmitter registers are clocked about 0.65 ns before its receiver
-registers, because the receiver's delay buffers were sized on placement
-estimates. Both want a rebalancing step on the routed tree.
+Antenna repair took two rounds (4 nets, then none). Timed on the extraction
+scaled as sign-off reads it, the routed database missed setup by 0.841 ns,
+mostly in the merge leaves, whose buffer select logic fans out through weak
+buffers and whose refill requests cross the bank column. The ECO stage's
+clock balancing delayed 3,535 early clock pins on 577 nets and took the
+extracted skew from 0.803 ns to 0.499 ns on its own estimate, and its
+resizing of 21 cells took setup to -0.009 ns at sign-off. The last setup and
+shift hold misses are one endpoint each.

@@ -9,10 +9,12 @@ finding below was shown with a failing case and checked against the kit's
 data. The plan was changed for every finding, and the documents Specification,
 Interface, and Floorplan and power grid are written from the changed plan.
 
-Every covering run named below passes on commit 16ff896: the ten bench runs
-with ``signoff run signoff/lielupe_sbe.toml --only bench``, the global route
-of the placed chip with no overflow (run record "Placement after the path and
-channel fixes"), and ``scripts/check_floorplan`` in ``make ci``.
+Every covering run named below passes: the twelve bench runs with
+``signoff run signoff/lielupe_sbe.toml --only bench`` on the RTL and testbench
+of commit 57bde90 (run record "Third routed build"), and
+``scripts/check_floorplan`` in ``make ci`` from commit 1469512 on. The
+global route with no overflow is that of run record "Placement after the path
+and channel fixes", on commit 16ff896.
 
 .. list-table::
    :header-rows: 1

@@ -92,3 +92,12 @@ that gives the figure was not reached.
      - 0
      - 0 router markers, 1 DRC marker (NW.b1)
      - 0.969
+   * - `Third routed build <08_third_routed_build.rst>`_
+     - 57bde90
+     - GDS, whole sign-off
+     - -0.009 (sign-off)
+     - -0.009 (sign-off)
+     - -0.017 (shift, fast, sign-off)
+     - 0
+     - 0 router markers, 1 DRC marker (TM1.b)
+     - 0.945

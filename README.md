@@ -7,98 +7,106 @@ bank, merges the eight banks in x order, and looks up a 256-entry truth table
 on the layers' coverage at every x. The coverage transitions of the result
 leave on a second 16-bit link, one delimiter word after each line. The core
 runs at 140 MHz, the links at 100 MHz and the register ring at 10 MHz. The
-chip has about 40,000 logic cells, nine 256x32 two-port SRAMs and a 64-pad
-ring on a 2.57 x 2.36 mm die.
+chip has about 39,000 logic cells, nine 256x32 two-port SRAMs and a 64-pad
+ring on a 2.55 x 2.36 mm die.
 
-<img src="runs/pictures/07_routed.png" width="420" alt="Routed chip: pad ring, bank column of four SRAM pairs, output FIFO in the northeast corner, signal wiring">
+<img src="runs/pictures/08_routed.png" width="420" alt="Routed chip: pad ring, bank column of four SRAM pairs, output FIFO in the northeast corner, signal wiring">
 
 **The chip is not signed off.** The committed flow builds it from the RTL to a
-filled and sealed GDS, and the sign-off command runs on it, but five of its
-checks are still open (see Status).
+filled and sealed GDS in one `make signoff`, and the sign-off command gives
+SIGNOFF OPEN on it: 25 checks pass and four are open (see Status).
 
 ## Targets and results
 
-Figures come from the build of commit 9249042 (run record "Second routed
+Figures come from the build of commit 57bde90 (run record "Third routed
 build"), with its whole sign-off run and the project's own checks on that
 build. Slack is at the slow corner (1.08 V, 125 C) with 5% OCV and extracted
 parasitics, hold also at the fast corner.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock setup, func and mbist | slack not negative | -0.002 ns (4 endpoints on the MBIST data net) | sign-off `slack` |
-| Hold, func and mbist | not negative | +0.067 ns (fast corner) | sign-off `slack` |
-| Hold, shift | not negative | -1.958 ns on the 8 scan-in hops | sign-off `slack` |
+| Core clock setup, func and mbist | slack not negative | -0.009 ns (1 endpoint, a leaf-to-bank request path) | sign-off `slack` |
+| Hold, func and mbist | not negative | +0.085 ns (fast corner) | sign-off `slack` |
+| Hold, shift and capture | not negative | shift -0.017 ns (1 endpoint, fast corner); capture met | sign-off `slack` |
 | Input link, output link, ring | budgets of the specification | met in func and mbist | sign-off `slack` |
-| Core clock insertion from the pad | at most 3.5 ns | 3.194 ns | `make clock_tree` |
-| Core clock skew | at most 0.6 ns | 0.673 ns | `make clock_tree` |
-| Static IR drop at 1.25 x peak power | at most 2% per rail | VDD 0.71%, VSS 0.77% | `make grid_check` on the sign-off run's files |
-| Current density at 1.25 x peak power | at most 70% of the LEF DC limit | 41% at worst (a Metal1 follow-pin) | `make grid_check` |
-| Workload power | | 95.2 mW at the typical corner | sign-off `power` |
-| Scan chains | 8, balanced within 10% | 8 chains of 933 flops, 5 lockup latches; shift passes on the final netlist | `make check_floorplan_final`, `make scan_shift_test` |
+| Clock port skew and slew | link 0.5 ns, scan 1.5 ns, slew 150 ps | 0.385 ns, 1.365 ns, 99 ps | sign-off `clocks` |
+| Core clock insertion from the pad | at most 3.5 ns | 3.260 ns | `make clock_tree` |
+| Core clock skew | at most 0.6 ns | 0.517 ns | `make clock_tree` |
+| Static IR drop at 1.25 x peak power | at most 2% per rail | VDD 0.69%, VSS 0.75% | `make grid_check` on the sign-off run's files |
+| Current density at 1.25 x peak power | at most 70% of the LEF DC limit | 32% at worst (a Metal1 follow-pin) | `make grid_check` |
+| Workload power | | 87.2 mW at the typical corner | sign-off `power` |
+| Scan chains | 8, balanced within 10% | 8 chains of 915 to 916 flops, 12 lockup latches; shift passes on the final netlist | `make check_floorplan_final`, `make scan_shift_test` |
 | MBIST on the final netlist | every macro | 9 of 9 pass; injected faults reported where put | `make mbist_sim_test` |
 | Input link stalls, sustained workload | 0 | 0 | bench, `+test=workload` |
 | Merge cycles per line | at most 8D + 24 = 280 | 269 | bench, `+test=workload` |
-| DRC, LVS | no marker | LVS clean; DRC 1 marker (NW.b1) | sign-off `drc`, `lvs` |
+| DRC, LVS | no marker | LVS clean; DRC 1 marker (TM1.b, fixed in the flow after this build) | sign-off `drc`, `lvs` |
 | Routing, antennas | no marker | 0 router markers, 0 antenna violations | sign-off `routing`, `antenna` |
 | Core utilization | 53% at RTL freeze | 53.5% at floorplan, 59.8% routed | floorplan log, `make check_floorplan_final` |
-| Mutants caught | 85% of 30, 70% of 20 | 86.7%, 95% | sign-off `mutants` |
+| Mutants caught | 85% of 30, 70% of 20 | 86.7%, 100% | sign-off `mutants` |
 | Coverage | 90% of lines and branches | pass | sign-off `coverage` |
 
 ## RTL freeze
 
-The RTL is frozen at commit 16ff896: `rtl/` and `design.json` have not changed
-since. Later RTL changes need a reason from a report, a review or a failing
-test. The floorplan stage sets the core outline's width from 53% utilization
-of the frozen netlist (logic cells counted as their scan twins, plus the
-macros): the core is 1861.44 x 1648.08 um and the die 2571.84 x 2360.00 um
-(6.07 mm2). The plan's estimate of 32,000 cells is 25% low at the smallest
-accepted SORT_DEPTH (40,441 logic cells at 32), which is why the core is
-1.86 mm wide instead of 1.67 mm.
+The RTL is frozen at commit 8f8ad39. The freeze declared first, at 16ff896,
+was lifted for the two faults of the second plan review (see the review
+table in `doc/design_review.rst`): every reset now empties the whole datapath
+and restarts at the line after the last delimiter sent, and the input waits
+for a RESUME write after every reset. `rtl/` has not changed since 8f8ad39.
+Later RTL changes need a reason from a report, a review or a failing test.
+The floorplan stage sets the core outline's width from 53% utilization of the
+frozen netlist (logic cells counted as their scan twins, plus the macros):
+the core is 1836.96 x 1648.08 um and the die 2547.36 x 2360.00 um
+(6.01 mm2). The plan's estimate of 32,000 cells is low at the smallest
+accepted SORT_DEPTH (38,725 logic cells at 32), which is why the core is
+1.84 mm wide instead of 1.67 mm.
 
 ## Status
 
-Closed: the specification and interface, the review table, the RTL at
-SORT_DEPTH 32 and its freeze, the testbench with ten runs against the
-reference model, mutants and coverage, constraints for the four modes with
-their crossings listed, and the flow from synthesis to a filled and sealed
-GDS with scan, clock trees, routing and an ECO stage. Of the sign-off checks,
-the bench, gatesim on both netlists, equivalence, structure, crossings,
-placement, macros, grid, antennas, power, IR drop, LVS, corners, parasitics,
-constraints and exceptions pass. So do the final-netlist scan shift, MBIST
-and four-state simulations and the grid's drop and current density.
+Closed: the specification and interface, the review table with both reviews,
+the RTL at SORT_DEPTH 32 and its freeze, the testbench with twelve runs
+against the reference model (the five review cases included), mutants and
+coverage, constraints for the four modes with their crossings listed, and the
+flow from synthesis to a filled and sealed GDS with scan, clock trees,
+routing and an ECO stage, run end to end by `make signoff` on commit 57bde90.
+Of the sign-off checks, the bench, gatesim on both netlists, equivalence,
+structure, crossings, clocks, placement, macros, grid, antennas, power, IR
+drop, LVS, corners, parasitics, constraints and exceptions pass. So do the
+final-netlist scan shift, MBIST and four-state simulations, the core clock's
+insertion and skew, the floorplan check and the grid's drop and current
+density.
 
 Open, each in `signoff/pending` with its figure:
 
-- `slack`: 2 ps of setup on the MBIST data net; 1.96 ns of shift hold on the
-  scan-in hops, which the functional bound on the scan data pins leaves no
-  room to repair; 0.14 ns of removal on two reset pins; 0.11 ns of capture
-  hold on the output FIFO's BIST inputs.
-- `clocks`: the link clock's port skew (0.65 ns against 0.5), the scan clock's
-  skew at the output FIFO's read side, and the slew at one capture flop.
-- `electrical`: slew and capacitance on the shared MBIST nets and a few long
-  nets across the bank column.
-- `drc`: one NW.b1 marker under bank 5.
+- `slack`: 9 ps of setup on one leaf-to-bank request path, and 17 ps of shift
+  hold at the fast corner on one bank flop. The ECO stage sizes only, and its
+  own estimate had closed both.
+- `electrical`: 23 slew and 17 capacitance misses at the slow corner, on the
+  MBIST compare flops of two banks, SRAM capture flops whose outputs cross
+  the bank column, and a few long nets.
+- `drc`: one TM1.b marker, a supply pad strap 0.8 um from a core strap of the
+  other net. Commit cfe4664 fixes the strap search in `flow/pdn.tcl`; that
+  was checked at the pdn stage (4.0 um clearance) and in `make ci`, but no
+  build after it has reached DRC.
 - `routing:top_layer`: the 44 signal ports, whose pins are on the bond pads
   on TopMetal2. The specification puts pad connections there, so this limit
   misstates it for a padded chip.
-- Own checks: core clock skew 0.673 ns against 0.6 ns, and 23 logic cells in
-  the SRAM pin channels.
-- Eight reset-synchronizer flops are left off the scan chains, because the
-  scan stage's trace of their resets is conservative (run record "Scan
-  chains").
+- Four reset-synchronizer flops are left off the scan chains, because the
+  scan stage's trace of their resets is conservative (Floorplan and power
+  grid, section Scan chains).
 
 ## Using the repository
 
 Test command: `make ci`
 
 `make ci` runs the function checks of the sign-off command (lock, design,
-bench, coverage, mutants), the flow through global placement, the early
-sign-off of the placed database and the floorplan check with its bad-input
-cases. It took 9 minutes on a clean clone of commit 9249042. `make signoff` rebuilds every stage from a
+bench, coverage, mutants), the flow through placement with the scan chains,
+the early sign-off of the placed database and the floorplan check with its bad-input
+cases. It took about 11 minutes on a clean clone of commit 1469512. `make signoff` rebuilds every stage from a
 clean checkout to the GDS and the hand-off views, then runs the sign-off
-command and the project's own checks (`scripts/signoff.sh`). From the stage
-times of run 07 it takes about two hours on this machine; it has not yet been
-run end to end in one command. Every stage is rebuilt when the content of its inputs changes;
+command and the project's own checks (`scripts/signoff.sh`). On commit
+57bde90 it ran from an empty build folder to the GDS and views in about 70
+minutes, and the sign-off command took another 29; the own checks were then
+run on the same files by hand (run record "Third routed build" says why). Every stage is rebuilt when the content of its inputs changes;
 `build` may be a link to a folder outside the checkout.
 
 | Target | Result in `build/lielupe_sbe/` |
@@ -120,7 +128,7 @@ of over 10,000 cells does.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `lielupe_sbe` is the top with the pads |
-| `tb/` | The self-checking top-level testbench (ten runs) |
+| `tb/` | The self-checking top-level testbench (twelve runs) |
 | `model/` | The reference model and the generator of the test vectors |
 | `tests/cases/` | Test vectors and check inputs written by the project |
 | `constraints/` | SDC by mode: `func`, `mbist`, `shift`, `capture` |
