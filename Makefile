@@ -148,23 +148,34 @@ $(REPORTS)/4_place.png: $(STAMPS)/picture.sha $(BUILD)/4_place.odb
 check_floorplan: $(BUILD)/4_place.odb
 	DATABASE=$(BUILD)/4_place.odb $(OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl
 
-# The check must fail on a flipped bank in a narrowed channel
+# Run the check on a bad copy, which it must reject with the given line
+define check_rejects
+	if DATABASE=$(BUILD)/$(1).odb ROUTED=$(4) $(OPENROAD) -log $(LOGS)/check_$(1).log \
+		scripts/check_floorplan.tcl; then \
+		echo "$@: the check passed $(2)"; exit 1; fi
+	grep -qF "$(3)" $(LOGS)/check_$(1).log
+	@echo "$@: the check fails on $(2), as it must"
+endef
+
+# The check must fail on a flipped bank in a narrowed channel, a cut scan
+# chain, an output mux cut off test_mode and an output mux fed from inside
+# its chain
 check_floorplan_test: $(BUILD)/4_place.odb
 	DATABASE=$(BUILD)/4_place.odb BAD_DATABASE=$(BUILD)/flipped_bank.odb \
 		$(OPENROAD) -log $(LOGS)/flipped_bank.log tests/cases/floorplan_flipped_bank.tcl
-	if DATABASE=$(BUILD)/flipped_bank.odb $(OPENROAD) -log $(LOGS)/check_flipped_bank.log \
-		scripts/check_floorplan.tcl; then \
-		echo "check_floorplan_test: the check passed a flipped bank"; exit 1; fi
-	grep -q "macro orientation FAIL" $(LOGS)/check_flipped_bank.log
+	$(call check_rejects,flipped_bank,a flipped bank,macro orientation FAIL,0)
 	grep -q "channels and gaps FAIL" $(LOGS)/check_flipped_bank.log
-	@echo "check_floorplan_test: the check fails on a flipped bank, as it must"
 	DATABASE=$(BUILD)/4_place.odb CHAINS=$(REPORTS)/scan_chains.txt BAD_DATABASE=$(BUILD)/chain_cut.odb \
 		$(OPENROAD) -log $(LOGS)/chain_cut.log tests/cases/scan_chain_cut.tcl
-	if DATABASE=$(BUILD)/chain_cut.odb $(OPENROAD) -log $(LOGS)/check_chain_cut.log \
-		scripts/check_floorplan.tcl; then \
-		echo "check_floorplan_test: the check passed a cut scan chain"; exit 1; fi
-	grep -q "scan chains FAIL" $(LOGS)/check_chain_cut.log
-	@echo "check_floorplan_test: the check fails on a cut scan chain, as it must"
+	$(call check_rejects,chain_cut,a cut scan chain,scan chains FAIL,0)
+	DATABASE=$(BUILD)/4_place.odb CHAINS=$(REPORTS)/scan_chains.txt CHAIN=4 FAULT=test_mode \
+		BAD_DATABASE=$(BUILD)/mux_select_cut.odb \
+		$(OPENROAD) -log $(LOGS)/mux_select_cut.log tests/cases/scan_output_mux.tcl
+	$(call check_rejects,mux_select_cut,an output mux without test_mode,the output mux of pad_tx_data_4 is not selected by test_mode,0)
+	DATABASE=$(BUILD)/4_place.odb CHAINS=$(REPORTS)/scan_chains.txt CHAIN=6 FAULT=chain_end \
+		BAD_DATABASE=$(BUILD)/mux_end_moved.odb \
+		$(OPENROAD) -log $(LOGS)/mux_end_moved.log tests/cases/scan_output_mux.tcl
+	$(call check_rejects,mux_end_moved,an output mux fed from inside its chain,0 chain ends reach the output mux of pad_tx_data_6,0)
 
 # Shift through every chain of the latest netlist
 SCAN_SHIFT_DATABASE ?= $(firstword $(wildcard $(BUILD)/6_final.odb $(BUILD)/6_route.odb $(BUILD)/5_cts.odb) \
