@@ -385,10 +385,19 @@ $(BUILD)/views/$(TOP)_%.lib: flow/views.tcl $(BUILD)/6_final.gds
 signoff: $(BUILD)/6_final.gds eco views
 	BUILD=$(BUILD) THREADS=$(THREADS) scripts/signoff.sh
 
-# The floorplan and scan targets held on the final database
-.PHONY: check_floorplan_final
+# The floorplan and scan targets held on the final database, which must
+# have its wires traced
+.PHONY: check_floorplan_final check_floorplan_final_test
 check_floorplan_final: $(BUILD)/6_final.odb
-	DATABASE=$(BUILD)/6_final.odb $(OPENROAD) -log $(LOGS)/check_floorplan_final.log scripts/check_floorplan.tcl
+	DATABASE=$(BUILD)/6_final.odb ROUTED=1 $(OPENROAD) -log $(LOGS)/check_floorplan_final.log \
+		scripts/check_floorplan.tcl
+
+# The check must fail on a signal wire on TopMetal1
+check_floorplan_final_test: $(BUILD)/6_final.odb
+	DATABASE=$(BUILD)/6_final.odb BAD_DATABASE=$(BUILD)/top_metal_wire.odb \
+		$(OPENROAD) -log $(LOGS)/top_metal_wire.log tests/cases/signal_wire_top_metal.tcl
+	$(call check_rejects,top_metal_wire,a signal wire on TopMetal1,signal layers FAIL,1)
+	grep -qE "has a wire on TopMetal1 at" $(LOGS)/check_top_metal_wire.log
 
 # Grid drop and current density at 1.25 times the workload's power, from the
 # files of the sign-off ir check. The database is not rebuilt here, because

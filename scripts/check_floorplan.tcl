@@ -13,6 +13,7 @@ if {$block eq "NULL"} {
 }
 set dbu [$block getDbUnitsPerMicron]
 set failures 0
+set not_judged {}
 
 proc um {value} {
     return [expr {$value / double($::dbu)}]
@@ -20,7 +21,7 @@ proc um {value} {
 
 proc verdict {name problems {detail ""}} {
     if {[llength $problems]} {
-        puts "check_floorplan: $name FAIL"
+        puts [string trimright "check_floorplan: $name FAIL $detail"]
         foreach problem [lrange $problems 0 19] {
             puts "    $problem"
         }
@@ -29,7 +30,7 @@ proc verdict {name problems {detail ""}} {
         }
         incr ::failures
     } else {
-        puts "check_floorplan: $name pass $detail"
+        puts [string trimright "check_floorplan: $name pass $detail"]
     }
 }
 
@@ -313,6 +314,155 @@ foreach macro [concat $banks [list $fifo]] {
 }
 verdict "routing layers" $problems "(signals $min_layer to $max_layer)"
 
+# Trace the wires and vias of every signal and clock net, which must stay on
+# Metal5 and below. Only the ports may have pins higher up, on the bond pads
+# and the pad cells' own pins, which are cell geometry and not wiring.
+set top_level [[$tech findLayer Metal5] getRoutingLevel]
+proc above_top {layer} {
+    return [expr {[$layer getRoutingLevel] > $::top_level}]
+}
+proc via_above_top {via} {
+    return [expr {[above_top [$via getTopLayer]] || [above_top [$via getBottomLayer]]}]
+}
+proc is_pad_cell {inst} {
+    set master [$inst getMaster]
+    return [expr {[string match "PAD*" [$master getType]] || [$master getName] eq "bondpad_70x70"}]
+}
+
+set problems {}
+set decoder [odb::dbWireDecoder]
+set traced 0
+set shapes 0
+set high_shapes 0
+set pad_nets 0
+set unwired {}
+set port_pins 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+
+    # Check the ports: a pin above Metal5 must lie on a pin of its own pad
+    # cell or bond pad
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {![above_top [$box getTechLayer]]} continue
+                incr port_pins
+                set on_pad 0
+                foreach iterm [$net getITerms] {
+                    if {![is_pad_cell [$iterm getInst]]} continue
+                    set pin [$iterm getBBox]
+                    if {[$box xMin] >= [$pin xMin] && [$box xMax] <= [$pin xMax] &&
+                        [$box yMin] >= [$pin yMin] && [$box yMax] <= [$pin yMax]} {
+                        set on_pad 1
+                    }
+                }
+                if {!$on_pad} {
+                    lappend problems [format "port %s has a pin on %s off its pad at (%.2f, %.2f)" \
+                        [$bterm getName] [[$box getTechLayer] getName] [um [$box xMin]] [um [$box yMin]]]
+                }
+            }
+        }
+    }
+
+    # Check the net's special wiring, if it has any
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            incr shapes
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                set high [via_above_top $via]
+            } else {
+                set high [above_top [$box getTechLayer]]
+            }
+            if {$high} {
+                incr high_shapes
+                lappend problems [format "%s has a special wire above Metal5 at (%.2f, %.2f)" $name [um [$box xMin]] [um [$box yMin]]]
+            }
+        }
+    }
+
+    # Sort out the nets without wires: pad nets join their pad and bond pad
+    # by abutment, and a net with one pin needs no wire
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        set pins [expr {[llength [$net getBTerms]] + [llength [$net getITerms]]}]
+        set core_pins 0
+        foreach iterm [$net getITerms] {
+            if {![is_pad_cell [$iterm getInst]]} {
+                incr core_pins
+            }
+        }
+        if {$core_pins == 0} {
+            incr pad_nets
+        } elseif {$pins > 1} {
+            lappend unwired $name
+        }
+        continue
+    }
+    incr traced
+
+    # Decode the wire: segments and patches on their layer, vias by both layers
+    $decoder begin $wire
+    set layer ""
+    set started 0
+    set point {0 0}
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        set found ""
+        if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+            set layer [$decoder getLayer]
+            set started 0
+        } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+            set point [lrange [expr {$opcode == $::odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+            if {$started} {
+                incr shapes
+                if {[above_top $layer]} {
+                    set found "a wire on [$layer getName]"
+                }
+            }
+            set started 1
+        } elseif {$opcode == $::odb::dbWireDecoder_TECH_VIA || $opcode == $::odb::dbWireDecoder_VIA} {
+            set via [expr {$opcode == $::odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+            incr shapes
+            if {[via_above_top $via]} {
+                set found "a via [$via getName]"
+            }
+            set layer [$decoder getLayer]
+            set started 1
+        } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
+            incr shapes
+            if {[above_top [$decoder getLayer]]} {
+                set found "a patch on [[$decoder getLayer] getName]"
+            }
+        }
+        if {$found ne ""} {
+            incr high_shapes
+            lappend problems [format "%s has %s at (%.2f, %.2f)" $name $found [um [lindex $point 0]] [um [lindex $point 1]]]
+        }
+    }
+}
+
+# Judge the item only where there are wires to trace. A placed database has
+# none, and the final database must have them.
+set routed_required [expr {[info exists ::env(ROUTED)] && $::env(ROUTED)}]
+if {$traced == 0 && !$routed_required} {
+    puts "check_floorplan: signal layers not judged, found no routed wires to trace on $database"
+    lappend not_judged "signal layers"
+} else {
+    if {$traced == 0} {
+        lappend problems "found no routed wires to trace on a database that must be routed"
+    }
+    foreach name $unwired {
+        lappend problems "$name has pins on core cells but no wire to trace"
+    }
+    verdict "signal layers" $problems \
+        "($traced nets traced, $shapes wire and via shapes, $high_shapes above Metal5, $pad_nets pad nets without wires, $port_pins port pins on the pads)"
+}
+
 # Check scan: every flop a scan flop, and the chains once stitched
 set plain {}
 set flops {}
@@ -559,4 +709,8 @@ if {$failures} {
     puts "check_floorplan: FAIL, $failures checks failed on $database"
     exit 1
 }
-puts "check_floorplan: PASS on $database"
+if {[llength $not_judged]} {
+    puts "check_floorplan: PASS on $database, not judged here: [join $not_judged {, }]"
+} else {
+    puts "check_floorplan: PASS on $database"
+}
