@@ -158,8 +158,8 @@ define check_rejects
 endef
 
 # The check must fail on a flipped bank in a narrowed channel, a cut scan
-# chain, an output mux cut off test_mode and an output mux fed from inside
-# its chain
+# chain, an output mux cut off test_mode, an output mux fed from inside its
+# chain, and a chained flop reset from another register
 check_floorplan_test: $(BUILD)/4_place.odb
 	DATABASE=$(BUILD)/4_place.odb BAD_DATABASE=$(BUILD)/flipped_bank.odb \
 		$(OPENROAD) -log $(LOGS)/flipped_bank.log tests/cases/floorplan_flipped_bank.tcl
@@ -176,6 +176,9 @@ check_floorplan_test: $(BUILD)/4_place.odb
 		BAD_DATABASE=$(BUILD)/mux_end_moved.odb \
 		$(OPENROAD) -log $(LOGS)/mux_end_moved.log tests/cases/scan_output_mux.tcl
 	$(call check_rejects,mux_end_moved,an output mux fed from inside its chain,0 chain ends reach the output mux of pad_tx_data_6,0)
+	DATABASE=$(BUILD)/4_place.odb BAD_DATABASE=$(BUILD)/reset_from_register.odb \
+		$(OPENROAD) -log $(LOGS)/reset_from_register.log tests/cases/scan_reset_from_register.tcl
+	$(call check_rejects,reset_from_register,a chained flop reset from a register,but its reset follows,0)
 
 # Shift through every chain of the latest netlist
 SCAN_SHIFT_DATABASE ?= $(firstword $(wildcard $(BUILD)/6_final.odb $(BUILD)/6_route.odb $(BUILD)/5_cts.odb) \

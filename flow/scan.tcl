@@ -15,14 +15,14 @@ foreach inst [$block getInsts] {
 }
 puts "scan: [llength $flops] scan flops"
 
-# Leave off every flop whose asynchronous reset follows another register in
-# shift mode. A shifted 1 in that register would clear the flop in the middle
-# of the chain, so it keeps its SCD parked on its own Q.
-set left_off {}
+# Find the flops whose asynchronous reset a register reaches in shift mode.
+# A shifted 1 in that register would clear the flop in the middle of its
+# chain, so such a flop keeps its SCD parked on its own Q.
 set by_reset {}
 foreach flop $flops {
     dict lappend by_reset [[$flop findITerm RESET_B] getNet] $flop
 }
+set suspects {}
 dict for {net members} $by_reset {
     set pin [get_pins "[[lindex $members 0] getName]/RESET_B"]
     set sources {}
@@ -30,12 +30,49 @@ dict for {net members} $by_reset {
         if {[get_property $start is_port] || [get_property $start lib_pin_name] ni {CLK GATE_N}} continue
         lappend sources [get_full_name [get_cells -of_objects $start]]
     }
-    if {![llength $sources]} continue
-    foreach flop $members {
-        dict set left_off [$flop getName] [lindex $sources 0]
+    if {[llength $sources]} {
+        dict set suspects $net [list $pin [lindex $sources 0]]
     }
 }
+
+# Hold the chip reset at each level and read the value that reaches each of
+# these reset pins. The fan-in trace keeps every arc that the shift constants
+# leave enabled, so it still passes a test-mode mux that synthesis built from
+# gates. A pin that follows rst_n at both levels is driven by rst_n alone.
+set chip_reset [get_ports rst_n]
+if {![llength $chip_reset]} {
+    error "scan: the design has no rst_n port"
+}
+set values {}
+foreach level {1 0} {
+    set_case_analysis $level $chip_reset
+    dict for {net suspect} $suspects {
+        dict set values $net $level [sta::pin_sim_logic_value [lindex $suspect 0]]
+    }
+}
+unset_case_analysis $chip_reset
+
+set left_off {}
+set followed 0
+dict for {net suspect} $suspects {
+    lassign $suspect pin source
+    set high [dict get $values $net 1]
+    set low [dict get $values $net 0]
+    set members [dict get $by_reset $net]
+    if {$high eq "1" && $low eq "0"} {
+        incr followed [llength $members]
+        continue
+    }
+    foreach flop $members {
+        dict set left_off [$flop getName] [list $source $high $low]
+    }
+}
+puts "scan: $followed flops have a register in their reset fan-in but follow rst_n alone in shift mode"
 puts "scan: [dict size $left_off] flops left off, their reset follows a register in shift mode"
+dict for {name entry} $left_off {
+    lassign $entry source high low
+    puts "scan: left off $name, reset from $source, its RESET_B at $high with rst_n at 1 and at $low with rst_n at 0"
+}
 
 # Find each flop's clock root through buffers and inverters
 proc clock_root {iterm} {
@@ -303,9 +340,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         $chain $count $latches $changes]
 }
 
-# List the chain order, and the flops left off with the register behind their reset
-dict for {name source} $left_off {
-    puts $report "left_off $name reset_from $source"
+# List the chain order, and the flops left off with the register behind their
+# reset and the values their reset pin takes with rst_n at 1 and at 0
+dict for {name entry} $left_off {
+    lassign $entry source high low
+    puts $report "left_off $name reset_from $source with_rst_n_high $high with_rst_n_low $low"
 }
 foreach entry $listing {
     lassign $entry chain entries

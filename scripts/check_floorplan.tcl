@@ -477,7 +477,8 @@ foreach inst [$block getInsts] {
 verdict "scan flops" [lmap name $plain {set name "$name is not a scan flop"}] "([llength $flops] scan flops)"
 
 # Find the flops whose asynchronous reset follows a register in shift mode.
-# Only these may stay off the chains, parked on their own output.
+# Only these may stay off the chains, parked on their own output, and none
+# of them may be on a chain.
 set uncontrolled {}
 if {![info exists ::env(LIB_SLOW)]} {
     puts "check_floorplan: scan chains FAIL, LIB_SLOW is not set, so resets cannot be traced"
@@ -491,15 +492,43 @@ set by_reset {}
 foreach flop $flops {
     dict lappend by_reset [[$flop findITerm RESET_B] getNet] $flop
 }
+set suspects {}
 dict for {net members} $by_reset {
     set pin [get_pins "[[lindex $members 0] getName]/RESET_B"]
     foreach start [get_fanin -to $pin -flat -startpoints_only -trace_arcs enabled] {
         if {![get_property $start is_port] && [get_property $start lib_pin_name] in {CLK GATE_N}} {
-            foreach member $members {
-                dict set uncontrolled [$member getName] 1
-            }
+            dict set suspects $net [list $pin [get_full_name [get_cells -of_objects $start]]]
             break
         }
+    }
+}
+
+# Hold rst_n at 1 and then at 0, and clear every suspect whose reset pin
+# follows it. The trace passes every arc that the shift constants leave
+# enabled, so a test-mode mux built from gates still shows the register
+# behind it.
+set chip_reset [get_ports rst_n]
+if {![llength $chip_reset]} {
+    puts "check_floorplan: scan chains FAIL, the design has no rst_n port, so resets cannot be traced"
+    exit 1
+}
+set values {}
+foreach level {1 0} {
+    set_case_analysis $level $chip_reset
+    dict for {net suspect} $suspects {
+        dict set values $net $level [sta::pin_sim_logic_value [lindex $suspect 0]]
+    }
+}
+unset_case_analysis $chip_reset
+set followed 0
+dict for {net suspect} $suspects {
+    set members [dict get $by_reset $net]
+    if {[dict get $values $net 1] eq "1" && [dict get $values $net 0] eq "0"} {
+        incr followed [llength $members]
+        continue
+    }
+    foreach member $members {
+        dict set uncontrolled [$member getName] [lindex $suspect 1]
     }
 }
 
@@ -648,7 +677,11 @@ foreach head [dict keys $heads] {
     set index [dict get $heads $head]
     set length 1
     set current $head
-    while {[dict exists $next $current]} {
+    while {1} {
+        if {[dict exists $uncontrolled $current]} {
+            lappend problems "$current is on chain $index, but its reset follows [dict get $uncontrolled $current] in shift mode"
+        }
+        if {![dict exists $next $current]} break
         set following [dict get $next $current]
         set from [clock_root [[$block findInst $current] findITerm CLK]]
         set to [clock_root [[$block findInst $following] findITerm CLK]]
@@ -703,7 +736,7 @@ if {$longest > 1.1 * $shortest} {
     lappend problems "chains of $shortest to $longest flops differ by more than 10%"
 }
 verdict "scan chains" $problems \
-    "([llength $lengths] chains of $shortest to $longest flops, $lockups lockup latches, $left_off flops left off)"
+    "([llength $lengths] chains of $shortest to $longest flops, $lockups lockup latches, $left_off flops left off, $followed with a register in their reset fan-in that follow rst_n alone)"
 
 if {$failures} {
     puts "check_floorplan: FAIL, $failures checks failed on $database"
