@@ -98,10 +98,13 @@ set core_y [snap_up [expr {$ring_offset + $pad_depth + $core_margin}] 0.42]
 set rows [expr {int(($die_height - 2 * $core_y) / $row_height)}]
 set core_height [expr {$rows * $row_height}]
 
-# Core width from 53% utilization of cells and macros. Every flop is counted
-# as its scan twin, and the mapping buffers, which are removed below, are
-# left out.
-set utilization 0.53
+# Take the core width frozen at RTL freeze, from 53% utilization of that
+# netlist
+set core_width 1836.96
+set die_width [expr {2 * $core_x + $core_width}]
+
+# Check that the netlist fits the frozen core. Every flop is counted as its
+# scan twin, and the mapping buffers, which are removed below, are left out.
 set scan_master [[ord::get_db] findMaster sg13g2_sdfrbpq_1]
 set scan_area [expr {[$scan_master getWidth] * [$scan_master getHeight] / double($dbu * $dbu)}]
 set needed 0.0
@@ -115,8 +118,15 @@ foreach inst [$block getInsts] {
         set needed [expr {$needed + [$cell getWidth] * [$cell getHeight] / double($dbu * $dbu)}]
     }
 }
-set core_width [snap_up [expr {$needed / $utilization / $core_height}] $site_width]
-set die_width [expr {2 * $core_x + $core_width}]
+set needed_share [expr {100.0 * $needed / ($core_width * $core_height)}]
+puts [format "floorplan: the netlist needs %.0f um2 of cells and macros, %.1f%% of the frozen core" \
+    $needed $needed_share]
+if {$needed_share > 60.0} {
+    error [format "floorplan: the netlist needs %.1f%% of the frozen %.2f x %.2f um core, above 60%%, so it does not fit the frozen outline" \
+        $needed_share $core_width $core_height]
+}
+
+# Make the die and core
 initialize_floorplan \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]] \
@@ -398,7 +408,7 @@ foreach inst [$block getInsts] {
 set core_area [expr {$core_width * $core_height}]
 puts [format "floorplan: %d cells without buffers and ties, %.0f um2 of cells, %.0f um2 of macros" \
     $cell_count $cell_area $macro_area]
-puts [format "floorplan: utilization %.1f%% of a %.2f um wide core" \
+puts [format "floorplan: utilization %.1f%% of the frozen %.2f um wide core" \
     [expr {100 * ($cell_area + $macro_area) / $core_area}] $core_width]
 
 # Save the checkpoint
