@@ -148,12 +148,13 @@ $(REPORTS)/4_place.png: $(STAMPS)/picture.sha $(BUILD)/4_place.odb
 check_floorplan: $(BUILD)/4_place.odb
 	DATABASE=$(BUILD)/4_place.odb $(OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl
 
-# Run the check on a bad copy, which it must reject with the given line
+# Run the check on a bad copy, which it must reject with the given lines
 define check_rejects
 	if DATABASE=$(BUILD)/$(1).odb ROUTED=$(4) $(OPENROAD) -log $(LOGS)/check_$(1).log \
 		scripts/check_floorplan.tcl; then \
 		echo "$@: the check passed $(2)"; exit 1; fi
 	grep -qF "$(3)" $(LOGS)/check_$(1).log
+	$(if $(5),grep -qF "$(5)" $(LOGS)/check_$(1).log)
 	@echo "$@: the check fails on $(2), as it must"
 endef
 
@@ -163,8 +164,7 @@ endef
 check_floorplan_test: $(BUILD)/4_place.odb
 	DATABASE=$(BUILD)/4_place.odb BAD_DATABASE=$(BUILD)/flipped_bank.odb \
 		$(OPENROAD) -log $(LOGS)/flipped_bank.log tests/cases/floorplan_flipped_bank.tcl
-	$(call check_rejects,flipped_bank,a flipped bank,macro orientation FAIL,0)
-	grep -q "channels and gaps FAIL" $(LOGS)/check_flipped_bank.log
+	$(call check_rejects,flipped_bank,a flipped bank,macro orientation FAIL,0,channels and gaps FAIL)
 	DATABASE=$(BUILD)/4_place.odb CHAINS=$(REPORTS)/scan_chains.txt BAD_DATABASE=$(BUILD)/chain_cut.odb \
 		$(OPENROAD) -log $(LOGS)/chain_cut.log tests/cases/scan_chain_cut.tcl
 	$(call check_rejects,chain_cut,a cut scan chain,scan chains FAIL,0)
@@ -399,8 +399,7 @@ check_floorplan_final: $(BUILD)/6_final.odb
 check_floorplan_final_test: $(BUILD)/6_final.odb
 	DATABASE=$(BUILD)/6_final.odb BAD_DATABASE=$(BUILD)/top_metal_wire.odb \
 		$(OPENROAD) -log $(LOGS)/top_metal_wire.log tests/cases/signal_wire_top_metal.tcl
-	$(call check_rejects,top_metal_wire,a signal wire on TopMetal1,signal layers FAIL,1)
-	grep -qE "has a wire on TopMetal1 at" $(LOGS)/check_top_metal_wire.log
+	$(call check_rejects,top_metal_wire,a signal wire on TopMetal1,signal layers FAIL,1,has a wire on TopMetal1 at)
 
 # Grid drop and current density at 1.25 times the workload's power, from the
 # files of the sign-off ir check. The database is not rebuilt here, because
