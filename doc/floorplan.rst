@@ -5,9 +5,12 @@ lielupe-sbe is laid out as one flat block inside its 64-pad ring. Data flows
 west to east: the receiver, parser and sorter sit in the west strip, the nine
 SRAM macros stand in a column near the middle, and the merge leaves, merge
 tree, boolean stage, FIFO controller and transmitter sit in the east strip.
-The floorplan is built by ``flow/floorplan.tcl`` from the synthesized netlist.
-It finds the pads and macros by name and master, so the sizes below follow the
-netlist and the kit's views rather than fixed coordinates.
+The floorplan is built by ``flow/floorplan.tcl`` from the synthesized netlist
+inside the die outline that was frozen at RTL freeze. It finds the pads and
+macros by name and master, so their places follow the netlist and the kit's
+views rather than fixed coordinates. Unless a figure names another run, it
+comes from the third routed build (commit 57bde90, run record "Third routed
+build").
 
 You build the stages with make, each from the checkpoint of the one before:
 
@@ -41,8 +44,8 @@ You build the stages with make, each from the checkpoint of the one before:
    * - ``picture``
      - ``scripts/layout_picture.tcl``
      - ``reports/4_place.png``
-   * - ``check_floorplan``
-     - ``scripts/check_floorplan.tcl``
+   * - ``check_floorplan``, ``check_floorplan_final``
+     - ``scripts/check_floorplan.tcl``, on ``4_place.odb`` and ``6_final.odb``
      - (report only)
    * - ``scan_shift``
      - ``scripts/scan_shift/run.sh``
@@ -103,13 +106,39 @@ ring (4 um offset, a 10 um VSS ring, 4 um spacing and a 10 um VDD ring, 28 um
 in all) and 7 um of clearance to the pads. With the origin snapped to the track
 grid, the core holds 436 rows of 3.78 um, 1,648.08 um.
 
-The core width is set so that cells and macros fill 53% of the core. The
-floorplan script computes it from the synthesized netlist, counting every flop
-as its scan twin (``sg13g2_sdfrbpq_1``) and leaving out the mapping buffers that
-it removes. The RTL of commit d45bc35 (SORT_DEPTH 32) gives a core
-1,861.44 um wide and a die of 2,571.84 x 2,360.00 um. The plan expected
-0.58 mm2 of cells and a 1.67 mm core. The width will follow the RTL until it
-is frozen.
+The outline is frozen. Its core width was set so that the cells and macros
+of the RTL freeze (commit 8f8ad39, SORT_DEPTH 32) fill 53% of the core, and
+the floorplan now takes that width for every netlist. The area of a netlist
+is counted with every flop as its scan twin (``sg13g2_sdfrbpq_1``), the
+macros included and the mapping buffers, which the floorplan removes, left
+out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Width item
+     - Value
+   * - Cells and macros of the frozen netlist
+     - 1,604,532 um2
+   * - Width at 53% over the 1,648.08 um core height
+     - 1,836.94 um
+   * - Core width, rounded up to whole 0.48 um sites (3,827)
+     - 1,836.96 um
+   * - Die width, 2 x 355.20 um of pad ring and margin added
+     - 2,547.36 um
+   * - Die, 2,547.36 x 2,360.00 um
+     - 6,011,770 um2
+
+The specification's limit on the die area is this outline. The plan expected
+0.58 mm2 of cells and a 1.67 mm core, but the smallest accepted SORT_DEPTH
+already gives 38,725 logic cells.
+
+The floorplan prints the share of the frozen core that the netlist needs
+(53.0% for the frozen netlist, 53.5% once the ties are added and the buffers
+removed) and stops with an error when it is above 60%. Placement and repair
+add to it: the final database of the third routed build is at 59.8%, and
+``make check_floorplan`` allows at most 60%, so a netlist that grows much
+beyond the frozen one needs a new outline.
 
 Pad ring
 --------
@@ -139,9 +168,11 @@ southwest corner.
        IOVSS, VDD, VSS
 
 Each pad has a ``bondpad_70x70`` over its outer edge, the corners hold
-``sg13g2_Corner`` and the gaps are filled with I/O fillers. The top-level
-ports are placed on the pads' ``pad`` pins. The nets between the pads and the
-ports are marked so that no tool puts a buffer on them.
+``sg13g2_Corner`` and the gaps are filled with I/O fillers. Each top-level
+port has two pins on TopMetal2, one on its bond pad and one on the ``pad`` pin
+of its pad cell. The nets between the pads and the ports are marked so that no
+tool puts a buffer on them, and they have no wires, because the bond pad and
+the pad cell meet at their pins.
 
 Macro column
 ------------
@@ -172,7 +203,8 @@ toward the transmitter. The banks are taken in the order of their names
 Back-to-back macros stand at least 2 um apart, because the Metal2 obstruction
 reaches within 0.03 um of the macro edge. Positions are snapped to the
 0.48 um by 0.42 um track grid, so a gap is between 2 and 2.4 um and a
-channel between 69.6 and 70 um.
+channel between 69.6 and 70 um. The four bank channels are 69.67 um high, the
+FIFO's is 70.00 um, and the FIFO channel starts 60.10 um above the column.
 
 A channel is 70 um, the top of the plan's range. Every macro pin is on Metal2
 at the pin edge, and Metal1 to Metal4 are blocked over the macros, so the nets
@@ -196,9 +228,10 @@ are made. The clock tree stage must remove the channel blockages before hold
 repair, so that the hold buffers can go next to the macro inputs.
 
 Without the blockages the legalizer treats the free channel sites as the
-nearest room for any cell that repair has grown or added nearby, and run 07
-ended with 23 logic gates in the channels. The tree, routing and ECO stages
-therefore check the channels after every legalization. A cell may stay in a
+nearest room for any cell that repair has grown or added nearby, and the
+second routed build ended with 23 logic gates in the channels. The tree,
+routing and ECO stages therefore check the channels after every
+legalization. A cell may stay in a
 channel if it is a buffer, delay, tie, decap, fill or diode cell, if it carries
 only clock and supply nets, or if it connects to one of the channel's macros,
 as ``make check_floorplan`` allows. Any other cell is moved out beside the
@@ -223,9 +256,10 @@ Global placement sees the channel blockages, the halos and the macros only as
 density, so it stops with a few cells left in them. The cells that pull hardest
 into a channel are the ones that read the capture flops. Timing repair then puts
 its wire and fanout buffers on the straight path of a net, which for the nets
-that cross the column lies over the macros and in the channels. Detailed
-placement moved these cells up to 400 um, after repair had already timed them
-in place, which cost about 1.5 ns of slack.
+that cross the column lies over the macros and in the channels. In the first
+placement (run record "First placement"), detailed placement moved such cells
+up to 385 um after repair had timed them in place, and setup went from
+-1.53 ns after repair to -3.85 ns after legalization.
 
 The placement scripts therefore move every cell that overlaps a keep-out to
 the nearest free place beside it, before each timing step: after global
@@ -236,25 +270,29 @@ overlaps. The scripts print how many cells were moved and how far.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (4 threads, SORT_DEPTH 32)
-     - Keep-outs cleared before repair
-     - Keep-outs left to detailed placement
-   * - Cells moved off keep-outs after global placement
-     - 171, at most 312 um
-     - none
-   * - Largest move in detailed placement
-     - 20.6 um
-     - 401.9 um
-   * - Setup WNS before and after detailed placement (ns)
-     - -0.703, -0.700
-     - -0.703, -2.231
-   * - Setup TNS after detailed placement, func and mbist (ns)
-     - -3.075
-     - -10.112
+   * - Step (4 threads)
+     - Cells moved off the keep-outs
+     - Farthest move
+   * - After global placement
+     - 174
+     - 312.6 um
+   * - After ``repair_design`` (7,686 buffers added)
+     - 635
+     - 627.5 um
+   * - After ``repair_timing``
+     - 1
+     - 0.5 um
+   * - Detailed placement
+     - 45,965 cells legalized
+     - 33.4 um
 
-The worst remaining paths end at the ``tx_data`` outputs and in the MBIST
-compare. They are logic paths, not placement, and the figures are before the
-clock tree, so hold is not yet meaningful.
+Setup WNS in func with ideal clocks is -2.418 ns before ``repair_timing``, in
+leaf 6 of the merge, -0.814 ns after it and -0.823 ns after detailed
+placement. Repair leaves eight violating endpoints, all output link paths
+such as ``tx_data[6]``. With ideal clocks these paths leave out the forwarded
+clock's own pad and look late (run record "Placement after the path and
+channel fixes"). The figures are before the clock tree, so hold is not yet
+meaningful.
 
 Scan chains
 -----------
@@ -270,33 +308,42 @@ The stage writes the order of every chain to ``reports/scan_chains.txt``.
 
 Every flop belongs to the clock domain of the cell at the root of its clock
 net. In shift mode every domain runs from ``core_clk``, but each has its own
-tree, so the chains change domain only through a lockup latch. The figures
-below are from the build of commit 57bde90.
+tree, so the chains change domain only through a lockup latch. The last
+column is the scan stage of the current flow, run on the globally placed
+database of the same netlist, which puts the four reset-synchronizer flops
+of the third routed build on the chains (see below).
 
 .. list-table::
    :header-rows: 1
 
    * - Domain (root of the clock net)
      - Clock
-     - Scan flops
+     - Scan flops, third routed build
+     - Scan flops, current scan stage
    * - ``pad_core_clk``
      - ``core_clk``
      - 5,640
+     - 5,642
    * - ``core.sorter.array[0].sort.array_gate.gate``
      - ``core_clk`` behind the sort array's clock gate
+     - 544
      - 544
    * - ``core.sorter.array[1].sort.array_gate.gate``
      - ``core_clk`` behind the sort array's clock gate
      - 544
+     - 544
    * - ``core.clock_reset.link_clock_mux.mux``
      - link clock
+     - 311 and the 8 chain heads
      - 311 and the 8 chain heads
    * - ``core.clock_reset.read_clock_mux.mux``
      - output FIFO read clock
      - 178
+     - 178
    * - ``core.clock_reset.ring_clock_mux.mux``
      - ring clock
      - 98
+     - 100
 
 Each chain starts on a flop of the link domain, the one nearest its
 ``rx_data[i]`` pad among the receiver's capture and FIFO entry flops. The
@@ -329,52 +376,96 @@ stage moves such a flop away from the end of its segment.
 
    * - Chain
      - Scan in, scan out
-     - Flops
+     - Flops, third routed build
+     - Flops, current scan stage
      - Lockup latches
    * - 0
      - ``rx_data[0]``, ``tx_data[0]``
+     - 916
      - 916
      - 2
    * - 1
      - ``rx_data[1]``, ``tx_data[1]``
      - 916
+     - 916
      - 4
    * - 2
      - ``rx_data[2]``, ``tx_data[2]``
      - 916
+     - 916
      - 1
-   * - 3 to 7
+   * - 3 to 6
      - ``rx_data[i]``, ``tx_data[i]``
      - 915 each
+     - 916 each
      - 1 each
+   * - 7
+     - ``rx_data[7]``, ``tx_data[7]``
+     - 915
+     - 915
+     - 1
 
 Flops left off the chains
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Four flops stay off the chains, with their scan input still parked on their
-own output: both stages of ``datapath_reset_sync`` and
-``ring_core_reset_sync`` in ``core.clock_reset``. Test mode bypasses only the
-outputs of these reset synchronizers. Their own flops are reset by the chip
-reset gated with a soft-reset request flop (``datapath_request_reg``,
-``handshake_request_reg``), and that flop is itself on a chain. Every 1 that
-shifts through it would clear the synchronizer in the middle of its chain.
-Stitched in, such flops made two chains fail the shift simulation with 114 and
-247 mismatches of 600 bits.
+A flop whose asynchronous reset a register can reach in shift mode must stay
+off the chains, because every 1 that shifts through that register would clear
+the flop in the middle of its chain. Such a flop keeps its scan input parked on
+its own output, and scan can neither load nor observe it.
 
-The stage finds these flops by tracing the fan-in of every reset pin with the
-shift-mode case analysis (``constraints/shift.sdc``), so it needs no list of
-names. If the reset synchronizers take ``rst_n`` on their own flops in test
-mode, the four flops are stitched with no change to the script. Until then
-scan can neither load nor observe them.
+The stage finds these flops by query in two steps, so it needs no list of
+names. It first traces the fan-in of every reset pin through the arcs that the
+shift-mode case analysis (``constraints/shift.sdc``) leaves enabled. For each
+pin that the trace takes back to a register, it then holds ``rst_n`` at 1 and
+at 0 with the same constants and reads the logic value that sta propagates to
+the pin. A pin that reads 1 and then 0 is driven by ``rst_n`` alone, and its
+flops join the chains. Any other flop stays off, and the stage prints it and
+writes a ``left_off`` line to ``reports/scan_chains.txt`` with the register
+and the two values. The constant propagation is safe in one direction only: a
+pin it shows constant is constant whatever the registers hold, but a pin it
+cannot resolve stays off the chains.
+
+The second step is needed for the reset synchronizers. In test mode
+``sbe_reset_sync`` resets its stages from the chip reset pin, but synthesis
+builds that mux from ``sg13g2_a21oi_1`` and ``sg13g2_nand2_1`` gates, and an
+arc from the soft-reset request flop stays enabled although the mux output no
+longer depends on it. The trace alone therefore left four flops off in the
+third routed build, and a synchronizer of the same kind that the RTL adds
+later is handled the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flops (7,327 in all)
+     - Third routed build
+     - Current scan stage
+   * - Reset traced back to a register
+     - 4
+     - 4
+   * - Reset driven by ``rst_n`` alone in shift mode
+     - not tested
+     - 4
+   * - Left off the chains
+     - 4
+     - 0
+
+The four are both stages of ``datapath_reset_sync`` and
+``ring_core_reset_sync`` in ``core.clock_reset``, behind
+``datapath_request_reg`` and ``handshake_request_reg``. With them on the
+chains, the shift simulation of the placed database passes every chain. On a
+copy of the globally placed database in which one flop is reset from another
+flop's output (``tests/cases/scan_reset_from_register.tcl``), the stage leaves
+that flop off and prints it with its register and the values X and X.
 
 Shift simulation
 ~~~~~~~~~~~~~~~~
 
 ``make scan_shift`` writes the netlist of the latest database (the first of
 ``6_final.odb``, ``6_route.odb``, ``5_cts.odb`` and ``4_place.odb`` that
-exists) and shifts a pattern through every chain with Verilator. The cell models are built by Yosys
-from the kit's slow Liberty. The clock gate and the pad ring's corner, filler
-and bond pad cells have their own models in ``scripts/scan_shift/cells.v``.
+exists) and shifts a pattern through every chain with Verilator. The cell
+models are built by Yosys from the kit's slow Liberty. The clock gate and the
+pad ring's corner, filler and bond pad cells have their own models in
+``scripts/scan_shift/cells.v``.
 The SRAM is an empty shell, because shift never reads it. The testbench
 holds ``test_mode`` and ``scan_en`` at 1, pulses ``rst_n``, runs ``core_clk``
 at 50 ns, and drives 600 pseudo-random bits into each ``rx_data[i]``. Every
@@ -389,54 +480,53 @@ the middle.
 .. list-table::
    :header-rows: 1
 
-   * - Netlist (3 threads)
+   * - Netlist (4 threads)
      - Result
      - Time
-   * - ``4_place.odb``
+   * - ``6_final.odb`` of the third routed build
      - 8 chains, 600 bits each, no mismatch
-     - 38 s, 31 s of it compiling
-   * - ``5_cts.odb``, with its clock trees and hold buffers
-     - 8 chains, 600 bits each, no mismatch
-     - 39 s compiling
+     - 34 s compiling
    * - Chain 0 expected one cycle late
      - Chain 0 fails, 274 mismatches
-     - 36 s for both bad runs
+     -
    * - Chain 4 cut at its middle flop
      - Chain 4 fails, 289 mismatches
      -
+   * - ``4_place.odb`` of the current flow, the four synchronizer flops chained
+     - 8 chains, 600 bits each, no mismatch
+     - 38 s in all
 
 Timing
 ~~~~~~
 
-The functional constraints hold ``scan_en`` at 0 but still time the scan data
-pins, so the placed database reports the scan-in nets as paths from the
-``link_clk`` inputs to ``core_clk`` flops. Repair then spends its effort on
-them and leaves the output link paths worse. The last column below had a
-false path to every ``SCD`` pin added to the functional constraints for
-repair.
+The kit's scan flops check ``SCD`` against ``CLK`` with no condition on
+``SCE``, so case analysis on ``scan_en`` does not remove the scan-in paths.
+When the chains were first stitched with every ``SCD`` pin timed as an
+ordinary path, the placed func WNS went from -0.616 ns to -6.149 ns and
+repair spent its effort on the scan-in nets (run record "Scan chains").
+
+The constraints now time the scan data pins by mode:
 
 .. list-table::
    :header-rows: 1
 
-   * - Placed setup in func (3 threads)
-     - Without scan
-     - With scan
-     - With scan, ``SCD`` excluded
-   * - WNS as reported (ns)
-     - -0.616
-     - -6.149
-     - -6.233
-   * - WNS with ``SCD`` excluded (ns)
-     - -0.616
-     - -1.621
-     - -0.634
-   * - TNS with ``SCD`` excluded (ns)
-     - -8.890
-     - -91.250
-     - -9.665
+   * - Mode
+     - ``SCD`` setup
+     - ``SCD`` hold
+   * - func, mbist
+     - A hop within one clock is an ordinary path. A hop that enters a clock
+       from another, through its lockup latch, is bounded by 7.14 ns, the
+       crossings' bound
+     - Not timed, because with ``scan_en`` at 0 no flop takes ``SCD``
+   * - shift
+     - Timed against ``scan_clk``
+     - Timed against ``scan_clk``
+   * - capture
+     - Not timed, because ``scan_en`` is 0
+     - Not timed
 
-The functional and MBIST constraints therefore need a false path to every
-``SCD`` pin, with the reason that case analysis holds ``scan_en`` at 0.
+Because each chain starts in the link domain, the scan-in hop from
+``rx_data[i]`` is a link clock path in func and needs no bound of its own.
 
 Power grid
 ----------
@@ -507,17 +597,23 @@ channels draw more than the average there. For current density the widest
 need is far below the widths chosen: 0.3 um of TopMetal1 for a strap end
 (10.5 mA per um at 70%), 1.3 um of TopMetal2 for a pad strap (11.2 mA per um),
 and at most 0.02 mA through a follow-pin's via stack against 0.28 mA for
-one Via1 cut. The widths are set by the drop and
-by the via arrays they carry. These are hand figures, and the sign-off drop
-and current density runs on the routed design decide.
+one Via1 cut. The widths are set by the drop and by the via arrays they
+carry.
+
+These are hand figures, and the runs on the routed design decide. In the
+third routed build the workload drew 87.2 mW at the typical corner. Sign-off
+measured a static drop of 0.55% on VDD and 0.60% on VSS, and ``make
+grid_check`` gave 0.69% and 0.75% at 1.25 times the workload's currents, with
+32% of the DC current limit at worst, on a Metal1 follow-pin.
 
 Each macro takes Metal5 straps that cross its ``VDD!``, ``VDDARRAY!`` and
 ``VSS!`` pins on Metal4 and join the TopMetal1 straps above. A VDD strap lies
 outside the 47.0 to 53.4 um gap between the ``VDD!`` and ``VDDARRAY!`` pins in
 both orientations. Sized for both ports accessing every cycle (33.4 pJ an
 access, 9.8 mA at 1.25 times), a strap segment carries at most 1.2 mA against
-2.8 mA allowed. The eight straps cover 16 um of the 136.97 um macro height,
-about 15% of the Metal5 tracks, so more than half stay free for signals.
+2.8 mA allowed. The eight straps cover 16 um of the 136.97 um macro height
+(11.7% on every macro of the final database), so far more than half of the
+Metal5 tracks stay free for signals.
 
 Routing layers
 --------------
@@ -525,17 +621,40 @@ Routing layers
 Signals and clocks route on Metal2 to Metal5, and Metal1 carries the cell pins
 and the follow-pins. TopMetal1 and TopMetal2 carry only the grid and the pad
 connections. Over the macros Metal5 is shared between the straps and signals.
+The placement and clock tree stages set Metal2 to Metal5 for signals and
+clocks, and the database keeps that setting.
+
+In the third routed build, the route stage's global route ended with no
+overflow after 12 extra iterations. The detailed routes put no wire on
+TopMetal1 or TopMetal2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Global route usage
+     - Routed signal wire
+   * - Metal2
+     - 26.1%
+     - 998 mm
+   * - Metal3
+     - 25.3%
+     - 1,366 mm
+   * - Metal4
+     - 7.4%
+     - 409 mm
+   * - Metal5
+     - 6.5%
+     - 415 mm
 
 ``make groute`` routes the placed database globally on Metal2 to Metal5, with
 30% of every layer's tracks held back for the detailed router, and fails on
 any overflowing gcell. It writes ``reports/5_groute.rpt`` with the count of
-overflowing gcells, and how many of them lie in the pin channels. The first
-floorplan routed with no overflow at all. The busiest layers were Metal2 and
-Metal3 at 23% of their tracks, and the run took about 2 minutes. The check
+overflowing gcells, and how many of them lie in the pin channels. The check
 fails as it should on a copy in which the column above the first bank has
 been moved down 60 um, so that the first channel is only about 10 um high.
-That copy overflowed in 14,318 gcells, 5,026 of them in the channels, and its
-routing took 23 minutes, so expect a long run when the check fails.
+Expect a run of many minutes when the check fails, because the router keeps
+trying to clear the overflow.
 
 ``make picture`` writes ``reports/4_place.png``, an 800 pixel view of the
 placed database with the grid and the wiring hidden.
@@ -553,19 +672,23 @@ supply check and also checks the follow-pins under the legal cells.
 ``make ci`` runs the landing checks in this order and stops at the first
 failure:
 
-#. The sign-off command's lock, design, bench and mutant checks, into
-   ``build/signoff/ci-function``.
-#. ``make gplace``, with the checks above.
-#. The sign-off command's early run on ``4_gplace.odb``, into
-   ``build/signoff/ci-early``.
+#. The sign-off command's lock, design, bench, coverage and mutant checks,
+   into ``build/signoff/ci-function``.
+#. ``make gplace place``, with the checks above.
+#. The sign-off command's early run on ``4_place.odb``, into
+   ``build/signoff/ci-early``. The scan hop bounds match paths only once the
+   chains are stitched, so it reads the database after the scan stage.
 #. ``make check_floorplan`` and ``make check_floorplan_test``.
 
 Each step prints one line with its command, its result and its time, and
 keeps its output in ``logs/ci_<step>.log``. The last line counts the steps
-that passed and failed. At 4 threads the whole run took 8 minutes, 4 of them
-in the function checks.
+that passed and failed. In a run at 4 threads on a build folder that was
+already placed, the function checks took 382 s, the early run 76 s,
+``make check_floorplan`` 17 s and ``make check_floorplan_test`` 87 s. A build
+through placement from an empty folder adds a few minutes.
 
-``make check_floorplan`` holds the placed database to these rules:
+``make check_floorplan`` holds the placed database to these rules, and
+``make check_floorplan_final`` holds the final database to the same rules:
 
 .. list-table::
    :header-rows: 1
@@ -585,20 +708,78 @@ in the function checks.
    * - Utilization
      - Cells and macros cover 45 to 60% of the core, every cell placed
    * - Routing layers
-     - Signals and clocks up to Metal5, grid wires only on Metal1, Metal5,
-       TopMetal1 and TopMetal2, Metal5 straps on every macro taking at most
-       half of it
+     - Signals and clocks set to route up to Metal5, grid wires only on
+       Metal1, Metal5, TopMetal1 and TopMetal2, Metal5 straps on every macro
+       taking at most half of it
+   * - Signal layers
+     - No wire, via or patch of a signal or clock net above Metal5 (on
+       TopMetal1, TopMetal2, TopVia1 or TopVia2), and no port pin above Metal5
+       other than on its bond pad and its pad cell's own pin
    * - Scan flops
      - Every flop a scan flop
    * - Scan chains
      - Eight chains, chain *i* from ``rx_data[i]`` to ``tx_data[i]``, lengths
        within 10%, a lockup latch at every change of clock domain and nowhere
        else, no synchronizer first stage at a chain end or in front of a
-       lockup latch, and off the chains only flops whose reset follows a
-       register in shift mode
+       lockup latch, and off the chains exactly the flops whose reset follows
+       a register in shift mode
 
-``make check_floorplan_test`` runs the check on two bad copies and fails
-unless the check rejects both. The first has a flipped bank in a narrowed
-channel (``tests/cases/floorplan_flipped_bank.tcl``). In the second, the flop
-halfway along chain 4 is parked on its own output again
-(``tests/cases/scan_chain_cut.tcl``).
+The signal layers item decodes the wires of every net that is not a supply
+net. A placed database has no wires, so on ``4_place.odb`` the check prints
+that it found no routed wires to trace, says that the item is not judged
+there, and passes on the other items. ``make check_floorplan_final`` sets
+``ROUTED=1``, so that a final database without wires fails. The pad nets have
+no wires, because each bond pad meets its pad cell at their pins, and the
+check counts them apart. The port pins on TopMetal2 are the cell geometry of
+those pads and are not wiring. On the final database of the third routed
+build the item passes:
+
+.. code-block:: text
+
+   check_floorplan: signal layers pass (53050 nets traced, 923011 wire and via shapes,
+     0 above Metal5, 44 pad nets without wires, 88 port pins on the pads)
+
+The scan chains item repeats the scan stage's reset test. A flop parked off
+the chains whose reset follows ``rst_n`` alone fails, and so does a chained
+flop whose reset follows a register. The final database of the third routed
+build therefore fails this item, because it parks the four synchronizer flops
+that the scan stage now stitches. A rebuild from the current scan stage
+passes it.
+
+``make check_floorplan_test`` runs the check on five bad copies of the placed
+database and fails unless the check rejects each with the expected line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad copy
+     - Made by
+     - Line the check must print
+   * - The upper bank of the first pair flipped into its channel
+     - ``tests/cases/floorplan_flipped_bank.tcl``
+     - ``macro orientation FAIL``, ``channels and gaps FAIL``
+   * - The flop halfway along chain 4 parked on its own output
+     - ``tests/cases/scan_chain_cut.tcl``
+     - ``scan chains FAIL``
+   * - The ``test_mode`` inputs of the output mux of ``tx_data[4]`` tied low
+     - ``tests/cases/scan_output_mux.tcl``, ``FAULT=test_mode``
+     - ``the output mux of pad_tx_data_4 is not selected by test_mode``
+   * - The output mux of ``tx_data[6]`` fed from the flop before its chain end
+     - ``tests/cases/scan_output_mux.tcl``, ``FAULT=chain_end``
+     - ``0 chain ends reach the output mux of pad_tx_data_6``
+   * - A chained flop reset from the output of another flop
+     - ``tests/cases/scan_reset_from_register.tcl``
+     - ``... is on chain N, but its reset follows ... in shift mode``
+
+The output mux of ``tx_data[4]`` is built from two gates, so the first of the
+mux cases also covers the search three gates deep. ``make
+check_floorplan_final_test`` adds a 50 um TopMetal1 wire beside the pin of
+``pad_tx_data_0`` to a copy of the final database
+(``tests/cases/signal_wire_top_metal.tcl``), and the check must fail the
+signal layers item with that wire:
+
+.. code-block:: text
+
+   check_floorplan: signal layers FAIL (53050 nets traced, 923012 wire and via shapes,
+     1 above Metal5, 44 pad nets without wires, 88 port pins on the pads)
+       pad_tx_data_0_hold11077 has a wire on TopMetal1 at (2180.32, 400.00)
