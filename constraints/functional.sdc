@@ -106,8 +106,8 @@ set_false_path -hold -from [get_cells {core.answer_data*_reg core.answer_status*
 # Soft resets and reset levels
 # A reset asserts asynchronously in the other domain and is released there
 # through that domain's own reset synchronizer.
-set_max_delay 7.14 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {core.clock_reset.fifo_link_reset_sync.stage*_reg/RESET_B core.clock_reset.ring_core_reset_sync.stage*_reg/RESET_B}]
-set_false_path -hold -from [get_clocks core_clk] -to [get_pins {core.clock_reset.fifo_link_reset_sync.stage*_reg/RESET_B core.clock_reset.ring_core_reset_sync.stage*_reg/RESET_B}]
+set_max_delay 7.14 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {core.clock_reset.fifo_link_reset_sync.stage*_reg/RESET_B core.clock_reset.ring_core_reset_sync.stage*_reg/RESET_B core.clock_reset.link_switch_reset_sync.stage*_reg/RESET_B}]
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins {core.clock_reset.fifo_link_reset_sync.stage*_reg/RESET_B core.clock_reset.ring_core_reset_sync.stage*_reg/RESET_B core.clock_reset.link_switch_reset_sync.stage*_reg/RESET_B}]
 
 # The link clock gate enable crosses both ways, and the RESUME level into
 # the link, through two-stage synchronizers.

@@ -27,7 +27,8 @@ and outputs ``sg13g2_IOPadOut16mA``.
    * - ``rst_n``
      - in
      - async
-     - Chip reset, active low. Asserts every domain at once.
+     - Chip reset, active low. Hold low for at least 64 ``core_clk``
+       cycles with ``core_clk`` running (see Resets).
    * - ``test_mode``
      - in
      - static
@@ -314,7 +315,8 @@ core soft reset as well.
      - RESUME
      - Write 1: the link accepts words again after a reset. Reads 1 from the
        start of every reset until a write of 1 is taken. A write made while a
-       reset is still active is ignored.
+       reset is still active or a core soft reset waits to start, or together
+       with CORE_RESET, is ignored.
 
 A line boundary is any cycle in which the boolean stage holds no line, that is
 after a line's delimiter and before the next line's first endpoint, and every
@@ -337,21 +339,22 @@ and then released through a reset synchronizer in each clock domain.
      - Resets
      - Keeps
    * - ``rst_n``
-     - Everything.
+     - Everything. The link and ring domains enter reset at once, the core
+       domain 34 to 36 core cycles later.
      -
    * - Core soft reset
      - The core datapath (parser, sorter, banks, merge, boolean stage),
        both FIFOs whole with the receiver and the transmitter, the status,
        error and counter registers, and the core side of the ring handshake.
-     - Config registers, ``RESTART_LINE``, MBIST and the ring slave.
+     - Config registers, MBIST and the ring slave.
    * - Link soft reset
      - The core datapath, both FIFOs whole with the receiver and the
        transmitter.
-     - Every register and the ring handshake.
+     - Every register but ``RESTART_LINE``, and the ring handshake.
    * - ``HOLD``
      - As a core soft reset, except the ring handshake.
-     - Config registers, ``RESTART_LINE``, MBIST, the ring slave and the ring
-       handshake, so that registers stay accessible while it is set.
+     - Config registers, MBIST, the ring slave and the ring handshake, so that
+       registers stay accessible while it is set.
 
 Every reset empties the whole datapath, so no part of a line survives it. A
 FIFO that crosses two domains is reset whole: a reset of either side clears
@@ -359,17 +362,36 @@ both pointers, and the other side sees the FIFO empty. No port accepts a
 transfer while the logic behind it is in reset. ``rx_ready`` is low and
 ``tx_valid`` is low until every domain and both FIFOs are out of reset.
 
-When a reset ends, ``RESTART_LINE`` holds the line field of the last delimiter
-that left on ``tx_data`` plus 1 (modulo 64), or 0 if no delimiter has left
-since ``rst_n``. Every bank expects that number in its next header, and the
-boolean stage numbers its delimiters from it. A line whose delimiter had not
-left when the reset began is therefore produced again once the sender resends
-it, and the receiver sees every line exactly once and in order. A line that the
-reset cut on ``tx_data`` is closed first by an abort delimiter (``0xC000``:
-abort set, start level 0, line 0), sent as the transmitter's first word after
-the reset. The transmitter remembers a part-sent line through soft resets and
-forgets it only at ``rst_n``. A word that is on ``tx_data`` when a reset
-begins is held for its whole ``tx_clk`` cycle.
+At every reset, ``rst_n`` included, ``RESTART_LINE`` is loaded with the line
+after the last delimiter that left on ``tx_data``: that delimiter's line field
+plus 1, modulo 64, or 0 if no delimiter has left since ``rst_n``. An abort
+delimiter leaves it unchanged. It keeps that value until the next reset.
+Every bank expects that number in its next header, and the boolean stage
+numbers its delimiters from it. A line whose delimiter had not left when the
+reset began is therefore produced again once the sender resends it, and the
+receiver sees every line exactly once and in order.
+
+A soft reset takes the output side two to three link clock cycles after
+``rx_ready`` falls, because it passes a two-stage synchronizer on the link
+clock. Words that leave in those cycles are counted in ``RESTART_LINE`` like
+any other.
+
+A line that a reset cut on ``tx_data`` is closed first by an abort delimiter
+(``0xC000``: abort set, start level 0, line 0), sent as the transmitter's
+first word after the reset. A soft reset reaches the output side through a
+synchronizer on the link clock, so the word on ``tx_data`` when it begins is
+held for its whole ``tx_clk`` cycle and the line after it is sent whole or not
+at all. ``rst_n`` clears ``tx_data`` and ``tx_valid`` at once and can cut the
+word on the pins, so an abort delimiter is sent after every ``rst_n``,
+including the first after power-up. The receiver must therefore drop any
+part-line that it holds when an abort delimiter arrives.
+
+``rst_n`` must stay low for at least 64 ``core_clk`` cycles with ``core_clk``
+running. The link, FIFO read and ring domains enter reset at once, so
+``rx_ready`` and ``tx_valid`` fall and the ring slave stops. The core domain
+enters reset 34 to 36 core cycles after ``rst_n`` falls, so that a running
+MBIST can stop in order (see MBIST). Nothing that the core does in those
+cycles reaches a port.
 
 After every reset, ``rst_n`` included, the link waits for the ring:
 ``rx_ready`` stays low and every word that arrives is discarded until
@@ -385,12 +407,12 @@ input:
 
 A RESUME written while a reset is still active is ignored, and ``CONTROL``
 then still reads RESUME as 1. So is a RESUME written together with CORE_RESET,
-LINK_RESET or MBIST_START, or with ``HOLD`` set to 1. After ``rst_n`` the
+LINK_RESET or MBIST_START, or with ``HOLD`` set to 1, and one written in the
+128 cycles between a CORE_RESET write and the start of its reset. After ``rst_n`` the
 sequence is the same, with ``RESTART_LINE`` at 0, and a table can be written
 and committed before RESUME.
 
-``RESTART_LINE`` keeps the value that it took at the end of the last reset
-until the next reset begins. ``WORDS_IN`` and ``LINES_OUT`` count every word
+``WORDS_IN`` and ``LINES_OUT`` count every word
 and delimiter again when a line is resent after a link soft reset, because a
 link soft reset keeps them.
 
@@ -420,11 +442,18 @@ change. When it ends, it switches the read clock back to the link clock, sets
 ``tx_data``. The input then waits for RESUME, as after any reset. The test
 takes about 6,000 core cycles.
 
-MBIST does not need ``rx_clk``. The switch of the read clock waits for the link
-clock to acknowledge, and if no acknowledgement arrives within 255 core cycles,
-because ``rx_clk`` is stopped, it goes ahead without one. With ``rx_clk``
-stopped the test therefore takes about 260 core cycles more, and its result is
-the same.
+MBIST does not need ``rx_clk``. The switch of the read clock waits for the
+read side to enter reset and then for the link clock to acknowledge. If
+either takes more than 255 core cycles, because ``rx_clk`` is stopped, it goes
+ahead, and the read side is held in reset while the read clock is switched
+away. With ``rx_clk`` stopped the test therefore takes about 520 core cycles
+more, and its result is the same.
+
+When ``rst_n`` asserts during a test, the controller leaves through the states
+of a normal end: ``MEN`` and ``BIST_MEN`` fall first, ``BIST_EN`` falls six
+cycles later, and the read clock returns to the link clock, all before the core
+domain enters reset. No ``B_CLK`` pulse is cut. ``MBIST_RESULT`` and the
+``MBIST_FAIL`` registers read 0 after the reset.
 
 Test mode
 ---------

@@ -159,12 +159,16 @@ link clock in functional use, registers ``tx_data`` and ``tx_valid`` on it and
 forwards it on ``tx_clk``. It keeps the line field of the last delimiter that
 it sent, plus 1, in a register that only ``rst_n`` clears, and ``sbe_regs``
 loads that value into ``RESTART_LINE`` in every cycle in which the core
-datapath is in reset. The transmitter's read side is then in reset too, so the
-value stands still for the whole reset. The boolean stage adds
+datapath is in reset. The transmitter's read side follows the datapath reset
+within three core cycles, so the value stands still for the rest of the reset,
+and the last load is the one that counts. The boolean stage adds
 ``RESTART_LINE`` to its own line count in every delimiter. The transmitter
-closes a part-sent line with an abort delimiter. Its pins are cleared on the
-first ``tx_clk`` edge of a reset rather than at once, so a word already on the
-pins is not cut short.
+closes a part-sent line with an abort delimiter, and sends one after every
+``rst_n`` too, because ``rst_n`` clears the pins at once and can cut a word.
+A soft reset reaches the read side through a two-stage synchronizer on the
+read clock, so the FIFO's read pointer, the pins and the kept line state all
+take it at the same edge, and a word already on the pins keeps its whole
+cycle.
 
 The receiver's ``rx_ready`` is also gated by a level from ``sbe_regs`` that is
 low from the start of every reset until the ring writes RESUME, synchronized
@@ -360,6 +364,8 @@ Receive FIFO pointers      link and core        Gray code through ``sbe_sync``
 Output FIFO pointers       core and FIFO read   Gray code through ``sbe_sync``
 Ring access                ring and core        Toggles through ``sbe_sync``, held fields
 Resets and soft resets     every domain         ``sbe_reset_sync`` in the receiving domain
+Soft reset of FIFO read    core and FIFO read   Level through ``sbe_sync``, both edges
+Chip reset into the core   pad and core         Level through ``sbe_sync``, then 32 cycles
 RESUME level               core and link        Level through ``sbe_sync``
 Restart line               FIFO read and core   Static, sampled only during a reset
 ``rx_ready``               link and sender      Level, synchronized by the sender
@@ -374,20 +380,27 @@ as an asynchronous output and is bounded the same way.
 Resets
 ------
 
-``rst_n`` asserts every domain at once, and each domain leaves reset through
-its own ``sbe_reset_sync`` on the second edge of its clock. The ring sets a
+``rst_n`` asserts the link, FIFO read and ring domains at once. The core
+domain takes it through a two-stage ``sbe_sync`` and a 32-cycle delay, so that
+MBIST and the read-clock switch stop through their own states first, and
+enters reset 34 to 36 core cycles after ``rst_n`` falls. ``rst_n`` must
+therefore stay low for at least 64 core cycles with ``core_clk`` running.
+Each domain leaves reset through its own ``sbe_reset_sync`` on the second
+edge of its clock. The ring sets a
 core soft reset, a link soft reset and ``HOLD`` through ``CONTROL``.
 ``sbe_clock_reset`` combines the sources into these nets:
 
 =========================  ===========  =============================================
 Net                        Domain       Asserted by
 =========================  ===========  =============================================
-``core_rst_n``             core         ``rst_n``
-``datapath_rst_n``         core         ``rst_n``, core soft reset, link soft reset,
-                                        ``HOLD``
-``fifo_link_rst_n``        link         ``datapath_rst_n``, synchronized to the link
-``fifo_rd_rst_n``          FIFO read    ``datapath_rst_n``, synchronized to the read
-                                        clock
+``core_rst_n``             core         ``rst_n``, 34 to 36 core cycles late
+``datapath_rst_n``         core         ``core_rst_n``, core soft reset, link soft
+                                        reset, ``HOLD``
+``fifo_link_rst_n``        link         ``rst_n`` at once, or ``datapath_rst_n``,
+                                        released through the link clock
+``fifo_rd_rst_n``          FIFO read    ``datapath_rst_n``, asserted and released on
+                                        the read clock, and at once while the read
+                                        clock is switched to ``core_clk``
 ``fifo_rd_chip_rst_n``     FIFO read    ``rst_n``
 ``ring_rst_n``             ring         ``rst_n``
 ``ring_core_rst_n``        ring         core soft reset, synchronized to the ring
@@ -437,10 +450,16 @@ controller then ORs the four byte flags of each port. March C- makes 10 accesses
 ports take 2 x 10 x 256 = 5,120 core cycles (37 us). The controller records a
 fail flag and the first failing address and port of each macro.
 
-The controller starts only when the core datapath and both FIFOs are in reset
-through ``HOLD``. It switches the output FIFO's read clock to ``core_clk`` while
-the read side is in reset, through two ``sbe_clock_gate`` and one
+The controller starts only when the core datapath is in reset through
+``HOLD``. It switches the output FIFO's read clock to ``core_clk`` once the
+read side is in reset, through two ``sbe_clock_gate`` and one
 ``sbe_clock_mux``, so that no ``B_CLK`` pulse is cut below its 0.4 ns minimum.
+With ``rx_clk`` stopped the read side cannot take its synchronous reset, so the
+switch waits at most 255 core cycles for it, and holds the read side in reset
+directly once both gated clocks are stopped. When ``rst_n`` asserts during a
+test, the controller leaves through the states of a normal end and the switch
+returns the read clock to the link clock before the delayed core reset
+arrives.
 It holds every ``MEN`` and ``BIST_MEN`` low for one cycle on each side of a
 ``BIST_EN`` change, as the datasheet requires, and an assertion in
 ``sbe_sram_2p`` checks that rule at every macro in simulation. ``HOLD`` stays
@@ -463,6 +482,8 @@ SRAM input hold of up to 1.09 ns       Shared mask and BIST nets, delay cells on
 Metal5 over the macros                 Grid straps leave half of the Metal5 tracks free
 Antennas on the trunk and pad nets     Jumpers and ``sg13g2_antennanp`` near the receiving gates
 FIFO read-clock switch for MBIST       Glitch-free switch, only while the read side is in reset
+``rst_n`` during MBIST                 Core reset delayed 32 cycles, the test stops in order first
+Soft reset near a link clock edge      Read side takes the reset through a synchronizer
 Reset of one side of a crossing FIFO   Both pointers cleared by either side's reset
 =====================================  =========================================================
 

@@ -26,8 +26,10 @@ module sbe_clock_reset (
     output logic ring_rst_n,
     output logic ring_core_rst_n,
 
+    output logic chip_reset_pending,
     output logic fifo_read_in_reset,
-    output logic fifo_clock_switched
+    output logic fifo_clock_switched,
+    output logic fifo_clock_on_link
 );
 
     typedef enum logic [2:0] {
@@ -36,10 +38,17 @@ module sbe_clock_reset (
         SELECTING_CORE,
         READ_ON_CORE,
         CORE_STOPPING,
-        SELECTING_LINK
+        SELECTING_LINK,
+        LINK_STARTING
     } switch_state_t;
 
-    logic          link_chip_rst_n;
+    localparam int CORE_RESET_DELAY = 32;
+
+    logic          chip_reset_seen;
+    logic [CORE_RESET_DELAY-1:0] core_reset_delay;
+    logic          core_reset_due;
+    logic          link_switch_rst_n;
+    logic          read_reset_synced;
     logic          datapath_request;
     logic          handshake_request;
     logic          read_reset_sync_q;
@@ -70,10 +79,29 @@ module sbe_clock_reset (
         .clk_out (ring_clk)
     );
 
+    // Delay the chip reset into the core domain
+    // The core domain enters reset 32 cycles after it sees rst_n, so that
+    // MBIST and the read-clock switch first stop through their own states.
+    // An asynchronous reset there would drop MEN with BIST_EN and cut a
+    // B_CLK pulse of the output FIFO.
+    sbe_sync chip_reset_sync (
+        .clk   (core_clk),
+        .rst_n (1'b1),
+        .d     (~rst_n_in),
+        .q     (chip_reset_seen)
+    );
+
+    always_ff @(posedge core_clk) begin
+        core_reset_delay <= {core_reset_delay[CORE_RESET_DELAY-2:0], chip_reset_seen};
+    end
+
+    assign chip_reset_pending = chip_reset_seen;
+    assign core_reset_due     = chip_reset_seen & core_reset_delay[CORE_RESET_DELAY-1];
+
     // Chip reset in each domain
     sbe_reset_sync core_reset_sync (
         .clk        (core_clk),
-        .rst_n      (rst_n_in),
+        .rst_n      (~core_reset_due),
         .test_mode  (test_mode),
         .test_rst_n (rst_n_in),
         .rst_n_out  (core_rst_n)
@@ -85,14 +113,6 @@ module sbe_clock_reset (
         .test_mode  (test_mode),
         .test_rst_n (rst_n_in),
         .rst_n_out  (ring_rst_n)
-    );
-
-    sbe_reset_sync link_chip_reset_sync (
-        .clk        (link_clk),
-        .rst_n      (rst_n_in),
-        .test_mode  (test_mode),
-        .test_rst_n (rst_n_in),
-        .rst_n_out  (link_chip_rst_n)
     );
 
     sbe_reset_sync read_chip_reset_sync (
@@ -138,21 +158,29 @@ module sbe_clock_reset (
     // FIFO resets
     // The link and read sides release only after the core side, so a side
     // that leaves reset never sees the other side's pointers still moving.
+    // The receive side also takes rst_n at once, ahead of the delayed core
+    // reset, so that rx_ready falls with the chip reset.
     sbe_reset_sync fifo_link_reset_sync (
         .clk        (link_clk),
-        .rst_n      (datapath_rst_n),
+        .rst_n      (datapath_rst_n & rst_n_in),
         .test_mode  (test_mode),
         .test_rst_n (rst_n_in),
         .rst_n_out  (fifo_link_rst_n)
     );
 
-    sbe_reset_sync fifo_read_reset_sync (
-        .clk        (fifo_rd_clk),
-        .rst_n      (datapath_rst_n),
-        .test_mode  (test_mode),
-        .test_rst_n (rst_n_in),
-        .rst_n_out  (fifo_rd_rst_n)
+    // The read side takes the soft reset at one read clock edge, both ways,
+    // so that the queue, the pins and the transmitter's kept state agree on
+    // the last word sent. While the read clock is switched away from the
+    // link, the read side is held in reset at once, since both gated clocks
+    // are stopped then.
+    sbe_sync fifo_read_reset_sync (
+        .clk   (fifo_rd_clk),
+        .rst_n (fifo_rd_chip_rst_n),
+        .d     (datapath_rst_n),
+        .q     (read_reset_synced)
     );
+
+    assign fifo_rd_rst_n = test_mode ? rst_n_in : (read_reset_synced & ~read_clock_select);
 
     // Read-side reset seen in the core domain
     sbe_sync read_reset_to_core (
@@ -165,6 +193,9 @@ module sbe_clock_reset (
     assign fifo_read_in_reset = !read_reset_sync_q;
 
     // Switch the read clock while the read side is in reset
+    // A stopped rx_clk never takes the read side into reset or returns the
+    // acknowledgement, so each wait gives up after 255 cycles. A stopped
+    // clock leaves its gate output still and cannot glitch the mux.
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             switch_state        <= READ_ON_LINK;
@@ -175,16 +206,17 @@ module sbe_clock_reset (
         end else begin
             case (switch_state)
                 READ_ON_LINK: begin
-                    if (fifo_clock_select && fifo_read_in_reset) begin
+                    if (!fifo_clock_select) begin
+                        stop_wait <= '0;
+                    end else if (fifo_read_in_reset || stop_wait == 8'hff) begin
                         link_enable_request <= 1'b0;
                         stop_wait           <= '0;
                         switch_state        <= LINK_STOPPING;
+                    end else begin
+                        stop_wait <= stop_wait + 8'd1;
                     end
                 end
 
-                // A stopped rx_clk never returns the acknowledgement, so give
-                // up after 255 cycles. A stopped clock leaves its gate output
-                // low and cannot glitch the mux.
                 LINK_STOPPING: begin
                     stop_wait <= stop_wait + 8'd1;
                     if (!link_enable_seen || stop_wait == 8'hff) begin
@@ -212,7 +244,17 @@ module sbe_clock_reset (
 
                 SELECTING_LINK: begin
                     link_enable_request <= 1'b1;
-                    switch_state        <= READ_ON_LINK;
+                    stop_wait           <= '0;
+                    switch_state        <= LINK_STARTING;
+                end
+
+                // Wait for the link gate to open, so that a later reset of
+                // its enable changes nothing
+                LINK_STARTING: begin
+                    stop_wait <= stop_wait + 8'd1;
+                    if (link_enable_seen || stop_wait == 8'hff) begin
+                        switch_state <= READ_ON_LINK;
+                    end
                 end
 
                 default: begin
@@ -222,14 +264,26 @@ module sbe_clock_reset (
         end
     end
 
-    assign fifo_clock_switched = (switch_state == READ_ON_CORE);
+    assign fifo_clock_switched = (switch_state == READ_ON_CORE) && fifo_read_in_reset;
+    assign fifo_clock_on_link  = (switch_state == READ_ON_LINK);
 
     // Hand the link gate enable to the link domain and back
+    // The link side of the enable resets with the delayed core reset, after
+    // the switch has stopped. Set at once by rst_n, it could start the link
+    // gate while the switch still selects the core clock.
+    sbe_reset_sync link_switch_reset_sync (
+        .clk        (link_clk),
+        .rst_n      (core_rst_n),
+        .test_mode  (test_mode),
+        .test_rst_n (rst_n_in),
+        .rst_n_out  (link_switch_rst_n)
+    );
+
     sbe_sync #(
         .RESET_VALUE (1'b1)
     ) link_enable_to_link (
         .clk   (link_clk),
-        .rst_n (link_chip_rst_n),
+        .rst_n (link_switch_rst_n),
         .d     (link_enable_request),
         .q     (link_enable)
     );

@@ -37,8 +37,10 @@ module sbe_core #(
     logic fifo_rd_chip_rst_n;
     logic ring_rst_n;
     logic ring_core_rst_n;
+    logic chip_reset_pending;
     logic fifo_read_in_reset;
     logic fifo_clock_switched;
+    logic fifo_clock_on_link;
 
     // Register controls
     logic         core_soft_reset;
@@ -155,8 +157,10 @@ module sbe_core #(
         .fifo_rd_chip_rst_n  (fifo_rd_chip_rst_n),
         .ring_rst_n          (ring_rst_n),
         .ring_core_rst_n     (ring_core_rst_n),
+        .chip_reset_pending  (chip_reset_pending),
         .fifo_read_in_reset  (fifo_read_in_reset),
-        .fifo_clock_switched (fifo_clock_switched)
+        .fifo_clock_switched (fifo_clock_switched),
+        .fifo_clock_on_link  (fifo_clock_on_link)
     );
 
     // Input link and receive FIFO
@@ -387,14 +391,17 @@ module sbe_core #(
     );
 
     // Memory test
-    assign datapath_in_reset = !datapath_rst_n && fifo_read_in_reset;
+    // The read-clock switch waits for the read side's reset itself.
+    assign datapath_in_reset = !datapath_rst_n;
 
     sbe_mbist mbist (
         .core_clk            (core_clock),
         .core_rst_n          (core_rst_n),
         .start               (mbist_start),
+        .stop                (chip_reset_pending),
         .datapath_in_reset   (datapath_in_reset),
         .fifo_clock_switched (fifo_clock_switched),
+        .fifo_clock_on_link  (fifo_clock_on_link),
         .busy                (mbist_busy),
         .done                (mbist_done),
         .fifo_clock_select   (fifo_clock_select),

@@ -23,11 +23,12 @@ module sbe_link_tx (
     // Remember a part-sent line and the line after the last delimiter
     // Only the chip reset clears this state. A FIFO reset turns an open line
     // into an abort delimiter that goes out first once the FIFO is back, and
-    // the core restarts its line numbers from sent_line_next.
+    // the core restarts its line numbers from sent_line_next. The chip reset
+    // can cut the word on the pins, so an abort delimiter always follows it.
     always_ff @(posedge fifo_rd_clk or negedge fifo_rd_chip_rst_n) begin
         if (!fifo_rd_chip_rst_n) begin
             line_open      <= 1'b0;
-            abort_pending  <= 1'b0;
+            abort_pending  <= 1'b1;
             sent_line_next <= '0;
         end else if (!fifo_rd_rst_n) begin
             line_open     <= 1'b0;

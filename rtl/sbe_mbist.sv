@@ -4,8 +4,10 @@ module sbe_mbist (
     input  logic         core_clk,
     input  logic         core_rst_n,
     input  logic         start,
+    input  logic         stop,
     input  logic         datapath_in_reset,
     input  logic         fifo_clock_switched,
+    input  logic         fifo_clock_on_link,
 
     output logic         busy,
     output logic         done,
@@ -95,7 +97,7 @@ module sbe_mbist (
         end else begin
             case (state)
                 IDLE: begin
-                    if (start) begin
+                    if (start && !stop) begin
                         busy  <= 1'b1;
                         done  <= 1'b0;
                         state <= WAIT_RESET;
@@ -103,14 +105,22 @@ module sbe_mbist (
                 end
 
                 WAIT_RESET: begin
-                    if (datapath_in_reset) begin
+                    if (stop) begin
+                        busy  <= 1'b0;
+                        state <= IDLE;
+                    end else if (datapath_in_reset) begin
                         fifo_clock_select <= 1'b1;
                         state             <= WAIT_CLOCK;
                     end
                 end
 
+                // A chip reset stops the test through the same states as its
+                // end, so that the macros see the enables fall in order.
                 WAIT_CLOCK: begin
-                    if (fifo_clock_switched) begin
+                    if (stop) begin
+                        wait_count <= 3'd2;
+                        state      <= LEAVE;
+                    end else if (fifo_clock_switched) begin
                         bist_en    <= 1'b1;
                         wait_count <= 3'd2;
                         state      <= ENTER;
@@ -120,7 +130,10 @@ module sbe_mbist (
                 // Keep every enable low around the BIST_EN change
                 ENTER: begin
                     wait_count <= wait_count - 3'd1;
-                    if (wait_count == 3'd0) begin
+                    if (stop) begin
+                        wait_count <= 3'd5;
+                        state      <= DRAIN;
+                    end else if (wait_count == 3'd0) begin
                         port          <= 1'b0;
                         element       <= '0;
                         address_count <= '0;
@@ -130,7 +143,10 @@ module sbe_mbist (
                 end
 
                 MARCH: begin
-                    if ((element != 3'd0) && (element != 3'd5) && !second_op) begin
+                    if (stop) begin
+                        wait_count <= 3'd5;
+                        state      <= DRAIN;
+                    end else if ((element != 3'd0) && (element != 3'd5) && !second_op) begin
                         second_op <= 1'b1;
                     end else begin
                         second_op     <= 1'b0;
@@ -169,7 +185,7 @@ module sbe_mbist (
                 end
 
                 WAIT_RELEASE: begin
-                    if (!fifo_clock_switched) begin
+                    if (fifo_clock_on_link) begin
                         busy  <= 1'b0;
                         done  <= 1'b1;
                         state <= IDLE;

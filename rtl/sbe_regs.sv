@@ -260,13 +260,15 @@ module sbe_regs #(
     end
 
     // Hold the input after every reset until the ring writes RESUME
-    // The register feeds the link's synchronizer directly.
+    // The register feeds the link's synchronizer directly. RESUME is ignored
+    // beside CORE_RESET and while a core soft reset waits or runs, since
+    // that reset would discard the words it lets in.
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             resume <= 1'b0;
         end else if (!datapath_rst_n) begin
             resume <= 1'b0;
-        end else if (write_control && access_data[5]) begin
+        end else if (write_control && access_data[5] && !access_data[0] && core_reset_count == 11'd0) begin
             resume <= 1'b1;
         end
     end

@@ -75,9 +75,9 @@ reason = "handshake toggles, enable levels and Gray pointers, each into a two-st
 
 [[crossing]]
 scheme = "reset"
-from = ["core.clock_reset.core_reset_sync.stage2_reg", "core.clock_reset.datapath_reset_sync.stage2_reg", "core.clock_reset.fifo_read_reset_sync.stage2_reg", "core.clock_reset.handshake_request_reg", "rst_n"]
+from = ["core.clock_reset.core_reset_sync.stage2_reg", "core.clock_reset.datapath_reset_sync.stage2_reg", "core.clock_reset.fifo_read_reset_sync.q_reg", "core.clock_reset.read_clock_select_reg", "core.clock_reset.handshake_request_reg", "rst_n"]
 modes = ["func", "mbist"]
-reason = "chip and soft resets, each released into another domain through that domain's reset synchronizer"
+reason = "chip and soft resets, each released into another domain through that domain's reset synchronizer; the read-clock select holds the FIFO read side in reset only while both gated read clocks are stopped"
 
 [[crossing]]
 scheme = "other"
@@ -112,7 +112,7 @@ reason = "the output FIFO's BIST port is used only in MBIST, when its read side 
 [[crossing]]
 scheme = "static"
 modes = ["mbist"]
-from = ["core.clock_reset.fifo_read_reset_sync.stage2_reg", "core.clock_reset.read_chip_reset_sync.stage2_reg", "core.link_tx.abort_pending_reg", "core.out_fifo.queue_count[*]_reg", "core.out_fifo.queue[*]_reg", "core.out_fifo.queue_head[*]_reg"]
+from = ["core.clock_reset.fifo_read_reset_sync.q_reg", "core.clock_reset.read_clock_select_reg", "core.clock_reset.read_chip_reset_sync.stage2_reg", "core.link_tx.abort_pending_reg", "core.out_fifo.queue_count[*]_reg", "core.out_fifo.queue[*]_reg", "core.out_fifo.queue_head[*]_reg"]
 to = ["core.link_tx.tx_data[*]_reg", "core.link_tx.tx_valid_reg"]
 reason = "MBIST holds the link domain in reset for the whole test, so the transmitter takes nothing from the FIFO read side while that side runs on the core clock, and the chip reset is not released during a test"
 
@@ -121,4 +121,4 @@ scheme = "static"
 modes = ["func"]
 from = ["core.link_tx.sent_line_next[*]_reg"]
 to = ["core.boolean.restart_line[*]_reg"]
-reason = "the core loads the restart line only while the datapath is in reset, when the transmitter's read side is held in reset as well and the value stands still"
+reason = "the core loads the restart line in every cycle of a datapath reset, and the transmitter's read side follows that reset within three link cycles, so the value stands still for at least 11 core cycles before the last load"
