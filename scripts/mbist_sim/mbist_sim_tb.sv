@@ -138,7 +138,7 @@ module mbist_sim_tb;
 
     initial begin
         $display("mbist_sim: resetting the chip");
-        repeat (4) @(negedge ring_clk);
+        repeat (6) @(negedge ring_clk);
         rst_n = 1'b1;
 
         // Read the ID once the ring slave has left reset

@@ -62,7 +62,7 @@ module xcheck_tb;
         #20;
         if (!$test$plusargs("no_reset")) begin
             rst_n = 1'b0;
-            #400;
+            #500;
         end
         rst_n = 1'b1;
         #400;
