@@ -340,7 +340,7 @@ and then released through a reset synchronizer in each clock domain.
      - Keeps
    * - ``rst_n``
      - Everything. The link and ring domains enter reset at once, the core
-       domain 34 to 36 core cycles later.
+       domain 31 to 32 core cycles later.
      -
    * - Core soft reset
      - The core datapath (parser, sorter, banks, merge, boolean stage),
@@ -389,7 +389,7 @@ part-line that it holds when an abort delimiter arrives.
 ``rst_n`` must stay low for at least 64 ``core_clk`` cycles with ``core_clk``
 running. The link, FIFO read and ring domains enter reset at once, so
 ``rx_ready`` and ``tx_valid`` fall and the ring slave stops. The core domain
-enters reset 34 to 36 core cycles after ``rst_n`` falls, so that a running
+enters reset 31 to 32 core cycles after ``rst_n`` falls, so that a running
 MBIST can stop in order (see MBIST). Nothing that the core does in those
 cycles reaches a port.
 

@@ -365,7 +365,7 @@ Output FIFO pointers       core and FIFO read   Gray code through ``sbe_sync``
 Ring access                ring and core        Toggles through ``sbe_sync``, held fields
 Resets and soft resets     every domain         ``sbe_reset_sync`` in the receiving domain
 Soft reset of FIFO read    core and FIFO read   Level through ``sbe_sync``, both edges
-Chip reset into the core   pad and core         Level through ``sbe_sync``, then 32 cycles
+Chip reset into the core   pad and core         ``sbe_reset_sync``, then a 32-cycle delay
 RESUME level               core and link        Level through ``sbe_sync``
 Restart line               FIFO read and core   Static, sampled only during a reset
 ``rx_ready``               link and sender      Level, synchronized by the sender
@@ -381,9 +381,9 @@ Resets
 ------
 
 ``rst_n`` asserts the link, FIFO read and ring domains at once. The core
-domain takes it through a two-stage ``sbe_sync`` and a 32-cycle delay, so that
+domain takes it through its own ``sbe_reset_sync`` and a 32-cycle delay, so that
 MBIST and the read-clock switch stop through their own states first, and
-enters reset 34 to 36 core cycles after ``rst_n`` falls. ``rst_n`` must
+enters reset 31 to 32 core cycles after ``rst_n`` falls. ``rst_n`` must
 therefore stay low for at least 64 core cycles with ``core_clk`` running.
 Each domain leaves reset through its own ``sbe_reset_sync`` on the second
 edge of its clock. The ring sets a
@@ -393,7 +393,7 @@ core soft reset, a link soft reset and ``HOLD`` through ``CONTROL``.
 =========================  ===========  =============================================
 Net                        Domain       Asserted by
 =========================  ===========  =============================================
-``core_rst_n``             core         ``rst_n``, 34 to 36 core cycles late
+``core_rst_n``             core         ``rst_n``, 31 to 32 core cycles late
 ``datapath_rst_n``         core         ``core_rst_n``, core soft reset, link soft
                                         reset, ``HOLD``
 ``fifo_link_rst_n``        link         ``rst_n`` at once, or ``datapath_rst_n``,

@@ -44,7 +44,7 @@ module sbe_clock_reset (
 
     localparam int CORE_RESET_DELAY = 32;
 
-    logic          chip_reset_seen;
+    logic          chip_rst_early_n;
     logic [CORE_RESET_DELAY-1:0] core_reset_delay;
     logic          core_reset_due;
     logic          link_switch_rst_n;
@@ -83,20 +83,22 @@ module sbe_clock_reset (
     // The core domain enters reset 32 cycles after it sees rst_n, so that
     // MBIST and the read-clock switch first stop through their own states.
     // An asynchronous reset there would drop MEN with BIST_EN and cut a
-    // B_CLK pulse of the output FIFO.
-    sbe_sync chip_reset_sync (
-        .clk   (core_clk),
-        .rst_n (1'b1),
-        .d     (~rst_n_in),
-        .q     (chip_reset_seen)
+    // B_CLK pulse of the output FIFO. The first two delay stages synchronize
+    // the early reset's assertion.
+    sbe_reset_sync chip_reset_sync (
+        .clk        (core_clk),
+        .rst_n      (rst_n_in),
+        .test_mode  (test_mode),
+        .test_rst_n (rst_n_in),
+        .rst_n_out  (chip_rst_early_n)
     );
 
     always_ff @(posedge core_clk) begin
-        core_reset_delay <= {core_reset_delay[CORE_RESET_DELAY-2:0], chip_reset_seen};
+        core_reset_delay <= {core_reset_delay[CORE_RESET_DELAY-2:0], ~chip_rst_early_n};
     end
 
-    assign chip_reset_pending = chip_reset_seen;
-    assign core_reset_due     = chip_reset_seen & core_reset_delay[CORE_RESET_DELAY-1];
+    assign chip_reset_pending = core_reset_delay[1];
+    assign core_reset_due     = core_reset_delay[1] & core_reset_delay[CORE_RESET_DELAY-1];
 
     // Chip reset in each domain
     sbe_reset_sync core_reset_sync (
