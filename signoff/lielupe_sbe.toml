@@ -75,9 +75,15 @@ reason = "handshake toggles, enable levels and Gray pointers, each into a two-st
 
 [[crossing]]
 scheme = "reset"
-from = ["core.clock_reset.core_reset_sync.stage2_reg", "core.clock_reset.datapath_reset_sync.stage2_reg", "core.clock_reset.fifo_read_reset_sync.q_reg", "core.clock_reset.read_clock_select_reg", "core.clock_reset.handshake_request_reg", "rst_n"]
+from = ["core.clock_reset.core_reset_sync.stage2_reg", "core.clock_reset.datapath_reset_sync.stage2_reg", "core.clock_reset.fifo_read_reset_sync.q_reg", "core.clock_reset.handshake_request_reg", "rst_n"]
 modes = ["func", "mbist"]
-reason = "chip and soft resets, each released into another domain through that domain's reset synchronizer; the read-clock select holds the FIFO read side in reset only while both gated read clocks are stopped"
+reason = "chip and soft resets, each released into another domain through that domain's reset synchronizer"
+
+[[crossing]]
+scheme = "static"
+modes = ["func"]
+from = ["core.clock_reset.read_clock_select_reg"]
+reason = "the read-clock select also holds the FIFO read side and the transmitter's kept state in reset; it changes only in MBIST, when the read side runs on the core clock, and only while both gated read clocks are stopped, so in functional use it stands still"
 
 [[crossing]]
 scheme = "other"
