@@ -261,8 +261,11 @@ set problems {}
 if {$unplaced} {
     lappend problems "$unplaced cells are not placed"
 }
-if {$utilization < 45.0 || $utilization > 60.0} {
-    lappend problems [format "utilization is %.1f%%, outside 45 to 60%%" $utilization]
+# The clock trees, hold cells, repair buffers and antenna diodes add up to
+# ten points to the placed figure, so a routed database may reach 65%.
+set utilization_max [expr {[info exists ::env(ROUTED)] && $::env(ROUTED) ? 65.0 : 60.0}]
+if {$utilization < 45.0 || $utilization > $utilization_max} {
+    lappend problems [format "utilization is %.1f%%, outside 45 to %.0f%%" $utilization $utilization_max]
 }
 verdict "utilization" $problems [format "(%.1f%%)" $utilization]
 
