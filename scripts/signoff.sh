@@ -27,7 +27,7 @@ check() {
 }
 
 # The sign-off command, whose verdict is its last line
-check command signoff run signoff/lielupe_sbe.toml -j "$threads" -D build="$build"
+check command signoff run signoff/lielupe_sbe.toml -j "$threads" -D build="$build" --record
 grep -E "^SIGNOFF " "$logs/signoff_command.log" | tail -n 1
 
 # The project's own checks on the final netlist and layout
@@ -37,7 +37,7 @@ check xcheck make xcheck_test BUILD="$build" THREADS="$threads"
 check clock_tree make clock_tree_test BUILD="$build" THREADS="$threads"
 check ir_em make grid_check grid_check_test BUILD="$build" THREADS="$threads" \
     GRID_CHECK_IR=build/signoff/lielupe_sbe/ir
-check floorplan make check_floorplan_final BUILD="$build" THREADS="$threads"
+check floorplan make check_floorplan_final check_floorplan_final_test BUILD="$build" THREADS="$threads"
 
 echo "signoff.sh: ${#passed[@]} passed (${passed[*]:-none}), ${#failed[@]} failed (${failed[*]:-none})"
 [ ${#failed[@]} -eq 0 ]
