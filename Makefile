@@ -361,14 +361,54 @@ export LIB_TYP := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(IO_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
 	$(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 
-# Hand-off views: GDS, LEF, Liberty and SPEF at each corner, netlist, SDC
+# Hand-off views of the final database, one OpenROAD session for each
+# corner, each mode and the abstract
 .PHONY: views
+VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
-views: $(VIEW_CORNERS:%=$(BUILD)/views/$(TOP)_%.lib)
+VIEW_MODES := func mbist shift capture
+VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).lef \
+	$(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.lib) $(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.spef) \
+	$(VIEW_MODES:%=$(VIEWS)/$(TOP)_%.sdc)
+VIEWS_HASH := $(call digest,flow/views.tcl $(CONSTRAINTS),$(GDS_HASH) $(LIB_SLOW) $(LIB_TYP) $(LIB_FAST))
+$(eval $(call stamp_rule,views,$(VIEWS_HASH),flow/views.tcl $(CONSTRAINTS)))
+views: $(VIEW_FILES)
 
-$(BUILD)/views/$(TOP)_%.lib: flow/views.tcl $(BUILD)/6_final.gds
-	@echo "make: hand-off views at the $* corner"
-	CORNER=$* $(OPENROAD) -log $(LOGS)/views_$*.log flow/views.tcl
+$(VIEWS)/$(TOP).gds: $(STAMPS)/views.sha $(BUILD)/6_final.gds
+	@mkdir -p $(VIEWS)
+	cp $(BUILD)/6_final.gds $@
+
+$(VIEWS)/$(TOP).v: $(STAMPS)/views.sha $(BUILD)/6_final.odb
+	@mkdir -p $(VIEWS)
+	cp $(BUILD)/6_final.v $@
+
+$(VIEWS)/$(TOP).lef: $(STAMPS)/views.sha $(BUILD)/6_final.odb
+	@echo "make: abstract of the chip"
+	VIEW=layout $(OPENROAD) -log $(LOGS)/views_layout.log flow/views.tcl
+
+$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(STAMPS)/views.sha $(BUILD)/6_final.odb
+	@echo "make: parasitics and timing model at the $* corner"
+	VIEW=$* $(OPENROAD) -log $(LOGS)/views_$*.log flow/views.tcl
+
+$(VIEWS)/$(TOP)_%.sdc: $(STAMPS)/views.sha $(BUILD)/6_final.odb
+	@echo "make: constraints of mode $*"
+	VIEW=$* $(OPENROAD) -log $(LOGS)/views_$*.log flow/views.tcl
+
+# Read the views back: the LEF against the GDS, and the netlist with its SPEF
+# and the Liberty model against the sign-off run of the same database
+.PHONY: views_check views_check_test
+PYTHON_EXE ?= python3
+VIEWS_CHECK_SIGNOFF ?= build/signoff/$(DESIGN)
+VIEWS_CHECK_ARGS := --top $(TOP) --signoff $(VIEWS_CHECK_SIGNOFF) --layer-map $(PLATFORM_DIR)/sg13g2.map \
+	--database $(BUILD)/6_final.odb
+views_check: views
+	$(PYTHON_EXE) scripts/views_check/check.py --views $(VIEWS) --work $(BUILD)/views_check $(VIEWS_CHECK_ARGS) \
+		| tee $(REPORTS)/views_check.rpt
+
+# The check must fail on a moved LEF pin, a port missing from the Liberty and
+# a missing view
+views_check_test: views
+	BUILD=$(BUILD) TOP=$(TOP) PYTHON_EXE=$(PYTHON_EXE) CHECK="$(VIEWS_CHECK_ARGS)" scripts/views_check/test.sh
 
 # Build to the layout and run the whole sign-off. It takes hours.
 signoff: $(BUILD)/6_final.gds eco views
