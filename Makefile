@@ -419,18 +419,30 @@ signoff: $(BUILD)/6_final.gds eco views
 check_floorplan_final: $(BUILD)/6_final.odb
 	DATABASE=$(BUILD)/6_final.odb $(OPENROAD) -log $(LOGS)/check_floorplan_final.log scripts/check_floorplan.tcl
 
-# Grid drop and current density at 1.25 times the workload's power, from the
-# files of the sign-off ir check. The database is not rebuilt here, because
-# it must be the one that sign-off analysed.
+# Grid drop and current density at 1.25 times the workload's highest power,
+# from the files of the sign-off ir check. The workload's power is computed at
+# each corner on sign-off's parasitics with sign-off's activity, and the
+# currents of the ir run, made at the typical corner, are scaled to the
+# corner of highest power. The database is not rebuilt here, because it must
+# be the one that sign-off analysed.
 .PHONY: grid_check grid_check_test
 GRID_CHECK_IR ?= build/signoff/$(DESIGN)/ir
+GRID_CHECK_RUN ?= $(GRID_CHECK_IR)/..
 GRID_CHECK_DATABASE ?= $(BUILD)/6_final.odb
+GRID_POWER_CORNERS := slow typ fast
 grid_check:
 	@mkdir -p $(LOGS) $(REPORTS)
+	for corner in $(GRID_POWER_CORNERS); do \
+		CORNER=$$corner DATABASE=$(GRID_CHECK_DATABASE) SPEF=$$(ls $(GRID_CHECK_RUN)/parasitics/$${corner}_*.spef) \
+			ACTIVITY=$(GRID_CHECK_RUN)/activity/activity.tcl \
+			$(OPENROAD) -log $(LOGS)/workload_power_$$corner.log scripts/grid_check/workload_power.tcl; \
+		grep "^workload_power:" $(LOGS)/workload_power_$$corner.log | tee $(REPORTS)/workload_power_$$corner.rpt; \
+	done
 	DATABASE=$(GRID_CHECK_DATABASE) SHAPES=$(BUILD)/grid_shapes.tsv \
 		$(OPENROAD) -log $(LOGS)/grid_shapes.log scripts/grid_check/grid_shapes.tcl
 	python3 scripts/grid_check/grid_check.py --shapes $(BUILD)/grid_shapes.tsv \
-		--lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --ir $(GRID_CHECK_IR) | tee $(REPORTS)/grid_check.rpt
+		--lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --ir $(GRID_CHECK_IR) \
+		--power $(GRID_POWER_CORNERS:%=$(REPORTS)/workload_power_%.rpt) --power-base typ | tee $(REPORTS)/grid_check.rpt
 
 grid_check_test:
 	BUILD=$(BUILD) LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef scripts/grid_check/test.sh

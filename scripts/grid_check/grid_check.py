@@ -27,8 +27,20 @@ WIRE_GROUPS = {"STRIPE": 0, "RING": 0, "FOLLOWPIN": 0, "COREWIRE": 0, "PADRING":
 LAST_GROUP = 3
 
 
+# Names of the shape kinds in the report. Straps, rings, follow-pins and
+# macro pins are told apart by width as well.
+KINDS = {"STRIPE": "strap", "RING": "ring", "FOLLOWPIN": "follow-pin", "BLOCK": "macro pins", "VIA": "via metal",
+         "DRCFILL": "via metal", "CELL": "cell pins", "PORT": "port pins", "COVER": "bond pad", "NONE": "wire"}
+SIZED = {"STRIPE", "RING", "FOLLOWPIN", "BLOCK"}
+
+
 class Failure(Exception):
     pass
+
+
+def wire_class(kind, width, units):
+    name = KINDS.get(kind, "pad pins" if kind.startswith("PAD") else kind.lower())
+    return f"{name} {width / units:g} um" if kind in SIZED else name
 
 
 def say(text):
@@ -87,7 +99,8 @@ def read_shapes(path):
                     wires[fields[1], fields[2]].append((*map(int, fields[3:7]), fields[7]))
                 elif fields[0] == "via":
                     net, bottom, top, cut, cuts = fields[1:6]
-                    vias[net, bottom, top].append((*map(int, fields[6:10]), cut, int(cuts)))
+                    size = tuple(map(int, fields[10:12])) if len(fields) >= 12 else (0, 0)
+                    vias[net, bottom, top].append((*map(int, fields[6:10]), cut, int(cuts), size))
                 else:
                     raise ValueError(fields[0])
             except (ValueError, IndexError):
@@ -129,8 +142,17 @@ def wire_width(index, x0, y0, x1, y1):
     along_x = abs(x1 - x0) >= abs(y1 - y0)
     candidates = index.near(x0, y0, x1, y1)
 
+    length = max(abs(x1 - x0), abs(y1 - y0))
+
+    # Give a segment shorter than a long shape's width that width, whichever
+    # way it runs. The solver's segments at strap ends and corners are that
+    # short and often diagonal, and across their own direction they would get
+    # the strap's length as width.
     def extent(box):
-        return box[3] - box[1] if along_x else box[2] - box[0]
+        width, height = box[2] - box[0], box[3] - box[1]
+        if max(width, height) >= 2 * min(width, height) and length <= min(width, height):
+            return min(width, height)
+        return height if along_x else width
 
     for group in range(LAST_GROUP + 1):
         holding = [box for box in candidates if WIRE_GROUPS.get(box[4], 2) <= group
@@ -194,9 +216,11 @@ def check_density(net, path, units, wires, vias, limits, order, scale, errors):
     rows = 0
     via_rows = []
 
-    def keep(layer, share, text):
-        if layer not in worst or share > worst[layer][0]:
-            worst[layer] = (share, text)
+    def keep(layer, label, share, text, extra=None):
+        entry = worst.setdefault((layer, label), [0, None, None, None])
+        entry[0] += 1
+        if entry[1] is None or share > entry[1]:
+            entry[1:] = [share, text, extra]
 
     # Judge the wire segments and collect the via rows
     for line, row in read_rows(path, CURRENT_COLUMNS):
@@ -218,8 +242,8 @@ def check_density(net, path, units, wires, vias, limits, order, scale, errors):
             continue
         per_um = 1e3 * amperes / (width / units)
         share = 100 * per_um / limits[layer0]
-        keep(f"{layer0} cell pins" if kind == "CELL" else layer0, share, f"{1e3 * amperes:.3g} mA in {width / units:g} um ({kind.lower()}) "
-                            f"at ({x0 / units:g}, {y0 / units:g}) to ({x1 / units:g}, {y1 / units:g})")
+        keep(layer0, wire_class(kind, width, units), share, f"{1e3 * amperes:.3g} mA in {width / units:g} um "
+             f"at ({x0 / units:g}, {y0 / units:g}) to ({x1 / units:g}, {y1 / units:g})")
     if rows == 0:
         raise Failure(f"{path} has no rows")
 
@@ -254,8 +278,16 @@ def check_density(net, path, units, wires, vias, limits, order, scale, errors):
             raise Failure(f"{path}: the cut layer {cut} has no DCCURRENTDENSITY in the technology LEF")
         if cuts <= 0:
             raise Failure(f"{path}: the via at ({x / units:g}, {y / units:g}) has no cuts")
-        share = 100 * 1e3 * amperes / cuts / limits[cut]
-        keep(cut, share, f"{1e3 * amperes:.3g} mA through {cuts:.3g} of {via[5]} cuts at ({x / units:g}, {y / units:g})")
+        per_cut = 1e3 * amperes / cuts
+        share = 100 * per_cut / limits[cut]
+
+        # Read the limit as the LEF standard defines it for a cut layer too,
+        # per square micrometre of cut, for the report only
+        area = via[6][0] * via[6][1] / units ** 2
+        per_area = 100 * per_cut / (limits[cut] * area) if area > 0 else None
+        label = f"{via[5]} cuts, {(via[2] - via[0]) / units:g} x {(via[3] - via[1]) / units:g} um"
+        keep(cut, label, share, f"{1e3 * amperes:.3g} mA through {cuts:.3g} of {via[5]} cuts at "
+             f"({x / units:g}, {y / units:g})", per_area)
 
     if unmatched:
         errors.append(f"{net}: {len(unmatched)} rows of {path} lie on no wire or via of the net, "
@@ -283,6 +315,40 @@ def check_drop(net, path, nominal, supply, scale):
     return worst
 
 
+def read_power(paths, base, ir_folder, nets):
+    """The factor from the ir run's power to the highest workload power of the corners."""
+    core = {}
+    for path in paths:
+        try:
+            text = Path(path).read_text()
+        except OSError as error:
+            raise Failure(f"cannot read the power report {path}: {error}")
+        found = re.findall(r"^workload_power: (\w+), ([0-9.]+) mW in all, ([0-9.]+) mW in the pad cells, "
+                           r"([0-9.]+) mW in the core$", text, re.M)
+        if len(found) != 1:
+            raise Failure(f"{path} gives no single workload power line")
+        corner, total, pads, inside = found[0]
+        core[corner] = float(inside)
+        say(f"workload power at the {corner} corner {float(total):.2f} mW, {float(inside):.2f} mW without the pad cells")
+    if base not in core:
+        raise Failure(f"no power report is of the {base} corner, at which the ir run was made")
+
+    # The ir run must have solved the grid at the base corner's power
+    for net in nets:
+        log = Path(ir_folder) / f"{net}.log"
+        try:
+            match = re.search(r"^Total power\s*:\s*([0-9.eE+-]+) W", log.read_text(), re.M)
+        except OSError as error:
+            raise Failure(f"cannot read the ir log {log}: {error}")
+        if not match:
+            raise Failure(f"{log} gives no total power")
+        solved = 1e3 * float(match[1])
+        if abs(solved - core[base]) > 0.01 * core[base]:
+            raise Failure(f"{log} solved {net} at {solved:.3g} mW, the {base} corner's core draws {core[base]:.2f} mW")
+    peak = max(core, key=core.get)
+    return peak, core[peak] / core[base]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Static drop and DC current density of the supply grid.")
     parser.add_argument("--shapes", required=True, help="supply shapes written by grid_shapes.tcl")
@@ -291,13 +357,24 @@ def main():
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--supply", type=float, default=1.2, help="supply of the power nets, volts")
     parser.add_argument("--scale", type=float, default=1.25, help="factor on the run's currents")
+    parser.add_argument("--power", nargs="+", help="workload power reports of the corners; the currents are "
+                        "scaled further from the ir run's corner to the one of highest power")
+    parser.add_argument("--power-base", default="typ", help="corner of the ir run")
     parser.add_argument("--drop", type=float, default=2.0, help="largest drop, percent of the supply")
     parser.add_argument("--density", type=float, default=70.0, help="largest density, percent of the LEF limit")
     options = parser.parse_args()
 
     errors = []
     over = 0
+    scale = options.scale
+    basis = "the run's currents"
     try:
+        if options.power:
+            peak, ratio = read_power(options.power, options.power_base, options.ir, options.nets)
+            scale = options.scale * ratio
+            basis = f"the {peak} corner's workload power"
+            say(f"highest power at the {peak} corner, {ratio:.4f} times the ir run's; currents scaled by "
+                f"{options.scale:g} x {ratio:.4f} = {scale:.4f}")
         limits, order, kinds = read_lef(options.lef)
         say(f"{len(limits)} layer limits read from {options.lef}")
         units, supplies, wires, vias = read_shapes(options.shapes)
@@ -308,30 +385,33 @@ def main():
                 raise Failure(f"{net} is not a supply net of the database")
             folder = Path(options.ir)
             nominal = options.supply if supplies[net] == "POWER" else 0.0
-            drop, place = check_drop(net, folder / f"{net}.voltage.csv", nominal, options.supply, options.scale)
+            drop, place = check_drop(net, folder / f"{net}.voltage.csv", nominal, options.supply, scale)
             worst = check_density(net, folder / f"{net}.current.csv", units, wires, vias, limits, order,
-                                  options.scale, errors)
+                                  scale, errors)
 
-            # Print the drop and each layer's worst density
+            # Print the drop and the worst density of each class of shape
             share = 100 * drop / options.supply
             verdict = "pass" if share <= options.drop else "FAIL"
             over += verdict == "FAIL"
             say(f"{net:4} drop      {share:6.2f}% of {options.supply:g} V (limit {options.drop:g}%), "
                 f"{1e3 * drop:.3g} mV at {place}  {verdict}")
-            for name in sorted(worst, key=lambda name: (order.index(name.split()[0]), name)):
-                share, text = worst[name]
-                layer = name.split()[0]
-                unit = "mA/cut" if kinds.get(layer) == "CUT" else "mA/um"
+            for layer, label in sorted(worst, key=lambda key: (order.index(key[0]), key[1])):
+                count, share, text, per_area = worst[layer, label]
+                cut = kinds.get(layer) == "CUT"
+                unit = "mA/cut" if cut else "mA/um"
+                name = f"{layer} {label}"
+                what = f"{count} {'via rows' if cut else 'segments'}"
 
                 # Report the cells' own pins without judging them, because
                 # they belong to the cell library and carry one cell's current
-                if name != layer:
-                    say(f"{net:4} {name:9} {share:6.2f}% of {limits[layer]:g} {unit}, {text}  not judged")
+                if label == "cell pins":
+                    say(f"{net:4} {name:34} {share:6.2f}% of {limits[layer]:g} {unit}, {what}, {text}  not judged")
                     continue
+                note = f", {per_area:.0f}% read per um2 of cut" if per_area is not None else ""
                 verdict = "pass" if share <= options.density else "FAIL"
                 over += verdict == "FAIL"
-                say(f"{net:4} {layer:9} {share:6.2f}% of {limits[layer]:g} {unit} (limit {options.density:g}%), "
-                    f"{text}  {verdict}")
+                say(f"{net:4} {name:34} {share:6.2f}% of {limits[layer]:g} {unit} (limit {options.density:g}%), "
+                    f"{what}, {text}{note}  {verdict}")
     except Failure as error:
         errors.append(str(error))
 
@@ -341,7 +421,7 @@ def main():
         say(f"FAIL, {over} figures over their limits and {len(errors)} errors")
         return 1
     say(f"PASS, {' and '.join(options.nets)} within {options.drop:g}% drop and {options.density:g}% of the "
-        f"DC current limit at {options.scale:g} times the run's currents")
+        f"DC current limit at {options.scale:g} times {basis}")
     return 0
 
 

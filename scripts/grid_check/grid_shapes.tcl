@@ -28,16 +28,20 @@ foreach net [$block getNets] {
             if {$via eq "NULL"} {
                 set via [$box getTechVia]
             }
+
+            # Count the cuts and keep the size of one
             set cut ""
             set cuts 0
+            set cut_size {0 0}
             foreach shape [$via getBoxes] {
                 if {[[$shape getTechLayer] getType] eq "CUT"} {
                     set cut [[$shape getTechLayer] getName]
+                    set cut_size [list [$shape getDX] [$shape getDY]]
                     incr cuts
                 }
             }
             puts $out [join [list via $name [[$via getBottomLayer] getName] [[$via getTopLayer] getName] \
-                $cut $cuts {*}[corners $box]] \t]
+                $cut $cuts {*}[corners $box] {*}$cut_size] \t]
             incr vias
 
             # Keep the via's own metal, which joins the nodes around it

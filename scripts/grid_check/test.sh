@@ -18,12 +18,28 @@ fresh() {
     cp "$lef" "$work/$1/tech.lef"
 }
 
+# Write a case's power reports of three corners and its ir logs
+powers() {
+    local name=$1 solved=$2
+    for corner in slow:8.00 typ:10.00 fast:12.00; do
+        echo "workload_power: ${corner%:*}, 99.00 mW in all, 1.00 mW in the pad cells, ${corner#*:} mW in the core" \
+            > "$work/$name/power_${corner%:*}.rpt"
+    done
+    for net in VDD VSS; do
+        printf 'Net              : %s\nTotal power      : %s W\n' $net "$solved" > "$work/$name/$net.log"
+    done
+}
+
 # Run the check on a case and hold its exit code and a line of its output
 expect() {
     local name=$1 status=$2 pattern=$3
     local log=$work/$name.log
+    local power=()
+    if [ -f "$work/$name/power_typ.rpt" ]; then
+        power=(--power "$work/$name"/power_{slow,typ,fast}.rpt --power-base typ)
+    fi
     python3 "$here/grid_check.py" --shapes "$work/$name/shapes.tsv" --lef "$work/$name/tech.lef" \
-        --ir "$work/$name" > "$log" 2>&1
+        --ir "$work/$name" "${power[@]}" > "$log" 2>&1
     local code=$?
     if { [ "$status" = pass ] && [ $code -eq 0 ]; } || { [ "$status" = fail ] && [ $code -ne 0 ]; }; then
         if grep -qE "$pattern" "$log"; then
@@ -87,6 +103,16 @@ expect no_file fail "cannot read .*VSS.voltage.csv"
 fresh wrong_supply
 sed -i 's/1\.192000$/1.320000/' "$work/wrong_supply/VDD.voltage.csv"
 expect wrong_supply fail "lies above the 1.2 V supply"
+
+# Scale the currents to the fast corner's power, 1.2 times the ir run's
+fresh power
+powers power 1.00e-02
+expect power pass "^grid_check: highest power at the fast corner, 1.2000 times the ir run's"
+
+# Give the ir run another power than the typical corner's
+fresh power_mismatch
+powers power_mismatch 2.00e-02
+expect power_mismatch fail "solved VDD at 20 mW, the typ corner's core draws 10.00 mW"
 
 echo "grid_check_test: $passed passed, $failed failed"
 [ $failed -eq 0 ]
