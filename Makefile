@@ -410,6 +410,17 @@ views_check: views
 views_check_test: views
 	BUILD=$(BUILD) TOP=$(TOP) PYTHON_EXE=$(PYTHON_EXE) CHECK="$(VIEWS_CHECK_ARGS)" scripts/views_check/test.sh
 
+# Antenna diodes and jumpers of the final database, by the nets they protect
+.PHONY: antennas pad_list
+antennas: $(BUILD)/6_final.odb
+	DATABASE=$< $(OPENROAD) -log $(LOGS)/antennas.log scripts/antennas.tcl
+	@grep "^antennas:" $(LOGS)/antennas.log > $(REPORTS)/antennas.rpt
+
+# Pads of the final database by edge and order, with their cells and bond pads
+pad_list: $(BUILD)/6_final.odb
+	DATABASE=$< $(OPENROAD) -log $(LOGS)/pad_list.log scripts/pad_list.tcl
+	@grep "^pad_list:" $(LOGS)/pad_list.log > $(REPORTS)/pad_list.rpt
+
 # Build to the layout and run the whole sign-off. It takes hours.
 signoff: $(BUILD)/6_final.gds eco views
 	BUILD=$(BUILD) THREADS=$(THREADS) scripts/signoff.sh
