@@ -1,30 +1,115 @@
 Integration
 ===========
 
-lielupe-sbe is a standalone part in a 64-pad ring. It needs a core supply, an
-IO supply, a 140 MHz core clock from the board, a link sender that forwards its
-own 100 MHz clock, a link receiver, and a register ring master at 10 MHz. The
-ports and registers are specified in Interface, and the pad positions and the
-power grid in Floorplan and power grid.
+lielupe-sbe is a standalone part in a 64-pad ring on a die of 2547.36 by
+2360.00 um. It needs a core supply, an IO supply, a 140 MHz core clock from
+the board, a link sender that forwards its own 100 MHz clock, a link receiver,
+and a register ring master at 10 MHz. The ports and registers are specified in
+Interface, and the floorplan and the power grid in Floorplan and power grid.
+
+Unless a section names another source, the figures in these notes come from
+the build of commit 57bde90 (run record "Third routed build"), from its
+sign-off run and from the project's own checks on the same final database.
+The chip is not signed off. The open items are listed under Known weaknesses.
 
 Pad ring and supplies
 ---------------------
 
-The west and east rows run from south to north, and the north and south rows
-from west to east.
+The pads below are listed from the final database by ``make pad_list``. The
+bond pads are 70 by 70 um, and their centres are given in die coordinates with
+the origin at the southwest corner of the die.
 
-=======  =====  ==========================================================================
-Edge     Pads   Order
-=======  =====  ==========================================================================
-West     21     ``rx_data[7:0]``, IOVSS, ``rx_valid``, ``rx_clk``, ``rx_ready``, IOVDD,
-                ``rx_data[15:8]``
-East     20     ``tx_data[7:0]``, IOVSS, ``tx_valid``, ``tx_clk``, IOVDD,
-                ``tx_data[15:8]``
-South    12     ``core_clk``, ``rst_n``, ``test_mode``, ``scan_en``, VDD, VSS, VDD, VSS,
-                IOVDD, IOVSS, VDD, VSS
-North    11     VDD, VSS, ``ring_clk``, ``ring_in``, ``ring_out``, VDD, VSS, IOVDD, IOVSS,
-                VDD, VSS
-=======  =====  ==========================================================================
+West edge, 21 pads, south to north:
+
+========  ===============  =======================  =============
+Position  Pad              Cell                     Bond pad (um)
+========  ===============  =======================  =============
+1         ``rx_data[0]``   ``sg13g2_IOPadIn``       105.0, 360.0
+2         ``rx_data[1]``   ``sg13g2_IOPadIn``       105.0, 440.0
+3         ``rx_data[2]``   ``sg13g2_IOPadIn``       105.0, 520.0
+4         ``rx_data[3]``   ``sg13g2_IOPadIn``       105.0, 600.0
+5         ``rx_data[4]``   ``sg13g2_IOPadIn``       105.0, 680.0
+6         ``rx_data[5]``   ``sg13g2_IOPadIn``       105.0, 760.0
+7         ``rx_data[6]``   ``sg13g2_IOPadIn``       105.0, 840.0
+8         ``rx_data[7]``   ``sg13g2_IOPadIn``       105.0, 920.0
+9         IOVSS            ``sg13g2_IOPadIOVss``    105.0, 1010.0
+10        ``rx_valid``     ``sg13g2_IOPadIn``       105.0, 1100.0
+11        ``rx_clk``       ``sg13g2_IOPadIn``       105.0, 1180.0
+12        ``rx_ready``     ``sg13g2_IOPadOut16mA``  105.0, 1260.0
+13        IOVDD            ``sg13g2_IOPadIOVdd``    105.0, 1350.0
+14        ``rx_data[8]``   ``sg13g2_IOPadIn``       105.0, 1440.0
+15        ``rx_data[9]``   ``sg13g2_IOPadIn``       105.0, 1520.0
+16        ``rx_data[10]``  ``sg13g2_IOPadIn``       105.0, 1600.0
+17        ``rx_data[11]``  ``sg13g2_IOPadIn``       105.0, 1680.0
+18        ``rx_data[12]``  ``sg13g2_IOPadIn``       105.0, 1760.0
+19        ``rx_data[13]``  ``sg13g2_IOPadIn``       105.0, 1840.0
+20        ``rx_data[14]``  ``sg13g2_IOPadIn``       105.0, 1920.0
+21        ``rx_data[15]``  ``sg13g2_IOPadIn``       105.0, 2000.0
+========  ===============  =======================  =============
+
+East edge, 20 pads, south to north:
+
+========  ===============  =======================  ==============
+Position  Pad              Cell                     Bond pad (um)
+========  ===============  =======================  ==============
+1         ``tx_data[0]``   ``sg13g2_IOPadOut16mA``  2442.0, 400.0
+2         ``tx_data[1]``   ``sg13g2_IOPadOut16mA``  2442.0, 480.0
+3         ``tx_data[2]``   ``sg13g2_IOPadOut16mA``  2442.0, 560.0
+4         ``tx_data[3]``   ``sg13g2_IOPadOut16mA``  2442.0, 640.0
+5         ``tx_data[4]``   ``sg13g2_IOPadOut16mA``  2442.0, 720.0
+6         ``tx_data[5]``   ``sg13g2_IOPadOut16mA``  2442.0, 800.0
+7         ``tx_data[6]``   ``sg13g2_IOPadOut16mA``  2442.0, 880.0
+8         ``tx_data[7]``   ``sg13g2_IOPadOut16mA``  2442.0, 960.0
+9         IOVSS            ``sg13g2_IOPadIOVss``    2442.0, 1050.0
+10        ``tx_valid``     ``sg13g2_IOPadOut16mA``  2442.0, 1140.0
+11        ``tx_clk``       ``sg13g2_IOPadOut16mA``  2442.0, 1220.0
+12        IOVDD            ``sg13g2_IOPadIOVdd``    2442.0, 1310.0
+13        ``tx_data[8]``   ``sg13g2_IOPadOut16mA``  2442.0, 1400.0
+14        ``tx_data[9]``   ``sg13g2_IOPadOut16mA``  2442.0, 1480.0
+15        ``tx_data[10]``  ``sg13g2_IOPadOut16mA``  2442.0, 1560.0
+16        ``tx_data[11]``  ``sg13g2_IOPadOut16mA``  2442.0, 1640.0
+17        ``tx_data[12]``  ``sg13g2_IOPadOut16mA``  2442.0, 1720.0
+18        ``tx_data[13]``  ``sg13g2_IOPadOut16mA``  2442.0, 1800.0
+19        ``tx_data[14]``  ``sg13g2_IOPadOut16mA``  2442.0, 1880.0
+20        ``tx_data[15]``  ``sg13g2_IOPadOut16mA``  2442.0, 1960.0
+========  ===============  =======================  ==============
+
+South edge, 12 pads, west to east:
+
+========  =============  =====================  =============
+Position  Pad            Cell                   Bond pad (um)
+========  =============  =====================  =============
+1         ``core_clk``   ``sg13g2_IOPadIn``     432.0, 105.0
+2         ``rst_n``      ``sg13g2_IOPadIn``     584.0, 105.0
+3         ``test_mode``  ``sg13g2_IOPadIn``     736.0, 105.0
+4         ``scan_en``    ``sg13g2_IOPadIn``     888.0, 105.0
+5         VDD            ``sg13g2_IOPadVdd``    1040.0, 105.0
+6         VSS            ``sg13g2_IOPadVss``    1192.0, 105.0
+7         VDD            ``sg13g2_IOPadVdd``    1344.0, 105.0
+8         VSS            ``sg13g2_IOPadVss``    1496.0, 105.0
+9         IOVDD          ``sg13g2_IOPadIOVdd``  1648.0, 105.0
+10        IOVSS          ``sg13g2_IOPadIOVss``  1800.0, 105.0
+11        VDD            ``sg13g2_IOPadVdd``    1952.0, 105.0
+12        VSS            ``sg13g2_IOPadVss``    2104.0, 105.0
+========  =============  =====================  =============
+
+North edge, 11 pads, west to east:
+
+========  ============  =======================  ==============
+Position  Pad           Cell                     Bond pad (um)
+========  ============  =======================  ==============
+1         VDD           ``sg13g2_IOPadVdd``      445.0, 2255.0
+2         VSS           ``sg13g2_IOPadVss``      610.0, 2255.0
+3         ``ring_clk``  ``sg13g2_IOPadIn``       775.0, 2255.0
+4         ``ring_in``   ``sg13g2_IOPadIn``       940.0, 2255.0
+5         ``ring_out``  ``sg13g2_IOPadOut16mA``  1105.0, 2255.0
+6         VDD           ``sg13g2_IOPadVdd``      1270.0, 2255.0
+7         VSS           ``sg13g2_IOPadVss``      1435.0, 2255.0
+8         IOVDD         ``sg13g2_IOPadIOVdd``    1600.0, 2255.0
+9         IOVSS         ``sg13g2_IOPadIOVss``    1765.0, 2255.0
+10        VDD           ``sg13g2_IOPadVdd``      1930.0, 2255.0
+11        VSS           ``sg13g2_IOPadVss``      2095.0, 2255.0
+========  ============  =======================  ==============
 
 ======  ======================  ============  ==========================
 Supply  Pads                    Nominal       Sign-off range
@@ -37,9 +122,26 @@ IOVSS   4, one on each edge     0 V
 ======  ======================  ============  ==========================
 
 The core supply enters only through the six VDD and six VSS pads, so give
-each of them its own low-impedance connection to the board planes. The first
-estimate of core power is about 80 mW. That figure will be replaced by the
-power of the sustained workload after the first routed run.
+each of them its own low-impedance connection to the board planes.
+
+The power of the sustained workload was computed at every corner from the
+activity that the sign-off run recorded, on the sign-off run's extracted
+parasitics (``make grid_check``, which runs ``scripts/grid_check/workload_power.tcl``).
+It is highest at the fast corner. The glitch power is left out, because the
+activity comes from a simulation without cell delays.
+
+==================  ============  ============  ===================
+Corner              Total (mW)    Pad cells     Core, without pads
+==================  ============  ============  ===================
+slow_1p08V_125C     69.63         7.74          61.88
+typ_1p20V_25C       87.23         9.49          77.74
+fast_1p32V_m40C     107.87        11.52         96.35
+==================  ============  ============  ===================
+
+The sign-off power check, which runs at the typical corner only, gave
+87.16 mW, 0.08% less. The project's session leaves 1,728 pins without the
+recorded activity, all of them SRAM outputs and the capture flops behind
+them.
 
 Inputs are ``sg13g2_IOPadIn`` cells and outputs ``sg13g2_IOPadOut16mA``
 cells. The input pads have no pull resistor, so no input may be left open on
@@ -67,15 +169,36 @@ Note that the output link has no clock of its own. ``tx_clk`` runs only while
 the sender drives ``rx_clk``, so the sender must keep ``rx_clk`` running for
 as long as output is expected, even when it has nothing to send.
 
+The core clock runs from its pad on a trunk of eight buffers to a tap in the
+middle of the bank column, where its tree starts (Clock trees and routing,
+section Core clock). The figures below are at the slow corner on the
+extracted wires. The core clock's insertion and skew come from
+``make clock_tree`` and the others from the sign-off run's clocks check, which
+measures each port register's clock against the mean of its clock's
+registers.
+
+===========================================  ===============  ==============
+Figure                                       Limit            Measured
+===========================================  ===============  ==============
+Core clock insertion from the pin, latest    3.5 ns           3.260 ns
+Core clock skew over 6,764 clock pins        0.6 ns           0.517 ns
+Link clock port registers from their mean    0.5 ns           0.385 ns
+Ring clock port registers from their mean    3 ns             0.011 ns
+Scan clock port registers from their mean    1.5 ns           1.365 ns
+Clock pin slew, typical corner               150 ps           99 ps
+===========================================  ===============  ==============
+
+At the typical and fast corners the link clock's port registers stand 0.236
+and 0.163 ns from their mean.
+
 What the board must provide
 ---------------------------
 
-The link windows at the pins are given in Interface. ``ring_in`` must be
-valid from 40 ns after a rising edge of ``ring_clk`` until the next rising
-edge, and ``ring_out`` changes within 40 ns after a rising edge. In the test
-modes the same rule holds for every pin with 10 ns against the scan clock.
-Every port budget assumes a board driver equivalent to ``sg13g2_buf_4`` and a
-load of 5 pF per pin.
+Every port budget assumes a board driver equivalent to ``sg13g2_buf_4`` on
+each input and a load of 5 pF on each output (``constraints/board.sdc``). The
+chip was timed with 0.2 ns of setup and 0.05 ns of hold uncertainty on every
+clock and 5% on-chip variation on cells and wires. The port slacks under Port
+timing hold for that driver and load.
 
 The link sender must keep the ``rx_ready`` rule. Every word sent on a rising
 edge of ``rx_clk`` with ``rx_valid`` high is taken, and ``rx_ready`` is not a
@@ -86,16 +209,63 @@ that arrives beyond the eight is lost. A sender that treats ``rx_ready`` as a
 handshake, and holds a word with ``rx_valid`` high while ``rx_ready`` is low,
 has that word taken again on every cycle.
 
-The link receiver samples ``tx_data`` and ``tx_valid`` on the rising edge of
-``tx_clk`` that follows the one that launched them. The outputs may change as
-early as 0 ns after a ``tx_clk`` edge at the pins, so the receiver has no hold
-margin at the pins. Route ``tx_clk`` and ``tx_data`` with matched delay, and
-give the receiver a hold time of 0 ns or less at its pins, or delay its data
-to meet its hold.
-
 ``test_mode`` and ``scan_en`` must be tied low on the board for functional
 use, and ``rst_n`` must come from a source that can hold it low until every
 clock is running.
+
+Port timing
+-----------
+
+Both links are timed at the pins against their forwarded clocks. The input
+link is timed against ``rx_clk`` at the ``rx_clk`` pin, and the output link
+against ``tx_clk`` at the ``tx_clk`` pin, which carries ``rx_clk`` through the
+chip. The ring ports are timed against ``ring_clk`` at its pin. The table
+gives the budgets of the specification and the worst slack against them in
+mode ``func`` at each corner, as the sign-off run measured them and the
+views check read them back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget at the pins
+     - Setup slack, slow / typ / fast (ns)
+     - Hold slack, slow / typ / fast (ns)
+   * - ``rx_data[15:0]``, ``rx_valid``
+     - Valid from 4.0 ns after a rising ``rx_clk`` edge until the next edge
+     - 0.396 / 2.520 / 3.656
+     - 2.546 / 1.551 / 1.027
+   * - ``tx_data[15:0]``, ``tx_valid``
+     - Change between 0 and 5.0 ns after a rising ``tx_clk`` edge
+     - 1.729 / 2.905 / 3.568
+     - 0.896 / 0.371 / 0.117
+   * - ``ring_in``
+     - Valid from 40 ns after a rising ``ring_clk`` edge until the next edge
+     - 54.395 / 56.465 / 57.608
+     - 2.969 / 1.821 / 1.219
+   * - ``ring_out``
+     - Change within 40 ns after a rising ``ring_clk`` edge
+     - 54.039 / 56.288 / 57.407
+     - 4.684 / 2.657 / 1.720
+
+The worst input setup at the slow corner is the scan-in hop of chain 0, from
+``rx_data[0]`` to the scan input of the chain's first flop
+(``core.link_rx.capture_data[1]_reg``), which the functional mode times as
+well. The worst functional input is ``rx_data[6]``,
+at 0.508 ns.
+
+For the link receiver, this means that ``tx_data`` and ``tx_valid`` are valid
+no later than 3.27 ns after a rising edge of ``tx_clk`` at the pins (slow
+corner) and change no earlier than 0.12 ns after the next one (fast corner).
+The receiver samples them on the rising edge of ``tx_clk`` that follows the
+one that launched them, so it has 0.12 ns of hold margin at the pins. Route
+``tx_clk`` and ``tx_data`` with matched delay, and give the receiver a hold
+time of 0.1 ns or less at its pins, or delay its data to meet its hold.
+
+``rx_ready`` and ``rst_n`` are asynchronous. ``rst_n`` meets a reset
+synchronizer in every domain, and the sender synchronizes ``rx_ready``. In the
+test modes every port is timed against the scan clock with a budget of 10 ns
+at the pins.
 
 Reset and bring-up
 ------------------
@@ -198,8 +368,35 @@ clock before it goes ahead.
 A line that was cut on the output ends with an abort delimiter before any new
 word, and no test pattern is ever sent on ``tx_data``.
 
-Test mode
----------
+The results are read over the ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Meaning
+   * - ``MBIST_RESULT`` (0x08)
+     - ``[8:0]``
+     - Fail flag of each macro, 0 to 7 the banks of layers 0 to 7, 8 the
+       output FIFO
+   * -
+     - ``[16]``, ``[17]``
+     - Done, busy
+   * - ``MBIST_FAIL0`` to ``MBIST_FAIL8`` (0x20 to 0x28)
+     - ``[7:0]``
+     - First failing address of macro m
+   * -
+     - ``[8]``, ``[9]``
+     - Port of that failure (1 = B), valid
+
+The result registers keep their values through core and link soft resets.
+MBIST_START and ``rst_n`` clear them. ``make mbist_sim_test`` runs MBIST on the final
+netlist through the ring, and a stuck bit put into bank 5 and into the output
+FIFO is reported in exactly its macro, address and port.
+
+Test mode and scan
+------------------
 
 =================  ======================================================
 Pin                Test use
@@ -207,30 +404,505 @@ Pin                Test use
 ``test_mode``      1 in both scan modes. Every domain then runs on
                    ``core_clk`` and the function is not defined.
 ``scan_en``        1 to shift, 0 to capture.
-``core_clk``       Scan clock, 20 MHz.
+``core_clk``       Scan clock, 20 MHz (50 ns).
 ``rst_n``          Drives every flop reset directly.
 ``rx_data[7:0]``   Scan inputs, one chain per bit.
 ``tx_data[7:0]``   Scan outputs, one chain per bit.
 =================  ======================================================
 
 ``rx_clk`` and ``ring_clk`` are not used in test mode, and can be held low.
+Hold ``test_mode`` at 1 for the whole test and release ``rst_n`` before the
+first shift. Each chain starts on a flop of the link domain next to its
+``rx_data`` pad and leaves through the test-mode mux in front of its
+``tx_data`` pad. A bit shifted in appears on the scan output after as many
+``core_clk`` cycles as the chain has flops.
+
+=====  ===================  ===================  =====  ==============
+Chain  Scan in              Scan out             Flops  Lockup latches
+=====  ===================  ===================  =====  ==============
+0      ``rx_data[0]``       ``tx_data[0]``       916    2
+1      ``rx_data[1]``       ``tx_data[1]``       916    4
+2      ``rx_data[2]``       ``tx_data[2]``       916    1
+3      ``rx_data[3]``       ``tx_data[3]``       915    1
+4      ``rx_data[4]``       ``tx_data[4]``       915    1
+5      ``rx_data[5]``       ``tx_data[5]``       915    1
+6      ``rx_data[6]``       ``tx_data[6]``       915    1
+7      ``rx_data[7]``       ``tx_data[7]``       915    1
+=====  ===================  ===================  =====  ==============
+
+Every domain has its own clock tree, also in test mode, so a chain changes
+domain only through a lockup latch (``sg13g2_dllrq_1``, named
+``scan_lockup_<chain>_<n>``). The latch is open while the launching clock is
+low and adds no shift cycle. The order of every chain is in
+``reports/scan_chains.txt`` of the build. ``make scan_shift_test`` shifts 600
+bits through every chain of the final netlist with no mismatch.
+
+Four flops are not on any chain: both stages of ``datapath_reset_sync`` and of
+``ring_core_reset_sync`` in ``core.clock_reset``. Scan can neither load nor
+observe them (Floorplan and power grid, section Flops left off the chains).
+No ATPG patterns were made for the chip.
+
+Power grid
+----------
+
+The sign-off ir check solved each core rail at the typical corner's workload
+power without the pad cells (77.7 mW), fed at the twelve supply pads. Its
+currents are scaled here to 1.25 times the fast corner's power of 96.35 mW,
+that is by 1.25 x 96.35 / 77.74 = 1.549. The scaling assumes the same share
+of current among the cells at every corner and the grid resistance of the
+typical run. The power is taken as drawn at 1.2 V, so the currents are about
+10% higher than the fast corner's own 1.32 V supply would give. The figures
+come from ``make grid_check`` on the sign-off run of the third routed build.
+
+======  ==========  ==================  =============================
+Rail    Limit       Drop                Place
+======  ==========  ==================  =============================
+VDD     2% (24 mV)  0.85% (10.2 mV)     (1947.1, 1319.2) um
+VSS     2% (24 mV)  0.93% (11.1 mV)     (1939.2, 1338.1) um
+======  ==========  ==================  =============================
+
+The table gives the worst current density of every class of strap and via,
+as a share of the technology LEF's DC limit, against the specification's
+70%. A class is one kind of shape of one width on one layer, or one size of
+via array on one cut layer. The Via1 to Via4 arrays of 10, 14 and 24 cuts join
+the follow-pins to the 4 um and 6 um TopMetal1 straps and to the 10 um
+TopMetal1 ring, and the 10 um straps are the pad straps (VDD on TopMetal2, VSS
+on TopMetal1). Both worst drops lie east of the die's centre, between the bank
+column and the east pad row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - LEF limit
+     - VDD
+     - VSS
+     - VDD, VSS read per um2 of cut
+   * - Metal1 follow-pin 0.44 um
+     - 1 mA/um
+     - 33.7%
+     - 39.7%
+     -
+   * - Via1, 10 cuts, 3.98 x 0.44 um
+     - 0.4 mA/cut
+     - 3.5%
+     - 4.0%
+     - 98%, 112%
+   * - Via1, 14 cuts, 5.62 x 0.44 um
+     - 0.4 mA/cut
+     - 7.9%
+     - 16.4%
+     - 218%, 453%
+   * - Via1, 24 cuts, 9.72 x 0.44 um
+     - 0.4 mA/cut
+     - 1.9%
+     - 2.9%
+     - 54%, 80%
+   * - Via2, 10 cuts, 3.98 x 0.29 um
+     - 0.4 mA/cut
+     - 3.5%
+     - 4.0%
+     - 98%, 112%
+   * - Via2, 14 cuts, 5.62 x 0.29 um
+     - 0.4 mA/cut
+     - 6.8%
+     - 9.2%
+     - 188%, 255%
+   * - Via2, 24 cuts, 9.72 x 0.29 um
+     - 0.4 mA/cut
+     - 2.1%
+     - 2.1%
+     - 59%, 58%
+   * - Via3, 10 cuts, 3.98 x 0.29 um
+     - 0.4 mA/cut
+     - 3.5%
+     - 4.0%
+     - 98%, 112%
+   * - Via3, 14 cuts, 5.62 x 0.29 um
+     - 0.4 mA/cut
+     - 6.8%
+     - 9.2%
+     - 188%, 255%
+   * - Via3, 24 cuts, 9.72 x 0.29 um
+     - 0.4 mA/cut
+     - 2.0%
+     - 1.9%
+     - 56%, 54%
+   * - Metal4 macro pins 2.81 um
+     - 2 mA/um
+     - 5.3%
+     - 2.9%
+     -
+   * - Metal4 macro pins 4.42 um
+     - 2 mA/um
+     - 2.4%
+     - 4.0%
+     -
+   * - Via4, 10 cuts, 3.98 x 0.29 um
+     - 0.4 mA/cut
+     - 3.5%
+     - 4.0%
+     - 98%, 112%
+   * - Via4, 14 cuts, 5.62 x 0.29 um
+     - 0.4 mA/cut
+     - 8.9%
+     - 12.1%
+     - 248%, 336%
+   * - Via4, 24 cuts, 9.72 x 0.29 um
+     - 0.4 mA/cut
+     - 2.3%
+     - 2.2%
+     - 63%, 61%
+   * - Via4, 24 cuts, 2.81 x 2 um (macro pins)
+     - 0.4 mA/cut
+     - 1.7%
+     - 1.7%
+     - 47%, 47%
+   * - Via4, 36 cuts, 4.42 x 2 um (macro pins)
+     - 0.4 mA/cut
+     - 2.7%
+     - 3.3%
+     - 74%, 92%
+   * - Metal5 strap 2 um
+     - 2 mA/um
+     - 11.1%
+     - 11.4%
+     -
+   * - TopVia1, 4 cuts, 4 x 1.26 um
+     - 1.4 mA/cut
+     - 2.5%
+     - 2.9%
+     - 14%, 16%
+   * - TopVia1, 6 cuts, 6 x 1.26 um
+     - 1.4 mA/cut
+     - 5.2%
+     - 7.0%
+     - 29%, 40%
+   * - TopVia1, 11 cuts, 10 x 1.26 um
+     - 1.4 mA/cut
+     - 0.9%
+     - 1.0%
+     - 5%, 6%
+   * - TopVia1, 4 cuts, 4 x 2 um
+     - 1.4 mA/cut
+     - 8.0%
+     - 11.7%
+     - 45%, 66%
+   * - TopVia1, 6 cuts, 6 x 2 um
+     - 1.4 mA/cut
+     - 7.2%
+     - 13.2%
+     - 41%, 75%
+   * - TopMetal1 strap 4 um
+     - 15 mA/um
+     - 5.6%
+     - 6.3%
+     -
+   * - TopMetal1 strap 6 um
+     - 15 mA/um
+     - 6.4%
+     - 5.2%
+     -
+   * - TopMetal1 strap 10 um (pad straps)
+     - 15 mA/um
+     -
+     - 13.4%
+     -
+   * - TopMetal1 ring 10 um
+     - 15 mA/um
+     - 2.9%
+     - 3.5%
+     -
+   * - TopVia2, 4 cuts, 4 x 4 um
+     - 10 mA/cut
+     - 1.4%
+     - 1.8%
+     - 2%, 2%
+   * - TopVia2, 6 cuts, 6 x 4 um
+     - 10 mA/cut
+     - 1.2%
+     - 1.3%
+     - 2%, 2%
+   * - TopVia2, 10 cuts, 4 x 10 um
+     - 10 mA/cut
+     - 3.9%
+     - 4.4%
+     - 5%, 5%
+   * - TopVia2, 10 cuts, 10 x 4 um
+     - 10 mA/cut
+     - 0.8%
+     - 1.3%
+     - 1%, 2%
+   * - TopVia2, 15 cuts, 6 x 10 um
+     - 10 mA/cut
+     - 4.7%
+     - 4.0%
+     - 6%, 5%
+   * - TopVia2, 25 cuts, 10 x 10 um
+     - 10 mA/cut
+     - 2.5%
+     - 16.6%
+     - 3%, 20%
+   * - TopMetal2 strap 4 um
+     - 16 mA/um
+     - 2.4%
+     - 2.7%
+     -
+   * - TopMetal2 strap 10 um (pad straps)
+     - 16 mA/um
+     - 13.2%
+     -
+     -
+   * - TopMetal2 ring 10 um
+     - 16 mA/um
+     - 8.0%
+     - 8.1%
+     -
+
+The metal of the via stacks stays under 3.5% of its layer's limit, and the
+pad cells' supply pins, the bond pads and the port pins under 1.2%. The
+standard cells' own Metal1 rails carry up to 55% of 1 mA/um. They belong to the
+cell library and carry one cell's current, so they are reported but not judged.
+
+The DC limits of the cut layers are read as mA per cut, as sign-off's notes
+read them (0.4 mA on Via1 to Via4, 1.4 mA on TopVia1, 10 mA on TopVia2). The
+LEF standard defines ``DCCURRENTDENSITY`` on a cut layer per square micrometre
+of cut. With the grid's cuts that reading is 27.7 times stricter on Via1 to
+Via4 (0.19 um square), 5.67 times on TopVia1 (0.42 um) and 1.23 times on
+TopVia2 (0.9 um), and the last column gives the shares under it. Read that
+way, the Via1 to Via4 stacks under the follow-pins miss the limit by up to
+4.5 times, and the TopVia1 arrays on the macro straps reach 75%. Confirm with
+the kit's documentation which reading applies before you rely on these vias.
+
+The via figures are estimates. The solver merges nearby nodes, and the check
+shares a merged row's current equally among the cuts of its via, so one cut of
+a large array can carry more than its share. ``scripts/grid_check/README.rst``
+describes the method.
+
+Antenna protection
+------------------
+
+Plasma etching charges every exposed conductor, and a long wire whose only
+connection is a gate can discharge through the gate oxide. The two standard
+repairs are a diode on the net near the gate and a jumper that cuts the wire
+near the gate and bridges the gap on a higher layer ("Antenna rules: charge
+during etch", sections "How it works" and "Fixing it in the drawing";
+"Antenna Effect in 16nm Technology Node", section 5, "Antenna Preventions",
+and section 6, "Application"; "Process Antenna Effect (PAE)", section "What
+can be done to improve the Antenna Ratio?").
+
+The flow puts ``sg13g2_antennanp`` diodes in two ways. Before global routing
+the route stage places one beside every SRAM input, beside every gate that an
+SRAM output drives, beside each clock trunk buffer's input and beside every
+load of a pad input net of up to eight loads. The SRAM abstract carries no
+antenna values, so the router cannot see the charge on these nets. After
+detailed routing, ``repair_antennas`` adds diodes on the nets that still break
+a rule, in two rounds in the route stage and one in the ECO stage. The counts
+below come from ``make antennas`` on the final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Diodes
+     - Nets
+     - Placed before routing
+     - Added by repair
+     - To the nearest gate, median and worst (um)
+   * - ``core_clk``, pad to the tap of the tree
+     - 9
+     - 8
+     - 9
+     - 0
+     - 4.5, 15.0
+   * - ``rx_clk`` and ``ring_clk``, pad to the first branch
+     - 3
+     - 3
+     - 3
+     - 0
+     - 3.3 to 7.3
+   * - Pad-to-core nets
+     - 29
+     - 21
+     - 29
+     - 0
+     - 4.2, 15.2
+   * - SRAM pins
+     - 3,281
+     - 2,779
+     - 3,281
+     - 0
+     - 17.0, 42.4
+   * - Other clock nets (link clock trunk and branches)
+     - 9
+     - 9
+     - 8
+     - 1
+     - 4.5, 16.3
+   * - Other nets
+     - 389
+     - 179
+     - 31
+     - 358
+     - 8.0, 91.7
+
+In all the chip holds 3,720 diodes. No net carries a jumper. The repair
+reported diodes only (336, then 8, in the route stage and 15 in the ECO stage),
+and no net of the final database has the router's jumper flag. The sign-off
+antenna check found no net over the rule. It cannot check the inputs of
+``sg13g2_IOPadOut16mA`` and of the bond pad, whose LEF gives no gate area, and
+it sees the SRAMs only through their abstract.
 
 Hand-off views
 --------------
 
-``make views`` builds every view below from the final routed database into
-``build/lielupe_sbe/views/``, one OpenROAD session for each corner. The timing
-views cover the corners ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
-``fast_1p32V_m40C``. The extraction is the flow's nominal one, scaled by 1.12
-at the slow corner and 0.88 at the fast one.
+``make views`` writes the views below from the final database into
+``build/lielupe_sbe/views/``, in one OpenROAD session for each corner, each mode
+and the abstract, so that no session holds the cells of two corners. None of
+them is committed.
 
-=========  ===============================================================================
-View       Contents
-=========  ===============================================================================
-GDS        The full die with seal ring and fill (a copy of ``6_final.gds``)
-LEF        Die outline, bond pad pins and obstructions
-Liberty    Timing model of the ports in mode ``func``, one file per corner
-Netlist    Final Verilog of the chip with its pad cells, scan chains and hold cells
-SPEF       Extracted parasitics, one file per corner
-SDC        The ``func`` constraints as read by the timer (all modes: ``constraints/``)
-=========  ===============================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``lielupe_sbe.gds``
+     - The full die with seal ring and fill, a copy of ``6_final.gds``. Top
+       cell ``lielupe_sbe``, 2547.36 by 2360.00 um.
+   * - ``lielupe_sbe.lef``
+     - Abstract from ``write_abstract_lef``. The 48 pins (44 signal ports and
+       VDD, VSS, IOVDD and IOVSS on every one of their pads) lie on the bond
+       pads on TopMetal2, and every layer from Metal1 to TopMetal2 is
+       obstructed inside a 70 um margin.
+   * - ``lielupe_sbe.v``
+     - Final netlist with the pad cells, scan chains, lockup latches, hold
+       cells and antenna diodes, a copy of ``6_final.v``. It has no supply
+       ports.
+   * - ``lielupe_sbe_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - Parasitics of the final database, extracted with the kit's OpenRCX
+       rules. The slow corner's capacitances are scaled by 1.12 and the fast
+       corner's by 0.88, as sign-off reads them. The typical file equals
+       sign-off's typical parasitics line for line.
+   * - ``lielupe_sbe_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - Timing model of the ports in mode ``func``, from ``write_timing_model``
+       with only that corner's cells loaded.
+   * - ``lielupe_sbe_func.sdc``, ``_mbist.sdc``, ``_shift.sdc``,
+       ``_capture.sdc``
+     - Each mode's constraints as the timer holds them after reading
+       ``constraints/<mode>.sdc`` on the final database, with propagated
+       clocks. Read one with the netlist and the SPEF of one corner.
+
+The Liberty models have no clock of their own on ``tx_clk``. They give both
+``tx_clk`` and ``tx_data`` as delays from ``rx_clk``, so you create the
+forwarded clock on the model's pin, as the views check does:
+
+.. code-block:: tcl
+
+   create_clock -name link_clk -period 10.0 [get_ports rx_clk]
+   create_generated_clock -name tx_clk -source [get_ports rx_clk] \
+       -master_clock link_clk -divide_by 1 [get_ports tx_clk]
+   set_propagated_clock [all_clocks]
+
+The models include the board driver (``sg13g2_buf_4``) on every input, so set
+no driving cell. The output delays are tables over a load of 1 to 15 pF. The
+models hold no on-chip variation. Against sign-off's 5% OCV figures they read
+every port slack 0.27 to 0.51 ns higher at the slow corner and 0.11 to
+0.21 ns higher at the fast corner, so give them a derate of your own or keep
+that margin. They also hold only the latest delay of each output, so take the
+output hold of the link from Port timing, not from the models.
+
+``make views_check`` reads every view back and fails when one is missing or
+disagrees beyond its tolerance. It needs the sign-off run of the same database
+(``VIEWS_CHECK_SIGNOFF``, checked by the database's SHA-256 in the sign-off
+report). ``make views_check_test`` runs it on three bad copies (a LEF pin
+moved by 10 um, ``rx_data[5]`` removed from the slow Liberty, and the capture
+SDC left out), and each fails as it must.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Comparison
+     - Tolerance
+     - Result on the third routed build
+   * - LEF outline against the GDS top cell
+     - 0.005 um
+     - equal, 2547.36 by 2360 um
+   * - LEF pin rectangles on the GDS pin shapes, and each GDS pin name on its
+       LEF pin
+     - exact
+     - 48 pins, 108 rectangles, all on their shapes
+   * - Ports of the LEF, the netlist and each Liberty model
+     - exact
+     - 48 LEF and Liberty pins, 44 signal ports in the netlist
+   * - Loaded nets without parasitics in each SPEF
+     - none
+     - none
+   * - Each mode's SDC read with the netlist in OpenSTA
+     - no error
+     - 4 modes read
+   * - Netlist with SPEF and SDC in OpenSTA against sign-off's slack of every
+       port endpoint, at each corner
+     - 5 ps
+     - 0.1 ps at most
+   * - Liberty model against the netlist without derates, setup, and hold of
+       the inputs
+     - 10 ps
+     - 4.0 ps at most
+   * - Liberty model against the netlist without derates, output hold
+     - 100 ps
+     - 91 ps at most, the model's latest-delay optimism
+
+What was not run
+----------------
+
+- The kit's extra DRC rules. Sign-off leaves them out for a design of over
+  10,000 cells, and they run for over an hour on this die.
+- The stricter copy of the kit's antenna deck that sign-off's notes give for
+  nets that cross a macro edge. The SRAM pins are protected by a diode each
+  instead.
+- Static IR drop at the fast corner itself. Its figures are the typical run's,
+  scaled. No dynamic drop, AC or RMS current, or signal electromigration
+  analysis was run.
+- ATPG and a capture-mode simulation. The scan shift and MBIST simulations of
+  the final netlist pass.
+- Liberty models of the test modes, and timing of the mode SDC views other
+  than ``func`` in the views check, which only reads them. Sign-off times all
+  four modes on the database.
+- A build of a commit after 57bde90 beyond the power grid stage.
+
+Known weaknesses
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Setup, ``func`` and ``mbist``, slow corner
+     - -0.009 ns on one leaf-to-bank request path
+   * - Hold, ``shift``, fast corner
+     - -0.017 ns on one bank flop's scan input
+   * - Slew and capacitance
+     - 23 slew and 17 capacitance misses at the slow corner, on the MBIST
+       compare flops of banks 4 and 6, SRAM capture flops whose outputs cross
+       the bank column, and a few gates on long nets
+   * - DRC
+     - One TM1.b marker between a VSS pad strap and a VDD core strap. The
+       strap search of the flow was widened after this build, and no build
+       since has reached DRC.
+   * - Flops off the scan chains
+     - 4, the two reset synchronizers above
+   * - Surviving mutants
+     - 4 of 30: a stuck-at-0 on bit 2 of the output FIFO's port A mismatch
+       flop, ``delimiter_written`` stuck at 1 in the ``MERGE_CYCLES``
+       update, ``datapath_rst_n`` stuck at 0 into MBIST's datapath-in-reset
+       wait, and a first synchronizer stage of ``fifo_link_reset_sync`` never
+       reset
+   * - Orphaned cells
+     - Two fanout buffers drive only four SRAM diodes each, left over where
+       repair moved the SRAM pins to other nets
+   * - Via current under the per-area reading of the LEF
+     - Up to 453% of the limit on Via1 (Power grid)
+
+The first four items stand in ``signoff/pending`` with their figures. The
+testbench and sign-off's gate-level runs pass on both netlists.
