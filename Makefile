@@ -375,14 +375,65 @@ export LIB_TYP := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(IO_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
 	$(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 
-# Hand-off views: GDS, LEF, Liberty and SPEF at each corner, netlist, SDC
+# Hand-off views of the final database, one OpenROAD session for each
+# corner, each mode and the abstract
 .PHONY: views
+VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
-views: $(VIEW_CORNERS:%=$(BUILD)/views/$(TOP)_%.lib)
+VIEW_MODES := func mbist shift capture
+VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).lef \
+	$(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.lib) $(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.spef) \
+	$(VIEW_MODES:%=$(VIEWS)/$(TOP)_%.sdc)
+VIEWS_HASH := $(call digest,flow/views.tcl $(CONSTRAINTS),$(GDS_HASH) $(LIB_SLOW) $(LIB_TYP) $(LIB_FAST))
+$(eval $(call stamp_rule,views,$(VIEWS_HASH),flow/views.tcl $(CONSTRAINTS)))
+views: $(VIEW_FILES)
 
-$(BUILD)/views/$(TOP)_%.lib: flow/views.tcl $(BUILD)/6_final.gds
-	@echo "make: hand-off views at the $* corner"
-	CORNER=$* $(OPENROAD) -log $(LOGS)/views_$*.log flow/views.tcl
+$(VIEWS)/$(TOP).gds: $(STAMPS)/views.sha $(BUILD)/6_final.gds
+	@mkdir -p $(VIEWS)
+	cp $(BUILD)/6_final.gds $@
+
+$(VIEWS)/$(TOP).v: $(STAMPS)/views.sha $(BUILD)/6_final.odb
+	@mkdir -p $(VIEWS)
+	cp $(BUILD)/6_final.v $@
+
+$(VIEWS)/$(TOP).lef: $(STAMPS)/views.sha $(BUILD)/6_final.odb
+	@echo "make: abstract of the chip"
+	VIEW=layout $(OPENROAD) -log $(LOGS)/views_layout.log flow/views.tcl
+
+$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(STAMPS)/views.sha $(BUILD)/6_final.odb
+	@echo "make: parasitics and timing model at the $* corner"
+	VIEW=$* $(OPENROAD) -log $(LOGS)/views_$*.log flow/views.tcl
+
+$(VIEWS)/$(TOP)_%.sdc: $(STAMPS)/views.sha $(BUILD)/6_final.odb
+	@echo "make: constraints of mode $*"
+	VIEW=$* $(OPENROAD) -log $(LOGS)/views_$*.log flow/views.tcl
+
+# Read the views back: the LEF against the GDS, and the netlist with its SPEF
+# and the Liberty model against the sign-off run of the same database
+.PHONY: views_check views_check_test
+PYTHON_EXE ?= python3
+VIEWS_CHECK_SIGNOFF ?= build/signoff/$(DESIGN)
+VIEWS_CHECK_ARGS := --top $(TOP) --signoff $(VIEWS_CHECK_SIGNOFF) --layer-map $(PLATFORM_DIR)/sg13g2.map \
+	--database $(BUILD)/6_final.odb
+views_check: views
+	$(PYTHON_EXE) scripts/views_check/check.py --views $(VIEWS) --work $(BUILD)/views_check $(VIEWS_CHECK_ARGS) \
+		| tee $(REPORTS)/views_check.rpt
+
+# The check must fail on a moved LEF pin, a port missing from the Liberty and
+# a missing view
+views_check_test: views
+	BUILD=$(BUILD) TOP=$(TOP) PYTHON_EXE=$(PYTHON_EXE) CHECK="$(VIEWS_CHECK_ARGS)" scripts/views_check/test.sh
+
+# Antenna diodes and jumpers of the final database, by the nets they protect
+.PHONY: antennas pad_list
+antennas: $(BUILD)/6_final.odb
+	DATABASE=$< $(OPENROAD) -log $(LOGS)/antennas.log scripts/antennas.tcl
+	@grep "^antennas:" $(LOGS)/antennas.log > $(REPORTS)/antennas.rpt
+
+# Pads of the final database by edge and order, with their cells and bond pads
+pad_list: $(BUILD)/6_final.odb
+	DATABASE=$< $(OPENROAD) -log $(LOGS)/pad_list.log scripts/pad_list.tcl
+	@grep "^pad_list:" $(LOGS)/pad_list.log > $(REPORTS)/pad_list.rpt
 
 # Build to the layout and run the whole sign-off. It takes hours.
 signoff: $(BUILD)/6_final.gds eco views
@@ -401,18 +452,30 @@ check_floorplan_final_test: $(BUILD)/6_final.odb
 		$(OPENROAD) -log $(LOGS)/top_metal_wire.log tests/cases/signal_wire_top_metal.tcl
 	$(call check_rejects,top_metal_wire,a signal wire on TopMetal1,signal layers FAIL,1,has a wire on TopMetal1 at)
 
-# Grid drop and current density at 1.25 times the workload's power, from the
-# files of the sign-off ir check. The database is not rebuilt here, because
-# it must be the one that sign-off analysed.
+# Grid drop and current density at 1.25 times the workload's highest power,
+# from the files of the sign-off ir check. The workload's power is computed at
+# each corner on sign-off's parasitics with sign-off's activity, and the
+# currents of the ir run, made at the typical corner, are scaled to the
+# corner of highest power. The database is not rebuilt here, because it must
+# be the one that sign-off analysed.
 .PHONY: grid_check grid_check_test
 GRID_CHECK_IR ?= build/signoff/$(DESIGN)/ir
+GRID_CHECK_RUN ?= $(GRID_CHECK_IR)/..
 GRID_CHECK_DATABASE ?= $(BUILD)/6_final.odb
+GRID_POWER_CORNERS := slow typ fast
 grid_check:
 	@mkdir -p $(LOGS) $(REPORTS)
+	for corner in $(GRID_POWER_CORNERS); do \
+		CORNER=$$corner DATABASE=$(GRID_CHECK_DATABASE) SPEF=$$(ls $(GRID_CHECK_RUN)/parasitics/$${corner}_*.spef) \
+			ACTIVITY=$(GRID_CHECK_RUN)/activity/activity.tcl \
+			$(OPENROAD) -log $(LOGS)/workload_power_$$corner.log scripts/grid_check/workload_power.tcl; \
+		grep "^workload_power:" $(LOGS)/workload_power_$$corner.log | tee $(REPORTS)/workload_power_$$corner.rpt; \
+	done
 	DATABASE=$(GRID_CHECK_DATABASE) SHAPES=$(BUILD)/grid_shapes.tsv \
 		$(OPENROAD) -log $(LOGS)/grid_shapes.log scripts/grid_check/grid_shapes.tcl
 	python3 scripts/grid_check/grid_check.py --shapes $(BUILD)/grid_shapes.tsv \
-		--lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --ir $(GRID_CHECK_IR) | tee $(REPORTS)/grid_check.rpt
+		--lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --ir $(GRID_CHECK_IR) \
+		--power $(GRID_POWER_CORNERS:%=$(REPORTS)/workload_power_%.rpt) --power-base typ | tee $(REPORTS)/grid_check.rpt
 
 grid_check_test:
 	BUILD=$(BUILD) LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef scripts/grid_check/test.sh
