@@ -38,6 +38,8 @@ check clock_tree make clock_tree_test BUILD="$build" THREADS="$threads"
 check ir_em make grid_check grid_check_test BUILD="$build" THREADS="$threads" \
     GRID_CHECK_IR=build/signoff/lielupe_sbe/ir
 check floorplan make check_floorplan_final check_floorplan_final_test BUILD="$build" THREADS="$threads"
+check views make views_check views_check_test BUILD="$build" THREADS="$threads"
+check antennas make antennas pad_list BUILD="$build" THREADS="$threads"
 
 echo "signoff.sh: ${#passed[@]} passed (${passed[*]:-none}), ${#failed[@]} failed (${failed[*]:-none})"
 [ ${#failed[@]} -eq 0 ]
