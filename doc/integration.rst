@@ -211,7 +211,7 @@ has that word taken again on every cycle.
 
 ``test_mode`` and ``scan_en`` must be tied low on the board for functional
 use, and ``rst_n`` must come from a source that can hold it low until every
-clock is running.
+clock is running and then for at least 64 ``core_clk`` cycles more.
 
 Port timing
 -----------
@@ -270,18 +270,29 @@ at the pins.
 Reset and bring-up
 ------------------
 
-``rst_n`` is asynchronous and active low. It clears every flop at once, and
-each clock domain leaves reset on the second edge of its own clock after
-``rst_n`` rises. A domain whose clock is stopped stays in reset. ``rx_ready``
+``rst_n`` is asynchronous and active low. Hold it low for at least 64
+``core_clk`` cycles (460 ns) with ``core_clk`` running. The link and ring
+domains enter reset at once, so ``rx_ready``, ``tx_valid`` and ``ring_out``
+fall at once. The core domain enters reset 31 to 32 core cycles later, which
+lets a running MBIST stop in order. Each clock domain leaves reset on the
+second edge of its own clock after ``rst_n`` rises, the core domain four core
+cycles after it. A domain whose clock is stopped stays in reset. ``rx_ready``
 and ``tx_valid`` stay low until every domain is out of reset.
+
+``rst_n`` clears ``tx_data`` at once and can cut a word on the pins, so the
+first word that the chip sends after every ``rst_n``, at power-up too, is the
+abort delimiter 0xC000. The receiver must drop any part-line that it holds
+when an abort delimiter arrives.
 
 Bring the chip up in this order:
 
 1. Apply VDD and IOVDD with ``rst_n``, ``test_mode`` and ``scan_en`` low.
 2. Start ``core_clk`` and ``ring_clk``, and have the sender start ``rx_clk``
    with ``rx_valid`` low.
-3. Release ``rst_n``. The slowest domain, the ring, is out of reset within two
-   ``ring_clk`` cycles (200 ns).
+3. Release ``rst_n``, at least 64 ``core_clk`` cycles after ``core_clk``
+   starts. The slowest domain, the ring, is out of reset within two
+   ``ring_clk`` cycles (200 ns). The abort delimiter 0xC000 leaves on
+   ``tx_data`` soon after.
 4. Read ``ID``. Bits ``[31:8]`` must read 0x5BE000, and bits ``[7:0]`` give D,
    the largest count that the sender may put in a header.
 5. Write the truth table into ``TABLE0`` to ``TABLE7``, then write ``CONTROL``
@@ -289,7 +300,8 @@ Bring the chip up in this order:
    The datapath holds no line after reset, so the copy is done at once. You
    can compare ``ACTIVE0`` to ``ACTIVE7`` with what you wrote.
 6. Write ``CONTROL`` with only RESUME set (0x0000_0020). Read ``STATUS``
-   until bit 0 (link ready) is 1, then start the stream at line 0.
+   until bit 0 (link ready) is 1, then start the stream at line 0, the value
+   that ``RESTART_LINE`` reads after ``rst_n``.
 
 The input waits for RESUME after every reset, ``rst_n`` included, so a
 sender that was paused in mid-line can never go on from there.
@@ -328,7 +340,9 @@ Recovery
 
 If the input stream is lost, write ``CONTROL`` with LINK_RESET set (0x0000_0002).
 If the core itself must be cleared, write CORE_RESET (0x0000_0001) and wait
-10 us for its reset to end. Then, in both cases:
+10 us for its reset to end. Do not set RESUME in the same write: RESUME is
+ignored beside CORE_RESET and in the 128 core cycles before a core soft reset
+starts. Then, in both cases:
 
 1. Stop the sender.
 2. Read ``RESTART_LINE``.
@@ -338,11 +352,13 @@ If the core itself must be cleared, write CORE_RESET (0x0000_0001) and wait
    if it still reads 1.
 5. Read ``STATUS`` until link ready is 1 and restart the stream.
 
-Every reset empties the banks, and ``RESTART_LINE`` is the line after the
-last delimiter sent on ``tx_data``, so the receiver gets every line exactly
-once and in order. A line cut on the output is closed first by an abort
-delimiter (0xC000). The truth table is kept in both cases. Interface, section
-Resets, gives the rules.
+Every reset empties the banks, and at every reset ``RESTART_LINE`` is loaded
+with the line after the last delimiter sent on ``tx_data``, so the receiver
+gets every line exactly once and in order. An abort delimiter leaves it
+unchanged. A soft reset reaches the output two to three ``tx_clk`` cycles
+after ``rx_ready`` falls, and a line that it cuts on the output is closed
+first by an abort delimiter (0xC000). The truth table is kept in both cases.
+Interface, section Resets, gives the rules.
 
 MBIST
 -----
@@ -362,8 +378,14 @@ between jobs.
    Recovery, from step 2. The truth table is kept.
 
 MBIST does not need ``rx_clk``, so it can run before the sender starts its
-clock. The read-clock switch then waits 255 core cycles for the stopped link
-clock before it goes ahead.
+clock. The read-clock switch then waits twice 255 core cycles for the stopped
+link clock before it goes ahead.
+
+``rst_n`` may be asserted during a test. The controller then leaves through
+the states of a normal end, ``MEN`` and ``BIST_MEN`` fall before ``BIST_EN``
+and the read clock returns to the link clock, all before the core domain
+enters reset. Run MBIST again after such a reset, because it clears the
+results.
 
 A line that was cut on the output ends with an abort delimiter before any new
 word, and no test pattern is ever sent on ``tx_data``.
