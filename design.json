@@ -61,12 +61,12 @@
     "plusargs": [
       "+test=workload",
       "+test=uneven",
-      "+test=counts",
-      "+test=chip_reset",
-      "+test=core_reset",
-      "+test=link_reset",
+      "+test=counts,reset_restart_line",
+      "+test=chip_reset,reset_chip_abort",
+      "+test=core_reset,reset_resume_core",
+      "+test=link_reset,reset_link_phase",
       "+test=mbist",
-      "+test=table",
+      "+test=table,reset_mbist +stuck_macro=out_fifo +stuck_address=165 +stuck_bit=18",
       "+test=registers",
       "+test=flow_control",
       "+test=review_depth,review_commit,review_mbist_stopped",
