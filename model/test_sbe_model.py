@@ -2,8 +2,8 @@
 
 import unittest
 
-from sbe_model import (COUNT_OVER, LINE_MISMATCH, Engine, delimiter, endpoint, header,
-                       line_output, table_from_function, table_words, xor_table)
+from sbe_model import (ABORT_DELIMITER, COUNT_OVER, LINE_MISMATCH, Engine, Output, delimiter, endpoint,
+                       header, line_output, table_from_function, table_words, xor_table)
 
 UNION = table_from_function(lambda coverage: coverage != 0)
 INTERSECTION_01 = table_from_function(lambda coverage: coverage & 3 == 3)
@@ -152,6 +152,62 @@ class Stream(unittest.TestCase):
         self.assertEqual(engine.error, 0)
         self.send_line(engine, 7, layers())
         self.assertEqual(engine.error, LINE_MISMATCH)
+
+
+class Resets(unittest.TestCase):
+
+    def send_lines(self, output, first, last):
+        for number in range(first, last + 1):
+            output.send(number * 10 + 1)
+            output.send(delimiter(0, number))
+
+    def test_abort_after_power_up(self):
+        output = Output()
+        output.leave_reset()
+        self.assertEqual(output.words, [ABORT_DELIMITER])
+        self.assertEqual(ABORT_DELIMITER, 0xC000)
+        self.assertEqual(output.restart_line, 0)
+
+    def test_chip_reset_in_mid_line(self):
+        output = Output()
+        output.leave_reset()
+        self.send_lines(output, 0, 39)
+        for x in range(10):
+            output.send(x)
+        output.chip_reset()
+        output.leave_reset()
+        self.assertEqual(output.words[-11:], list(range(10)) + [ABORT_DELIMITER])
+        self.assertEqual(output.restart_line, 0)
+
+    def test_chip_reset_between_lines(self):
+        output = Output()
+        output.leave_reset()
+        self.send_lines(output, 0, 3)
+        output.chip_reset()
+        output.leave_reset()
+        self.assertEqual(output.words[-2:], [delimiter(0, 3), ABORT_DELIMITER])
+
+    def test_link_reset_then_core_reset(self):
+        output = Output()
+        output.leave_reset()
+        self.send_lines(output, 0, 6)
+        output.send(5)
+        output.soft_reset()
+        output.leave_reset()
+        self.assertEqual(output.restart_line, 7)
+        output.soft_reset()
+        output.leave_reset()
+        self.assertEqual(output.restart_line, 7)
+        self.assertEqual(output.words[-3:], [delimiter(0, 6), 5, ABORT_DELIMITER])
+
+    def test_soft_reset_between_lines(self):
+        output = Output()
+        output.leave_reset()
+        self.send_lines(output, 0, 63)
+        output.soft_reset()
+        output.leave_reset()
+        self.assertEqual(output.words[-1], delimiter(0, 63))
+        self.assertEqual(output.restart_line, 0)
 
 
 class Tables(unittest.TestCase):
