@@ -467,6 +467,61 @@ set after the test until the ring clears it, so the banks and FIFOs start empty
 and no test pattern reaches ``tx_data``. The register sequence is given in
 Interface, section MBIST.
 
+In the testbench each macro is the kit's behavioural array inside a model of
+the project's own (``tb/sram_2p_model.sv``). The model reports every clock
+pulse of either port shorter than 0.4 ns, high or low. A bench run can also
+plant one cell stuck at 0 in one macro with ``+stuck_macro``,
+``+stuck_address`` and ``+stuck_bit``. The run
+``+test=table,reset_mbist`` plants bit 18 of address 165 of the output FIFO,
+which no data word uses because the upper half of every entry is written as
+zero, and every MBIST in that run must report it in ``MBIST_FAIL8`` as
+0x2A5, port A, address 165.
+
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+The sign-off mutant check on the testbench and RTL of commit 3d8be31 caught
+27 of the 30 mutants drawn over all modules (two others were proved
+equivalent) and all 20 of those in control logic. None of the three survivors
+changes what you can see at a port or a register, for these reasons.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Why no port or register shows it
+   * - ``sbe_regs``: ``delimiter_written`` stuck at 1 in
+       ``delimiter_written && line_cycles > merge_cycles``
+     - The boolean stage loads ``line_cycles`` and raises
+       ``delimiter_written`` in the same cycle, once per delimiter, so the
+       two conditions differ only while ``line_cycles`` is above
+       ``MERGE_CYCLES`` between delimiters. ``MERGE_CYCLES`` is cleared only by
+       ``rst_n``, a core soft reset and ``HOLD``, and each of them also holds
+       the boolean stage in reset until after the clear has ended, so
+       ``line_cycles`` is 0 then. A read of ``MERGE_CYCLES`` while a line
+       merges returns the same value with the mutant.
+   * - ``sbe_core``: ``datapath_rst_n`` stuck at 0 in ``!datapath_rst_n``,
+       the MBIST wait for the datapath reset
+     - MBIST_START sets ``HOLD`` in the cycle of the start pulse, and the
+       datapath enters reset one cycle later, before the controller first
+       tests the condition. ``HOLD`` cannot be cleared while MBIST is busy,
+       and ``rst_n`` stops the test through its own stop input, so the
+       condition is always true where it is tested.
+   * - ``sbe_reset_sync``: ``stage1`` of ``fifo_link_reset_sync`` never
+       reset
+     - The receive side then leaves a reset one link clock edge early. Its
+       assertion, which lowers ``rx_ready`` at once, is unchanged. After the
+       release the receive side keeps ``rx_ready`` low and discards every
+       word until RESUME has been synchronized into it, and the ring can
+       write RESUME only after the datapath reset has ended, at least one
+       ring frame later, so the early edge never reaches ``rx_ready`` or the
+       received words.
+
+The fourth survivor of the run before this change, bit 2 of the output
+FIFO's port A compare flags stuck at 0, is caught by the stuck cell above,
+which it moves to port B.
+
 Known hazards
 -------------
 
