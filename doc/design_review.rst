@@ -9,7 +9,9 @@ finding below was shown with a failing case and checked against the kit's
 data. The plan was changed for every finding, and the documents Specification,
 Interface, and Floorplan and power grid are written from the changed plan.
 
-Every covering run named below passes: the twelve bench runs with
+A test is named by its ``+test`` name. Several tests share one bench run
+where the sign-off command's limit of twelve runs calls for it. Every covering
+run named below passes: the twelve bench runs with
 ``signoff run signoff/lielupe_sbe.toml --only bench`` on the RTL and testbench
 of commit 57bde90 (run record "Third routed build"), and
 ``scripts/check_floorplan`` in ``make ci`` from commit 1469512 on. The
@@ -232,3 +234,101 @@ at their cause in the RTL and the specification.
        nothing.
      - ``review_mbist_stopped`` in the bench run ``+test=review_depth,review_commit,review_mbist_stopped``, with ``rx_clk`` held low and held
        high.
+
+Review of the reset change
+--------------------------
+
+The change that empties the whole datapath on every reset, keeps the restart
+line in flops that only ``rst_n`` clears and holds the input until RESUME was
+reviewed in the same way. The specification, the interface and the
+integration notes were read against the requirements, and each case was then
+confirmed in the RTL of commit 8f8ad39. A directed test was written for each
+case and run on the RTL as it stood (commit 90fd617, the same RTL) before any
+fix. The result on that RTL is given in each row, and every test passes on the
+RTL of the fix (commits 4721a5b to 815fcaa) with the testbench of commit
+84fc543.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - high
+     - Line 7's transitions have left and its delimiter heads the read
+       queue. LINK_RESET asserts the read side's reset asynchronously just
+       before a link clock edge. The queue clears at once, inside the setup
+       window of the pin flops, while ``sent_line_next`` and ``line_open``
+       take the reset on that edge. Line 7 is then sent twice, or its
+       delimiter never leaves and it runs into line 8.
+     - Fixed. Every soft reset reaches the FIFO read side and the
+       transmitter through a two-stage synchronizer on the read clock, so the
+       queue, the pins and the kept state take it at the same edge. The
+       crossing is in the sign-off configuration and the constraints.
+     - ``reset_link_phase`` in the bench run
+       ``+test=link_reset,reset_link_phase`` writes LINK_RESET at 53 steps of
+       0.5 ns over the link clock around a delimiter and checks every line
+       once and in order. It passes on the old RTL as well, because the
+       simulation has no delays and settles the race in one order, so the
+       fix rests on the sign-off ``crossings`` check, which finds the read
+       side's reset behind a two-stage synchronizer, and on the timed
+       recovery of the read side's flops.
+   * - T2
+     - medium
+     - ``rst_n`` falls with ten of line 40's transitions on ``tx_data``. The
+       pins clear at once and no abort follows, so the receiver joins line 0
+       to the cut line 40.
+     - Fixed. The transmitter sends the abort delimiter as its first word
+       after every ``rst_n``, at power-up too, and the interface states that
+       ``rst_n`` can cut the word on the pins.
+     - ``reset_chip_abort`` in the bench run
+       ``+test=chip_reset,reset_chip_abort``. On the old RTL: "no abort
+       delimiter on tx_data after rst_n". Every run now expects the abort
+       after each ``rst_n``, power-up included.
+   * - T3
+     - medium
+     - After a link soft reset the ring writes CONTROL with CORE_RESET and
+       RESUME together. The core reset starts 128 cycles later, but RESUME is
+       taken at once, so ``rx_ready`` rises for about 88 link cycles and a
+       paused sender goes on in mid-line.
+     - Fixed. RESUME is ignored in a write that sets CORE_RESET and while a
+       core soft reset waits to start.
+     - ``reset_resume_core`` in the bench run
+       ``+test=core_reset,reset_resume_core``. On the old RTL: "rx_ready rose
+       before RESUME was written". The write in the 128 waiting cycles cannot
+       be made by a separate ring access, which takes longer, so only the
+       write together with CORE_RESET is tested.
+   * - T4
+     - medium
+     - The interface gave ``RESTART_LINE`` three outcomes: kept through a
+       core soft reset by the Resets table, the line after the last delimiter
+       by the paragraph below it, and cleared by the register list. A bench
+       written from the table fails a correct design.
+     - Specification only. ``RESTART_LINE`` is loaded at every reset with
+       the line after the last delimiter that left, an abort delimiter
+       leaves it unchanged, and the interface states this once.
+     - ``reset_restart_line`` in the bench run
+       ``+test=counts,reset_restart_line`` reads ``RESTART_LINE`` after each
+       reset alone and after a link reset that cuts a line followed by a
+       core reset. It passes on the old RTL, whose behaviour was right.
+   * - T5
+     - medium
+     - ``rst_n`` falls during MBIST's port B pass. ``BIST_EN`` and
+       ``BIST_MEN`` fall together, and the read-clock select falls in the
+       high phase of the core clock, which cuts the output FIFO's ``B_CLK``
+       pulse to about 0.2 ns against its 0.4 ns minimum.
+     - Fixed. The core domain takes ``rst_n`` through its reset
+       synchronizer and a 32-cycle delay. In that time the MBIST controller
+       leaves through the states of a normal end and the switch returns the
+       read clock to the link clock, and the link side of the gate enable
+       resets only with the delayed core reset. ``rst_n`` must stay low for
+       64 core cycles with the clock running.
+     - ``reset_mbist`` in the bench run ``+test=table,reset_mbist`` asserts
+       ``rst_n`` in the port A and the port B pass with the macro assertions
+       on, and a stuck cell planted in the output FIFO's model. On the old
+       RTL: "B_CLK pulse of 0.200 ns" and "port A active around a BIST_EN
+       change".
