@@ -459,10 +459,10 @@ low and adds no shift cycle. The order of every chain is in
 ``reports/scan_chains.txt`` of the build. ``make scan_shift_test`` shifts 600
 bits through every chain of the final netlist with no mismatch.
 
-Four flops are not on any chain: both stages of ``datapath_reset_sync`` and of
-``ring_core_reset_sync`` in ``core.clock_reset``. Scan can neither load nor
-observe them (Floorplan and power grid, section Flops left off the chains).
-No ATPG patterns were made for the chip.
+Every flop is on a chain. The scan stage leaves off only a flop whose reset a
+register can reach in shift mode, and in this netlist there is none (Floorplan
+and power grid, section Flops left off the chains). No ATPG patterns were made
+for the chip.
 
 Power grid
 ----------
