@@ -259,8 +259,9 @@ CTS_HASH := $(call digest,$(CTS_INPUTS),$(PLACE_HASH) $(LIB_FAST))
 CTS_TIMING_HASH := $(call digest,$(TREE_TIMING_INPUTS),$(CTS_HASH))
 ROUTE_HASH := $(call digest,$(ROUTE_INPUTS),$(CTS_HASH) $(ROUTE_THREADS))
 ROUTE_TIMING_HASH := $(call digest,$(TREE_TIMING_INPUTS),$(ROUTE_HASH))
-ECO_INPUTS := $(SETUP) flow/eco.tcl $(CONSTRAINTS)
-ECO_HASH := $(call digest,$(ECO_INPUTS),$(ROUTE_HASH))
+ECO_INPUTS := $(SETUP) flow/eco.sh flow/eco.tcl flow/eco_groute.tcl flow/eco_hold.tcl flow/eco_summary.tcl \
+	flow/report_tree_timing.tcl $(CONSTRAINTS)
+ECO_HASH := $(call digest,$(ECO_INPUTS),$(ROUTE_HASH) $(ROUTE_THREADS))
 ECO_TIMING_HASH := $(call digest,$(TREE_TIMING_INPUTS),$(ECO_HASH))
 FINISH_HASH := $(call digest,$(FINISH_INPUTS),$(ECO_HASH))
 GDS_HASH := $(call digest,$(FINISH_INPUTS) flow/fill.py,$(FINISH_HASH) $(KIT_GDS) $(EMPTY_CELLS))
@@ -278,7 +279,8 @@ TREE_REPORTS := func_slow func_fast mbist_slow mbist_fast shift_slow shift_fast 
 .PHONY: cts route eco finish gds signoff
 cts: $(BUILD)/5_cts.odb $(TREE_REPORTS:%=$(REPORTS)/5_cts_%.rpt)
 route: $(BUILD)/6_route.odb $(REPORTS)/6_route_func_slow.rpt
-eco: $(BUILD)/6_eco.odb $(TREE_REPORTS:%=$(REPORTS)/6_eco_%.rpt)
+ECO_REPORTS := $(foreach mode,func mbist shift capture,$(foreach corner,slow typ fast,$(mode)_$(corner)))
+eco: $(BUILD)/6_eco.odb $(REPORTS)/6_eco_summary.rpt $(ECO_REPORTS:%=$(REPORTS)/6_eco_%.rpt)
 finish: $(BUILD)/6_final.gds
 gds: finish
 
@@ -305,16 +307,46 @@ $(REPORTS)/6_route_%.rpt: $(STAMPS)/route_timing.sha $(BUILD)/6_route.odb
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) STAGE=6_route \
 		$(OPENROAD) -log $(LOGS)/6_route_$*.log flow/report_tree_timing.tcl
 
-# Repair the last setup misses on the routed database, from the slow
-# corner's extracted wires that the routed timing report writes
-$(BUILD)/6_eco.odb: $(STAMPS)/eco.sha $(BUILD)/6_route.odb $(REPORTS)/6_route_func_slow.rpt
-	@echo "make: timing repair on the routed database"
-	$(OPENROAD) -log $(LOGS)/6_eco.log flow/eco.tcl
+# Repair the routed database in rounds, from the slow corner's extracted
+# wires that the routed timing report writes, until a fresh extraction of
+# every mode and corner meets the ECO's margins or three rounds are done.
+# The stage also writes its timing reports and a summary. A missed target
+# does not stop the build, a crash or an unreadable report does.
+$(BUILD)/6_eco.odb $(REPORTS)/6_eco_summary.rpt &: $(STAMPS)/eco.sha $(BUILD)/6_route.odb $(REPORTS)/6_route_func_slow.rpt
+	@echo "make: repair rounds on the routed database"
+	ROUTE_THREADS=$(ROUTE_THREADS) flow/eco.sh 2>&1 | tee $(LOGS)/6_eco.log
 
 $(REPORTS)/6_eco_%.rpt: $(STAMPS)/eco_timing.sha $(BUILD)/6_eco.odb
 	@echo "make: repaired routed timing in $*"
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) STAGE=6_eco \
 		$(OPENROAD) -log $(LOGS)/6_eco_$*.log flow/report_tree_timing.tcl
+
+# The summary must fail on an unreadable figure, a missing figure and a
+# missing report
+.PHONY: eco_summary_test
+ECO_SUMMARY_TEST := $(BUILD)/eco_summary_test
+eco_summary_test: $(REPORTS)/6_eco_summary.rpt
+	rm -rf $(ECO_SUMMARY_TEST)
+	mkdir -p $(ECO_SUMMARY_TEST)
+	cp $(ECO_REPORTS:%=$(REPORTS)/6_eco_%.rpt) $(REPORTS)/6_route_func_slow.rpt $(ECO_SUMMARY_TEST)
+	sed -i 's/^figure: hold \(.*\) ns$$/figure: hold \1 ps/' $(ECO_SUMMARY_TEST)/6_eco_shift_fast.rpt
+	if tclsh flow/eco_summary.tcl $(ECO_SUMMARY_TEST) 6_eco $(ECO_SUMMARY_TEST)/6_route_func_slow.rpt \
+		> $(LOGS)/eco_summary_bad_line.log 2>&1; then \
+		echo "eco_summary_test: the summary passed an unreadable figure"; exit 1; fi
+	grep -q "eco_summary: FAIL, cannot read 'figure: hold .* ps'" $(LOGS)/eco_summary_bad_line.log
+	cp $(REPORTS)/6_eco_shift_fast.rpt $(ECO_SUMMARY_TEST)
+	sed -i '/^figure: fanout/d' $(ECO_SUMMARY_TEST)/6_eco_mbist_typ.rpt
+	if tclsh flow/eco_summary.tcl $(ECO_SUMMARY_TEST) 6_eco $(ECO_SUMMARY_TEST)/6_route_func_slow.rpt \
+		> $(LOGS)/eco_summary_no_figure.log 2>&1; then \
+		echo "eco_summary_test: the summary passed a missing figure"; exit 1; fi
+	grep -q "eco_summary: FAIL, no fanout figure" $(LOGS)/eco_summary_no_figure.log
+	cp $(REPORTS)/6_eco_mbist_typ.rpt $(ECO_SUMMARY_TEST)
+	rm $(ECO_SUMMARY_TEST)/6_eco_capture_slow.rpt
+	if tclsh flow/eco_summary.tcl $(ECO_SUMMARY_TEST) 6_eco $(ECO_SUMMARY_TEST)/6_route_func_slow.rpt \
+		> $(LOGS)/eco_summary_no_report.log 2>&1; then \
+		echo "eco_summary_test: the summary passed a missing report"; exit 1; fi
+	grep -q "eco_summary: FAIL, no report .*6_eco_capture_slow.rpt" $(LOGS)/eco_summary_no_report.log
+	@echo "eco_summary_test: the summary fails on an unreadable figure, a missing figure and a missing report, as it must"
 
 $(BUILD)/6_final.odb: $(STAMPS)/finish.sha $(BUILD)/6_eco.odb
 	@echo "make: final database, DEF and netlist"

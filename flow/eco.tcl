@@ -1,18 +1,39 @@
-# Timing repair on the routed database
+# Repair round on the routed database
 source flow/setup.tcl
+set round $::env(ROUND)
+set mode $::env(MODE)
 
-# Time the functional mode at the slow corner on the extracted wires
-# The wires are read from the routed timing report's SPEF. Extraction in this
-# session would drop the router's patches from the database that is written.
-read_db $build/6_route.odb
+# Rename each net that has a cell's name
+# The SPEF reader takes a node such as clkbuf_4_2_0_split_8:14 for a pin of
+# the cell of that name, so the split clock nets named like their buffers
+# lost most of their wires in every extraction (STA-1652).
+read_db $build/$::env(INPUT).odb
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+        incr renamed
+    }
+}
+puts "eco: round $round in $mode on [file tail $::env(INPUT)], $renamed nets renamed"
+
+# Time one mode at the slow corner, with the checks that sign-off makes
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc constraints/$mode.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
-read_spef $build/6_route_func_slow.spef
-report_worst_slack -max -digits 3
-report_tns -digits 3
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+# Scale the estimated wire capacitance as the extraction is scaled
+set scene [sta::cmd_scene]
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getRoutingLevel] == 0} continue
+    est::set_layer_rc_cmd $layer $scene [est::layer_resistance $layer $scene] \
+        [expr {[est::layer_capacitance $layer $scene] * 1.12}]
+}
 
 # Pin channels of the bank pairs, and the one below the output FIFO
 proc channel_boxes {} {
@@ -109,9 +130,29 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [cell_state $inst]
 }
 
-# Make room for new cells
-global_route -start_incremental
+# Load a global route of every net and the fresh extraction
+# The routes come from the ECO's own global route of this database. Nets
+# that repair changes are estimated from them, the rest keep the extracted
+# wires.
 remove_fillers
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+read_global_route_segments $::env(SEGMENTS)
+global_route -start_incremental
+estimate_parasitics -global_routing
+read_spef $::env(SPEF)
+
+# Check the placement, which also sets up the legalizer
+# insert_buffer legalizes each new cell at once while global routes are
+# loaded, and it stopped with a floating point exception when the legalizer
+# had not been set up.
+check_placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
 
 # Core clock pins, registers of core_clk alone and the SRAM clock pins
 proc core_clock_pins {} {
@@ -173,7 +214,7 @@ proc delay_loads {pins cell} {
     }
     set count [llength $pins]
     insert_buffer -buffer_cell $cell -load_pins $pins -location [list [expr {$x / $count}] [expr {$y / $count}]] \
-        -buffer_name clock_balance_$::balance_buffers -net_name clock_balance_$::balance_buffers
+        -buffer_name clock_balance_${::round}_$::balance_buffers -net_name clock_balance_${::round}_$::balance_buffers
     incr ::balance_buffers
 }
 
@@ -197,50 +238,195 @@ foreach pin $slow_pins {
     delay_loads [list $pin] sg13g2_buf_4
 }
 
-# Balance the core clock on the extracted tree
-# The skew target is 0.6 ns. Clock pins earlier than 0.5 ns before the
-# latest are delayed: a whole gated branch in front of its clock gate, and
-# other early pins in groups by the net that drives them.
+# Touch up the core clock on the extracted tree
+# The tree stage balances the clock on estimated wires. Here only the pins
+# more than 0.55 ns before the latest are delayed (the specification's
+# 0.6 ns of skew less 50 ps), the earliest net first and with at most 64
+# buffers, so that a tree that misses by far stays the tree stage's work. A
+# gated branch that is early as a whole gets its buffers in front of its
+# clock gate.
+set window 0.55
+set budget 64
 set arrivals [report_core_clock extracted]
 set latest [lindex $arrivals end]
-set earliest_allowed [expr {$latest - 0.5}]
-foreach gate [$block getInsts] {
-    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
-    set name [string map {\\ {}} [$gate getName]]
-    set gate_clock [sta::find_pin $name/CLK]
-    if {[lsort [lmap clock [get_property $gate_clock clocks] {get_full_name $clock}]] ne "core_clk"} continue
-    set branch [pins_below [$gate findITerm GCLK]]
-    if {![llength $branch]} continue
-    for {set added 0} {$added < 4} {incr added} {
-        set times [lsort -real [lmap pin $branch {arrival $pin}]]
-        if {[lindex $times 0] >= $earliest_allowed || [lindex $times end] + 0.12 > $latest} break
-        delay_loads [list $gate_clock] sg13g2_buf_4
-    }
-    puts [format "eco: %s, %d clock pins, %.3f to %.3f ns after %d buffers" $name [llength $branch] \
-        {*}[lmap index {0 end} {lindex [lsort -real [lmap pin $branch {arrival $pin}]] $index}] $added]
-}
-for {set round 0} {$round < 3} {incr round} {
-    set early [dict create]
-    foreach pin [core_clock_pins] {
-        if {[arrival $pin] < $earliest_allowed} {
-            dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+set earliest_allowed [expr {$latest - $window}]
+set balanced 0
+if {$round == 0 && [lindex $arrivals 0] < $earliest_allowed} {
+    foreach gate [$block getInsts] {
+        if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
+        set name [string map {\\ {}} [$gate getName]]
+        set gate_clock [sta::find_pin $name/CLK]
+        if {[lsort [lmap clock [get_property $gate_clock clocks] {get_full_name $clock}]] ne "core_clk"} continue
+        set branch [pins_below [$gate findITerm GCLK]]
+        if {![llength $branch]} continue
+        for {set added 0} {$added < 4 && $balanced < $budget} {incr added} {
+            set times [lsort -real [lmap pin $branch {arrival $pin}]]
+            if {[lindex $times 0] >= $earliest_allowed || [lindex $times end] + 0.12 > $latest} break
+            delay_loads [list $gate_clock] sg13g2_buf_4
+            incr balanced
         }
+        puts [format "eco: %s, %d clock pins, %.3f to %.3f ns after %d buffers" $name [llength $branch] \
+            {*}[lmap index {0 end} {lindex [lsort -real [lmap pin $branch {arrival $pin}]] $index}] $added]
     }
-    if {![dict size $early]} break
-    dict for {net pins} $early {
-        delay_loads $pins sg13g2_buf_4
+    for {set pass 0} {$pass < 3 && $balanced < $budget} {incr pass} {
+        set early [dict create]
+        foreach pin [core_clock_pins] {
+            set time [arrival $pin]
+            if {$time < $earliest_allowed} {
+                dict lappend early [get_full_name [get_nets -of_objects $pin]] [list $time $pin]
+            }
+        }
+        if {![dict size $early]} break
+        set nets [lsort -real -index 0 [lmap {net entries} $early {
+            list [lindex [lsort -real -index 0 $entries] 0 0] [lmap entry $entries {lindex $entry 1}]
+        }]]
+        set delayed 0
+        foreach entry $nets {
+            if {$balanced == $budget} break
+            delay_loads [lindex $entry 1] sg13g2_buf_4
+            incr balanced
+            incr delayed [llength [lindex $entry 1]]
+        }
+        puts "eco: pass $pass delays $delayed early clock pins, $balanced balance buffers of at most $budget"
     }
-    puts "eco: round $round delays [llength [concat {*}[dict values $early]]] early clock pins on [dict size $early] nets"
 }
 report_core_clock balanced
 
-# Repair setup by sizing in the room that the fill cells leave
-# New buffers are left out. With them, repair stopped on RSZ-0074, a net
-# whose global route reached only some of its pins.
-# Hold is left to the reports, since this session holds the slow corner only.
-repair_timing -setup -setup_margin 0.03 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
-global_connect
-legalize_outside_channels eco
+# Make the hold changes of each mode and corner
+# A change whose loads now sit on different nets, because another mode's
+# change came first, gets one buffer for each net.
+set replayed [dict create]
+proc eco_buffer {name master x y loads} {
+    set by_net [dict create]
+    foreach load $loads {
+        lassign $load kind target
+        if {$kind eq "buffer"} {
+            if {![dict exists $::replayed $target]} {
+                error "eco: hold buffer $target was not made before $name"
+            }
+            set pin [sta::find_pin [dict get $::replayed $target]]
+        } else {
+            set pin [sta::find_pin $target]
+        }
+        if {$pin eq "" || $pin eq "NULL"} {
+            error "eco: no pin $target for hold buffer $name"
+        }
+        dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    dict for {net pins} $by_net {
+        insert_buffer -buffer_cell $master -load_pins $pins -location [list $x $y] \
+            -buffer_name eco_hold_${::round}_ -net_name eco_hold_${::round}_
+        set driver [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput]
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal]} {
+                dict set ::replayed $name "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+            }
+        }
+        incr ::hold_buffers
+    }
+}
+proc eco_resize {name master} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: no cell $name to resize"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr ::hold_resized
+}
+set hold_buffers 0
+set hold_resized 0
+foreach changes $::env(CHANGES) {
+    source $changes
+}
+puts "eco: $hold_buffers hold buffers and $hold_resized resized cells from [llength $::env(CHANGES)] change files"
+
+# Let resized cells that the tree stage fixed in place move to a legal site
+# The tree stage fixes the SRAM capture flops and their tie cells beside the
+# pins. A fixed cell that repair made larger overlaps its fixed neighbour, so
+# it may move for the legalization and is fixed again after it.
+proc legalize_changes {} {
+    set refixed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "FIRM" && [dict exists $::before $name]
+            && [lindex [dict get $::before $name] 0] ne [[$inst getMaster] getName]} {
+            $inst setPlacementStatus PLACED
+            lappend refixed $inst
+        }
+    }
+    global_connect
+    legalize_outside_channels eco
+    foreach inst $refixed {
+        $inst setPlacementStatus FIRM
+    }
+    puts "eco: [llength $refixed] fixed cells resized and placed again"
+}
+
+# Split the nets that repair_design leaves over their limits
+# repair_design finds a miss on the extracted wires but plans its buffers on
+# the global route, which reads some nets across the bank column at half
+# their extracted capacitance, and then leaves the net as it is. Such a net
+# gets a buffer halfway between its driver and the centre of its farther
+# half of loads. Pads and antenna diodes are left out, as the reports leave
+# them out.
+proc split_left_nets {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators -no_line_splits
+    set text [sta::redirect_string_end]
+    set nets [dict create]
+    foreach line [split $text "\n"] {
+        if {![string match "*VIOLATED*" $line]} continue
+        set pin [sta::find_pin [lindex [regexp -inline {^\S+} $line] 0]]
+        if {$pin eq "" || $pin eq "NULL"} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "" || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+        if {[[[$driver getInst] getMaster] getType] ne "CORE"} continue
+        dict set nets [$net getName] [list $net $driver]
+    }
+    foreach {name entry} $nets {
+        lassign $entry net driver
+        lassign [$driver getAvgXY] found x0 y0
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list [expr {abs($x - $x0) + abs($y - $y0)}] $x $y $iterm]
+        }
+        set loads [lsort -integer -index 0 $loads]
+        set far [lrange $loads [expr {[llength $loads] / 2}] end]
+        if {![llength $far]} continue
+        set x1 0.0
+        set y1 0.0
+        foreach load $far {
+            set x1 [expr {$x1 + [lindex $load 1] / double([llength $far])}]
+            set y1 [expr {$y1 + [lindex $load 2] / double([llength $far])}]
+        }
+        set pins [lmap load $far {sta::find_pin "[string map {\\ {}} [[[lindex $load 3] getInst] getName]]/[[[lindex $load 3] getMTerm] getName]"}]
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins \
+            -location [list [microns [expr {($x0 + $x1) / 2.0}]] [microns [expr {($y0 + $y1) / 2.0}]]] \
+            -buffer_name split_${::round}_ -net_name split_${::round}_
+        puts "eco: split [string map {\\ {}} $name], [llength $far] of [llength $loads] loads behind a new buffer"
+    }
+}
+
+# Repair slew, capacitance and fanout, then setup, twice
+# Repair puts some buffers over the macros, and legalization moves them up
+# to 140 um away. The second pass repairs setup again from the legal places.
+# Buffers are kept, so that setup repair does not take out another mode's
+# hold buffers.
+for {set pass 0} {$pass < 2} {incr pass} {
+    repair_design -slew_margin 20 -cap_margin 20
+    split_left_nets
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning -skip_buffer_removal
+    legalize_changes
+    puts [format "eco: repair pass %d leaves %.3f ns of setup and %.3f ns of hold on legal places" $pass \
+        [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout
 check_placement -verbose
 
 # Unroute every net of a new, resized or moved cell, and route them again
@@ -267,20 +453,20 @@ foreach net [dict values $nets] {
     }
 }
 global_route -end_incremental
-set_thread_count $::env(THREADS)
-detailed_route -output_drc $reports/6_eco_drc.rpt -save_guide_updates -verbose 1
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $reports/$::env(OUTPUT)_drc.rpt -save_guide_updates -verbose 1
 
 # Check antennas on the new wires
-check_antennas -report_file $reports/6_eco_antenna.rpt
-for {set round 0} {$round < 3 && [ant::antenna_violation_count] > 0} {incr round} {
+check_antennas -report_file $reports/$::env(OUTPUT)_antenna.rpt
+for {set pass 0} {$pass < 3 && [ant::antenna_violation_count] > 0} {incr pass} {
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-    detailed_route -output_drc $reports/6_eco_drc.rpt -save_guide_updates -verbose 1
-    check_antennas -report_file $reports/6_eco_antenna.rpt
+    detailed_route -output_drc $reports/$::env(OUTPUT)_drc.rpt -save_guide_updates -verbose 1
+    check_antennas -report_file $reports/$::env(OUTPUT)_antenna.rpt
 }
 
 # Count what the router left
 set markers 0
-set file [open $reports/6_eco_drc.rpt]
+set file [open $reports/$::env(OUTPUT)_drc.rpt]
 foreach line [split [read $file] "\n"] {
     if {[string match "violation type:*" [string trim $line]]} {
         incr markers
@@ -295,4 +481,4 @@ global_connect
 check_placement -verbose
 check_supplies eco
 
-write_db $build/6_eco.odb
+write_db $build/$::env(OUTPUT).odb
