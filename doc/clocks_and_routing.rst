@@ -156,15 +156,72 @@ corners loaded the timer compares fast data with the slow ``tx_clk`` pad.
 The ring clock runs at 10 MHz on a plain tree from its mux under the north
 pads.
 
+Wire parasitics
+---------------
+
+Every stage from global placement to routing estimates its wires with the
+values of ``set_wire_parasitics`` in ``flow/setup.tcl``. They are fitted to
+the kit's extraction of the routed database of run 08 (the rules that
+sign-off extracts with, about 21,000 signal nets of 30 um or more), and each
+scene takes the capacitance scaled as sign-off scales its corner: 1.12 at
+the slow corner and 0.88 at the fast one. Resistance is not scaled. The
+global routes are timed with the values per layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Resistance (ohm/um)
+     - Capacitance, nominal (fF/um)
+     - Platform values (ohm/um, fF/um)
+   * - Metal2
+     - 0.44
+     - 0.135
+     - 2.54, 0.169
+   * - Metal3
+     - 0.44
+     - 0.175
+     - 1.54, 0.183
+   * - Metal4
+     - 0.44
+     - 0.134
+     - 0.63, 0.166
+   * - Metal5
+     - 0.44
+     - 0.191
+     - 0.68, 0.086
+   * - Via1 to Via4, a cut
+     - 20
+     - (none)
+     - 2
+
+A placed net has no route, so the placement is timed per length of its
+Steiner tree, with values that also cover the vias and the detours of the
+routed net: 1.1 ohm/um with 0.196 fF/um horizontally and 0.145 fF/um
+vertically for signals, and 1.0 ohm/um with 0.152 fF/um for clocks (nominal
+capacitance).
+
+The platform's values read Metal5 at 45% of its extracted capacitance, and
+Metal5 carries the nets that cross the bank column. With them the tree stage
+of run 08 read -0.21 ns where its routed chip had -0.84 ns, and the same
+tree timed with the fitted values reads -0.81 ns. The placement cannot see
+the nets that the router takes around a macro, through a pin channel or
+over the column on Metal5. These are mostly the shared MBIST nets and the
+clock branches that span the column, and only the global routes show them.
+
 Timing repair
 -------------
 
 After the tree the constraints of both modes are read again with
 ``::clock_tree_built`` set, so that the port budgets follow the tree, and the
 clocks are propagated. Setup and hold are repaired over four scenes (``func``
-and ``mbist`` at the slow and the fast corner) in one session. The hold
-margin is 0.15 ns, because that session reads some hold paths up to 0.1 ns
-better at the fast corner than a session with the fast corner alone.
+and ``mbist`` at the slow and the fast corner) in one session. The setup
+margin is 0.1 ns, as in placement, where it covers the nets that the router
+takes around the macros. The hold margin is 0.15 ns, because that session
+reads some hold paths up to 0.1 ns better at the fast corner than a session
+with the fast corner alone. Placement leaves the link outputs out of its
+repair, because with ideal clocks the forwarded ``tx_clk`` lacks its pad's
+delay and they look 0.8 ns late.
 
 Two things in that session need care. With both corners loaded, the timer
 compares fast data with the slow ``tx_clk`` pad and reads hold misses of up
@@ -188,12 +245,20 @@ hop after the input link's 4 ns, and repair on the global routes took the
 hold cells out again.
 
 The chip reset reaches all 7,500 reset pins through the test-mode muxes. It
-gets delay cells at its pad instead of hold cells at the far ends, until its
-hold and removal slack is 0.5 ns. The margin is for the output FIFO's
-read-side reset synchronizer, which the scan modes clock 2 ns late through
-the read-clock gate and mux, and which lost 0.44 ns of removal slack to
-routing. In the functional modes ``rst_n`` is asynchronous and meets a reset
-synchronizer, and the delay only uses part of its 7.14 ns bound.
+gets a chain of delay cells behind its pad instead of hold cells at the far
+ends, until its hold and removal slack is 0.25 ns. The margin is for the
+output FIFO's read-side reset synchronizer, which the scan modes clock 2 ns
+late through the read-clock gate and mux, and which lost 0.06 ns of removal
+slack to routing in run 09. In the functional modes ``rst_n`` is
+asynchronous and meets a reset synchronizer, but its bound of 7.14 ns must
+hold the pad (about 1 ns), the chain and the reset tree together. The chain
+of eight ``sg13g2_dlygate4sd3_1`` that the former target of 0.5 ns asked for
+took 5.1 ns at the slow corner, and in run 09 the functional bound was
+missed by 1.2 ns after the tree. The chain therefore stands at the centre of the pad
+net's loads, so that the pad and not the last delay cell drives the long
+wire, and its last cell is the shorter ``sg13g2_dlygate4sd2_1`` when less
+than 0.4 ns is missing. The routing stage keeps the chain ``dont_touch``,
+so that its setup repair speeds up the reset tree instead of removing it.
 
 The shared MBIST nets reach the same BIST pin of all nine macros, and their
 pins are spread along the 700 um of each pin channel. Before hold repair in
@@ -207,9 +272,12 @@ of one.
 In ``capture`` the output FIFO's read port is clocked 2 ns after its write
 port. The shared nets therefore need more hold delay in front of its
 ``B_BIST_*`` pins than anywhere else, and no mode of the routing stage times
-these pins. After hold repair each of them gets delay cells until it keeps
+these pins. Before hold repair each of them gets delay cells until it keeps
 0.3 ns of hold. The late port is found by comparing the two clock pins of
-each macro.
+each macro. When this came after hold repair, the repair had already put
+1.8 ns of delay cells at the root of the shared MBIST data net, in front of
+every macro, and the functional setup of the BIST inputs of ``bank[7]``
+was missed on the routed chip.
 
 ``flow/report_tree_timing.tcl`` then times each mode and corner in a session
 of its own, as sign-off does.
@@ -269,11 +337,26 @@ contents". The first one, before the diodes, moves the cells that hold
 repair in the tree stage has put there.
 
 After global routing, the design is repaired again on the global routes
-(slew, capacitance and fanout, then setup with a margin of 0.05 ns and hold
-with 0.1 ns, ``func`` at both corners), and the changed nets are routed
-again incrementally. The shared MBIST nets need this step. They run the
-height of the bank column, and on routed lengths they missed the SRAM pins'
-slew limit of 0.6 ns by up to 1.3 ns and setup by up to 4.7 ns.
+(slew and capacitance with a margin of 25%, fanout, then setup with a margin
+of 0.15 ns and hold with 0.1 ns, ``func`` at both corners), and the changed
+nets are routed again incrementally. The shared MBIST nets need this step.
+They run the height of the bank column, and on routed lengths they missed
+the SRAM pins' slew limit of 0.6 ns by up to 1.3 ns and setup by up to
+4.7 ns. So do the nets that cross the column, which the router takes around
+the macros and through the pin channels. Their buffers may stand in the
+channels.
+
+This repair holds data slews to 1.0 ns, well inside the Liberty limit of
+2.5 ns that sign-off judges, because near 1 ns of slew a weak buffer's delay
+follows its load so closely that small errors of the global routes add up.
+The setup margin of 0.15 ns covers the spread between the global routes'
+estimate and the extraction of the routed chip. The fixed cells (the capture
+flops and tie cells in the channels) are ``dont_touch`` during this repair,
+because a flop that grows overlaps its fixed neighbour and the legalizer
+cannot move either. The stage writes the globally routed database
+(``6_groute.odb``) and its estimated parasitics (``6_groute_func_slow.spef``,
+``6_groute_func_fast.spef``) before detailed routing, so that the estimate
+can be compared with the extraction of ``6_route.odb``.
 
 Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``, 100 pF in all) are
 placed after global routing where the grid's drop is highest, before

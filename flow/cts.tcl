@@ -15,7 +15,7 @@ define_scene func_slow -mode func -liberty $::env(LIB_SLOW)
 define_scene func_fast -mode func -liberty $::env(LIB_FAST)
 define_scene mbist_slow -mode mbist -liberty $::env(LIB_SLOW)
 define_scene mbist_fast -mode mbist -liberty $::env(LIB_FAST)
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_parasitics
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -657,7 +657,7 @@ set_mode func
 # The hold margin is 0.15 ns because with both corners loaded the timer reads
 # some hold paths up to 0.1 ns better at the fast corner than a session that
 # holds the fast corner alone, as sign-off does.
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.15
 

@@ -13,7 +13,7 @@ read_db $build/$::env(INPUT).odb
 read_sdc -mode $mode constraints/$mode.sdc
 define_scene ${mode}_slow -mode $mode -liberty $::env(LIB_SLOW)
 define_scene ${mode}_fast -mode $mode -liberty $::env(LIB_FAST)
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_parasitics
 set ::clock_tree_built 1
 read_sdc -mode $mode constraints/$mode.sdc
 set_propagated_clock [all_clocks]
@@ -33,10 +33,14 @@ report_checks -path_delay min -group_path_count 10 -format end
 # muxes, and the tester's budget starts at the pin with no allowance for the
 # 3 ns clock tree. Delay cells at the pad serve all 7,500 reset pins at once,
 # where repair would put them at the far ends of the reset tree and slow the
-# functional reset with them. In the functional modes rst_n is asynchronous.
-# The target of 0.5 ns leaves room for routing, which took 0.44 ns from the
-# removal slack of the output FIFO's read-side reset synchronizer, clocked
-# 2 ns late through the read-clock gate and mux.
+# functional reset with them. In the functional modes rst_n is asynchronous,
+# but its bound of one core period to the synchronizers must hold the pad,
+# these cells and the reset tree together. The cells therefore stand at the
+# centre of the pad net's loads, so that the pad drives the long wire, and
+# the target is 0.25 ns: routing took 0.06 ns of it in run 09, from the
+# output FIFO's read-side reset synchronizer. The last cell is the shorter
+# sg13g2_dlygate4sd2_1 when less than 0.4 ns is missing, so that the chain
+# overshoots the target by less than a whole cell.
 proc reset_hold_slack {} {
     set paths [find_timing_paths -from [get_ports rst_n] -path_delay min]
     if {![llength $paths]} {
@@ -47,16 +51,26 @@ proc reset_hold_slack {} {
 
 if {$mode in {shift capture}} {
     set pad_pin [[$block findInst pad_rst_n] findITerm p2c]
-    lassign [$pad_pin getAvgXY] found x y
-    set place [list [expr {$x / 1000.0}] [expr {$y / 1000.0 + 20.0}]]
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach iterm [[$pad_pin getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+        incr loads
+    }
+    set place [list [expr {$sum_x / ($loads * 1000.0)}] [expr {$sum_y / ($loads * 1000.0)}]]
     set before [reset_hold_slack]
     set added 0
-    while {[reset_hold_slack] < 0.5} {
+    while {[set slack [reset_hold_slack]] < 0.25} {
         if {$added == 16} {
-            error "hold: 16 delay cells on rst_n leave [reset_hold_slack] ns of hold"
+            error "hold: 16 delay cells on rst_n leave $slack ns of hold"
         }
+        set cell [expr {0.25 - $slack > 0.4 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd2_1"}]
         set net [[$pad_pin getNet] getName]
-        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net -location $place \
+        insert_buffer -buffer_cell $cell -net $net -location $place \
             -buffer_name reset_delay_${mode}_$added -net_name reset_delay_${mode}_$added
         estimate_parasitics -placement
         incr added
@@ -138,17 +152,15 @@ if {$mode eq "mbist"} {
     estimate_parasitics -placement
 }
 
-# Repair hold with setup kept
-repair_timing -hold -hold_margin 0.1
-global_connect
-clear_keepouts hold
-
-# Delay the BIST inputs of a late port further in capture
+# Delay the BIST inputs of a late port in capture
 # In the scan modes the output FIFO's read port is clocked 2 ns after its
 # write port, through the read-clock gate and mux, so the shared BIST nets
 # need more hold delay in front of that port than anywhere else. No mode of
 # the routing stage times these pins, and routing took 0.2 ns from them in
 # run 07, so each of them gets delay cells until it keeps 0.3 ns of hold.
+# This comes before the general repair, which otherwise puts its delay cells
+# at the root of the shared nets, where they slowed the BIST inputs of every
+# macro by 1.8 ns in run 09.
 if {$mode eq "capture"} {
     estimate_parasitics -placement
     set late_pins {}
@@ -165,7 +177,7 @@ if {$mode eq "capture"} {
         }
     }
     set delayed 0
-    for {set round 0} {$round < 4} {incr round} {
+    for {set round 0} {$round < 8} {incr round} {
         set short {}
         foreach iterm $late_pins {
             set pin [sta_pin $iterm]
@@ -187,6 +199,12 @@ if {$mode eq "capture"} {
     global_connect
     clear_keepouts hold
 }
+
+# Repair hold with setup kept
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.1
+global_connect
+clear_keepouts hold
 
 # Legalize the new cells
 detailed_placement

@@ -3,7 +3,7 @@ source flow/setup.tcl
 set mode $::env(MODE)
 set stage $::env(STAGE)
 read_db $build/$stage.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_parasitics
 
 # Read the constraints and stop on a name that matches nothing
 sta::redirect_string_begin

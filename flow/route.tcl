@@ -9,7 +9,7 @@ read_db $build/5_cts.odb
 read_sdc -mode func constraints/func.sdc
 define_scene func_slow -mode func -liberty $::env(LIB_SLOW)
 define_scene func_fast -mode func -liberty $::env(LIB_FAST)
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_parasitics
 set ::clock_tree_built 1
 read_sdc -mode func constraints/func.sdc
 set_propagated_clock [all_clocks]
@@ -195,17 +195,46 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/6_groute
 # Repair on the global routes
 # The shared MBIST nets run the height of the bank column, and their routes
 # miss the SRAM pins' slew limit by up to 1.3 ns and setup by up to 4.7 ns
-# unless they are buffered again on routed lengths.
+# unless they are buffered again on routed lengths. The nets that cross the
+# column go around the macros through the pin channels, so only the global
+# routes show their length. Their buffers may stand in the channels.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
-repair_design
+
+# Keep the fixed cells at their size
+# The capture flops and tie cells in the channels stand side by side, so a
+# flop that repair widens overlaps its neighbour, and the legalizer cannot
+# move either. Their output nets can still be buffered.
+foreach inst [$block getInsts] {
+    if {[$inst isFixed] && [[$inst getMaster] isCore]} {
+        set_dont_touch [get_cells [$inst getName]]
+    }
+}
+
+# Hold data slews to 1.0 ns on the global routes, against the Liberty limit of
+# 2.5 ns that sign-off judges. Near 1 ns a weak buffer's delay follows its
+# load so closely that the global routes' small errors add up: in run 09 a
+# chain of sg13g2_buf_1 and buf_2 on the shared MBIST data net, each near
+# 1 ns of slew, came out 0.56 ns slower than its global routes read.
+set_max_transition 1.0 [current_design]
+repair_design -slew_margin 25 -cap_margin 25
 global_route -start_incremental
 legalize_outside_channels route
 global_route -end_incremental
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+
+# Keep the chip reset's delay cells, which the scan modes need for hold,
+# so that setup repair speeds up the reset tree behind them instead
+foreach inst [$block getInsts] {
+    if {[string match "reset_delay_*" [$inst getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+    }
+}
+# The margin is 0.15 ns, because in run 09 the routed slack of the worst
+# register paths came out up to 0.1 ns below the global routes' estimate.
+repair_timing -setup -setup_margin 0.15 -repair_tns 100
 repair_timing -hold -hold_margin 0.1
 global_route -start_incremental
 legalize_outside_channels route
@@ -213,12 +242,25 @@ global_route -end_incremental -congestion_report_file $reports/6_groute_congesti
 global_connect
 check_placement -verbose
 
-# Time the repaired routes
-estimate_parasitics -global_routing
+# Time the repaired routes, and keep their parasitics to compare with the
+# extraction once the chip is routed
+estimate_parasitics -global_routing -spef_file $build/6_groute.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout
+
+# Report the core clock on the global routes, at the registers that it
+# alone clocks
+set arrivals {}
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    if {[lmap clock [get_property $pin clocks] {get_full_name $clock}] eq "core_clk"} {
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+}
+set arrivals [lsort -real $arrivals]
+puts [format "route: core clock on the global routes %.3f to %.3f ns, skew %.3f ns over %d clock pins" \
+    [lindex $arrivals 0] [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}] [llength $arrivals]]
 
 # Add decap where the grid drops most
 # Decap goes in before detailed routing, because decap placed after it breaks
@@ -244,6 +286,9 @@ foreach bterm [$block getBTerms] {
         odb::dbBPin_destroy $bpin
     }
 }
+
+# Keep the globally routed database, for timing it against the routed one
+write_db $build/6_groute.odb
 
 # Route in detail
 set_thread_count $::env(THREADS)

@@ -12,11 +12,41 @@ foreach lib $::env(LIB_SLOW) {
     read_liberty $lib
 }
 
+# Set the wire parasitics of every scene
+# The values are fitted to the kit's extraction of a routed database of this
+# chip, and each scene takes them scaled as sign-off scales its corner: 1.12
+# for slow, 0.88 for fast. The platform's values read Metal5, which carries
+# the nets over the bank column, at 40% of its extracted capacitance, and
+# read the placed nets 20% light. The layer values serve the global routes,
+# and the per-length values the placement, where they also cover the detours
+# and vias of a routed net against its Steiner tree.
+proc set_wire_parasitics {} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    foreach scene [sta::scenes] {
+        set scale [expr {[string match "*fast" $scene] ? 0.88 : 1.12}]
+        foreach {layer resistance capacitance} {
+            Metal2 0.44 0.135
+            Metal3 0.44 0.175
+            Metal4 0.44 0.134
+            Metal5 0.44 0.191
+        } {
+            set_layer_rc -layer $layer -resistance [expr {$resistance * 1e-3}] \
+                -capacitance [expr {$capacitance * $scale * 1e-3}] -corner $scene
+        }
+        foreach via {Via1 Via2 Via3 Via4} {
+            set_layer_rc -via $via -resistance 20e-3 -corner $scene
+        }
+        set_wire_rc -signal -h_resistance 1.1e-3 -h_capacitance [expr {0.196 * $scale * 1e-3}] \
+            -v_resistance 1.1e-3 -v_capacitance [expr {0.145 * $scale * 1e-3}] -corner $scene
+        set_wire_rc -clock -resistance 1.0e-3 -capacitance [expr {0.152 * $scale * 1e-3}] -corner $scene
+    }
+}
+
 # Load a checkpoint with its constraints
 proc load_stage {name} {
     read_db $::build/$name.odb
     read_sdc constraints/func.sdc
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_wire_parasitics
 }
 
 # Stop on a supply pin that is not on a supply net of its kind
