@@ -657,9 +657,11 @@ set_mode func
 # The hold margin is 0.15 ns because with both corners loaded the timer reads
 # some hold paths up to 0.1 ns better at the fast corner than a session that
 # holds the fast corner alone, as sign-off does.
+hold_clock_nets 1
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.15
+hold_clock_nets 0
 
 # Delay the link outputs against the forwarded clock
 # With both corners loaded the timer compares fast data with the slow tx_clk

@@ -418,9 +418,13 @@ proc split_left_nets {} {
 # Buffers are kept, so that setup repair does not take out another mode's
 # hold buffers.
 for {set pass 0} {$pass < 2} {incr pass} {
+    hold_clock_nets 1
     repair_design -slew_margin 20 -cap_margin 20
+    hold_clock_nets 0
     split_left_nets
+    hold_clock_nets 1
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning -skip_buffer_removal
+    hold_clock_nets 0
     legalize_changes
     puts [format "eco: repair pass %d leaves %.3f ns of setup and %.3f ns of hold on legal places" $pass \
         [sta::worst_slack -max] [sta::worst_slack -min]]

@@ -219,7 +219,9 @@ foreach inst [$block getInsts] {
 # chain of sg13g2_buf_1 and buf_2 on the shared MBIST data net, each near
 # 1 ns of slew, came out 0.56 ns slower than its global routes read.
 set_max_transition 1.0 [current_design]
+hold_clock_nets 1
 repair_design -slew_margin 25 -cap_margin 25
+hold_clock_nets 0
 global_route -start_incremental
 legalize_outside_channels route
 global_route -end_incremental
@@ -234,8 +236,10 @@ foreach inst [$block getInsts] {
 }
 # The margin is 0.15 ns, because in run 09 the routed slack of the worst
 # register paths came out up to 0.1 ns below the global routes' estimate.
+hold_clock_nets 1
 repair_timing -setup -setup_margin 0.15 -repair_tns 100
 repair_timing -hold -hold_margin 0.1
+hold_clock_nets 0
 global_route -start_incremental
 legalize_outside_channels route
 global_route -end_incremental -congestion_report_file $reports/6_groute_congestion.rpt

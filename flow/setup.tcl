@@ -12,6 +12,23 @@ foreach lib $::env(LIB_SLOW) {
     read_liberty $lib
 }
 
+# Hold or free every clock net for repair
+# Setup repair in the tree stage once rebuffered the core clock trunk with
+# sg13g2_buf_1 cells, one of them a 1.07 ns stage into the ring clock mux,
+# which missed capture hold by 0.70 ns at sign-off. Repair therefore runs
+# with every clock net marked dont_touch, and the mark is taken off after it,
+# since the clock balancing of the ECO stage buffers clock nets on purpose.
+proc hold_clock_nets {held} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            $net setDoNotTouch $held
+            incr count
+        }
+    }
+    return $count
+}
+
 # Set the wire parasitics of every scene
 # The values are fitted to the kit's extraction of a routed database of this
 # chip, and each scene takes them scaled as sign-off scales its corner: 1.12
