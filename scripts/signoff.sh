@@ -4,6 +4,7 @@
 set -u
 build=${BUILD:-build/lielupe_sbe}
 threads=${THREADS:-4}
+jobs=${SIGNOFF_JOBS:-$threads}
 logs=$build/logs
 mkdir -p "$logs"
 passed=()
@@ -27,7 +28,7 @@ check() {
 }
 
 # The sign-off command, whose verdict is its last line
-check command signoff run signoff/lielupe_sbe.toml -j "$threads" -D build="$build" --record
+check command signoff run signoff/lielupe_sbe.toml -j "$jobs" -D build="$build" --record
 grep -E "^SIGNOFF " "$logs/signoff_command.log" | tail -n 1
 
 # The project's own checks on the final netlist and layout
