@@ -22,6 +22,12 @@ the seal ring and fill.
    * - ``route``
      - ``flow/route.tcl``, ``flow/report_tree_timing.tcl``
      - ``6_route.odb``, ``reports/6_route_<mode>_<corner>.rpt``
+   * - ``eco``
+     - ``flow/eco.sh``, which runs ``flow/eco_groute.tcl``, ``flow/eco.tcl``,
+       ``flow/report_tree_timing.tcl``, ``flow/eco_hold.tcl`` and
+       ``flow/eco_summary.tcl``
+     - ``6_eco.odb``, ``reports/6_eco_<mode>_<corner>.rpt``,
+       ``reports/6_eco_summary.rpt``
    * - ``finish`` (or ``gds``)
      - ``flow/finish.tcl``, then KLayout
      - ``6_final.odb``, ``6_final.def``, ``6_final.v``, ``6_final.gds``
@@ -29,7 +35,8 @@ the seal ring and fill.
      - ``signoff run signoff/lielupe_sbe.toml``
      - ``build/signoff/lielupe_sbe``
 
-The modes are ``func`` and ``mbist`` and the corners ``slow`` and ``fast``.
+The modes are ``func``, ``mbist``, ``shift`` and ``capture``, and the corners
+``slow`` and ``fast``, with ``typ`` as well in the ECO stage.
 ``make signoff`` builds everything up to ``6_final.gds`` first and takes hours.
 
 Core clock
@@ -98,27 +105,31 @@ replaced by underscores. With the escaped brackets kept, the routed SPEF
 named these nets in a form that the timer did not find again, so the sorter
 branches and the ring tree were timed without their wires.
 
-Balancing on the routed tree
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Touch-up on the routed tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 On placement estimates the tree meets 0.6 ns of skew, but the routed wires
-differ. In run 07 the latest pins were the registers under one north branch
-and the capture flops of ``bank[4]``, whose branch nets cross the macros on
-Metal5 (up to 0.25 ns of wire delay a net), and the earliest were sorter
-registers behind their clock gates. The ECO stage therefore balances the core
-clock on the extracted wires, before its timing repair:
+differ. The latest pins are the registers under one north branch and the
+capture flops of ``bank[4]``, whose branch nets cross the macros on Metal5,
+and the earliest are sorter registers behind their clock gates and a few
+capture flops. The ECO stage touches the core clock up on the extracted wires
+in its first round, before its timing repair:
 
 #. Every register clock pin with an edge slower than 0.22 ns at the slow
    corner (about 150 ps at the typical corner) gets a ``sg13g2_buf_4`` beside
    it.
-#. Every core clock pin earlier than 0.5 ns before the latest is delayed. A
-   gated branch gets up to four ``sg13g2_buf_4`` cells in front of its clock
-   gate, as long as its latest pin stays below the latest of the tree. Other
-   early pins get one buffer for each net that drives them, at their centre,
-   in up to three rounds.
+#. If the skew is above 0.55 ns (the specification's 0.6 ns less 50 ps),
+   the pins earlier than 0.55 ns before the latest are delayed, the net with
+   the earliest pin first. A gated branch that is early as a whole gets up to
+   four ``sg13g2_buf_4`` cells in front of its clock gate. Other early pins
+   get one buffer for each net that drives them, at their centre. The stage
+   puts in at most 64 such buffers.
 
-The new nets are routed with the rest of the ECO's changes. The stage prints
-the core clock's range before and after, as the project's check counts it.
+The limit keeps the touch-up small, so that a tree which misses the skew by
+far stays the tree stage's work and shows in the stage's figures. The stage
+prints the core clock's range before and after, as the project's check counts
+it, and its summary gives the skew of the routed database and of the ECO's
+result on fresh extractions.
 
 Link and ring clocks
 --------------------
@@ -374,6 +385,91 @@ routed wires instead. If a net still breaks the rule,
 ``repair_antennas`` adds jumpers and diodes for one round and the changes are
 routed again. The empty sites are then filled with ``sg13g2_fill_*`` cells,
 without decap.
+
+ECO stage
+---------
+
+``make eco`` repairs the routed database in rounds, until a fresh extraction
+of every mode and corner keeps at least 20 ps of setup and of hold slack and
+shows no slew, capacitance or fanout miss, or until three rounds are done.
+Each round runs these sessions, each with its log in ``logs/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Script
+     - Work
+   * - Global route
+     - ``flow/eco_groute.tcl``
+     - Routes every net of the round's database globally, without its wires,
+       and writes the routes to ``6_eco_round<n>.segs``. No database is
+       written.
+   * - Repair
+     - ``flow/eco.tcl``
+     - Loads those routes and the fresh extraction at the slow corner,
+       touches up the core clock (first round only), makes the hold changes
+       of the round before, repairs slew, capacitance, fanout and setup with
+       buffers and sizing in two passes, legalizes, and routes the changed
+       nets in detail. Writes ``6_eco_round<n>.odb``.
+   * - Timing
+     - ``flow/report_tree_timing.tcl``
+     - Extracts the new database afresh for each mode at the slow, typical
+       and fast corners, one mode and corner a session, and writes
+       ``reports/6_eco_round<n>_<mode>_<corner>.rpt``.
+   * - Hold
+     - ``flow/eco_hold.tcl``
+     - For each mode and corner with less than 20 ps of hold, repairs hold to
+       a margin of 50 ps on that extraction and writes the new buffers as
+       commands for the next round's repair session.
+
+The next round repairs setup in ``func`` or ``mbist``, whichever has less
+setup slack at the slow corner. Repair aims at 80 ps of setup on its own
+estimate, because the nets that it changes are estimated from global routes
+and read differently once they are routed and extracted. The last round's
+database, reports and extractions become ``6_eco.odb``,
+``reports/6_eco_<mode>_<corner>.rpt`` and ``6_eco_<mode>_<corner>.spef``, and
+``reports/6_eco_summary.rpt`` gives each mode and corner's worst setup and
+hold slack and its slew, capacitance and fanout misses, with a line for each
+target that says met or missed. A missed target does not stop the build,
+because sign-off judges slack and the electrical limits. A crash, a missing
+report or a figure line that the summary cannot read stops it, and
+``make eco_summary_test`` checks that the summary fails on such reports.
+
+The extraction is that of sign-off: OpenROAD's rules for the kit, with the
+capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast one,
+recovery, removal and clock gating checks enabled, and one mode and corner a
+session. Electrical misses are counted as sign-off counts them, without the
+antenna diodes and without the output pads' outside pins, which drive the
+board load under their own tables.
+
+Several things in this stage need care:
+
+- The routed database keeps the detailed router's guides, and these carry
+  no vias between layers. A global route rebuilt from them falls into one
+  piece a layer, so buffering on the routed database stopped with RSZ-0074
+  on the first net whose route reached only some of its pins. The ECO
+  therefore routes every net globally from scratch in a session of its own
+  and reads those routes into the repair session.
+- The split clock nets of the tree stage are named like their buffers, and
+  the SPEF reader takes a node such as ``clkbuf_4_2_0_split_8:14`` for a pin
+  of the buffer (STA-1652). Every session of the stage and every routed
+  timing report therefore renames such a net with the suffix ``_net``, as
+  ``flow/finish.tcl`` does, and the ECO stage keeps the new names.
+- Extraction in a session that writes the database drops the router's
+  patches, so the repair session reads the extraction of a separate timing
+  session.
+- ``insert_buffer`` legalizes each new cell while global routes are loaded,
+  and stops with a floating point exception unless ``check_placement`` has
+  set the legalizer up.
+- The tree stage fixes the SRAM capture flops and their tie cells beside the
+  pins. A fixed cell that repair makes larger may move for the legalization
+  and is fixed again after it.
+- Hold is repaired one mode and corner a session, because a session with
+  several modes keeps the functional case analysis and one with both corners
+  mixes a generated clock's latencies. The changes are made in the next
+  repair session, between its incremental global routes, so that a round
+  routes in detail once.
 
 Layout
 ------

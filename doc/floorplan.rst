@@ -57,8 +57,8 @@ You build the stages with make, each from the checkpoint of the one before:
      - ``flow/route.tcl``, ``flow/report_tree_timing.tcl``
      - ``6_route.odb``, ``reports/6_route_func_slow.rpt``
    * - ``eco``
-     - ``flow/eco.tcl``, ``flow/report_tree_timing.tcl``
-     - ``6_eco.odb``, ``reports/6_eco_MODE_CORNER.rpt``, ``6_eco_MODE_CORNER.spef``
+     - ``flow/eco.sh`` with ``flow/eco_groute.tcl``, ``flow/eco.tcl``, ``flow/eco_hold.tcl``, ``flow/eco_summary.tcl`` and ``flow/report_tree_timing.tcl``
+     - ``6_eco.odb``, ``reports/6_eco_MODE_CORNER.rpt``, ``6_eco_MODE_CORNER.spef``, ``reports/6_eco_summary.rpt``
    * - ``finish``
      - ``flow/finish.tcl``, the kit's ``sealring.py`` and ``filler.py``, ``flow/fill.py``
      - ``6_final.odb``, ``6_final.def``, ``6_final.v``, ``6_final.gds``
