@@ -206,10 +206,13 @@ report_tns -digits 3
 # Keep the fixed cells at their size
 # The capture flops and tie cells in the channels stand side by side, so a
 # flop that repair widens overlaps its neighbour, and the legalizer cannot
-# move either. Their output nets can still be buffered.
+# move either. Marking them dont_touch stops repair_design at the first net
+# that they load (RSZ-3006), so their masters are put back after it instead,
+# and only their nets keep the new buffers.
+set fixed_masters {}
 foreach inst [$block getInsts] {
     if {[$inst isFixed] && [[$inst getMaster] isCore]} {
-        set_dont_touch [get_cells [$inst getName]]
+        dict set fixed_masters $inst [$inst getMaster]
     }
 }
 
@@ -222,22 +225,26 @@ set_max_transition 1.0 [current_design]
 hold_clock_nets 1
 repair_design -slew_margin 25 -cap_margin 25
 hold_clock_nets 0
+set restored 0
+dict for {inst master} $fixed_masters {
+    if {[$inst getMaster] ne $master} {
+        $inst swapMaster $master
+        incr restored
+    }
+}
+puts "route: $restored fixed cells put back at their size after repair_design"
 global_route -start_incremental
 legalize_outside_channels route
 global_route -end_incremental
 estimate_parasitics -global_routing
 
-# Keep the chip reset's delay cells, which the scan modes need for hold,
-# so that setup repair speeds up the reset tree behind them instead
-foreach inst [$block getInsts] {
-    if {[string match "reset_delay_*" [$inst getName]]} {
-        set_dont_touch [get_cells [$inst getName]]
-    }
-}
-# The margin is 0.15 ns, because in run 09 the routed slack of the worst
-# register paths came out up to 0.1 ns below the global routes' estimate.
+# Keep every buffer, so that the chip reset's delay cells, which the scan
+# modes need for hold, stay in and setup repair speeds up the reset tree
+# behind them instead. The margin is 0.15 ns, because in run 09 the routed
+# slack of the worst register paths came out up to 0.1 ns below the global
+# routes' estimate.
 hold_clock_nets 1
-repair_timing -setup -setup_margin 0.15 -repair_tns 100
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.1
 hold_clock_nets 0
 global_route -start_incremental
