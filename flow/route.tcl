@@ -207,12 +207,14 @@ report_tns -digits 3
 # The capture flops and tie cells in the channels stand side by side, so a
 # flop that repair widens overlaps its neighbour, and the legalizer cannot
 # move either. Marking them dont_touch stops repair_design at the first net
-# that they load (RSZ-3006), so their masters are put back after it instead,
-# and only their nets keep the new buffers.
-set fixed_masters {}
+# that they load (RSZ-3006), and a FIRM cell cannot be resized at all
+# (ODB-0359). So they are released for repair_design and then put back with
+# their masters, places and status, and only their nets keep the new buffers.
+set fixed_cells {}
 foreach inst [$block getInsts] {
     if {[$inst isFixed] && [[$inst getMaster] isCore]} {
-        dict set fixed_masters $inst [$inst getMaster]
+        dict set fixed_cells $inst [list [$inst getMaster] [$inst getOrigin] [$inst getPlacementStatus]]
+        $inst setPlacementStatus PLACED
     }
 }
 
@@ -226,11 +228,14 @@ hold_clock_nets 1
 repair_design -slew_margin 25 -cap_margin 25
 hold_clock_nets 0
 set restored 0
-dict for {inst master} $fixed_masters {
+dict for {inst kept} $fixed_cells {
+    lassign $kept master origin status
     if {[$inst getMaster] ne $master} {
         $inst swapMaster $master
         incr restored
     }
+    $inst setOrigin {*}$origin
+    $inst setPlacementStatus $status
 }
 puts "route: $restored fixed cells put back at their size after repair_design"
 global_route -start_incremental
