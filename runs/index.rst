@@ -101,3 +101,30 @@ that gives the figure was not reached.
      - 0
      - 0 router markers, 1 DRC marker (TM1.b)
      - 0.945
+   * - `Timing correlation and ECO trials <09_timing_and_eco_trials.rst>`_
+     - 57bde90 netlist, trial flows
+     - detailed route, one ECO round
+     - -0.041 (first trial, routed)
+     - -0.082
+     - -0.135 (capture, fast, routed)
+     - 0
+     - -
+     - -
+   * - `Build of the reset-change RTL with the previous flow <10_reset_change_build.rst>`_
+     - 43ac784
+     - GDS, whole sign-off
+     - -0.033 (sign-off)
+     - -0.106 (sign-off)
+     - -0.695 (capture, slow, sign-off)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - -
+   * - `Closure build, stopped in the ECO stage <11_closure_build.rst>`_
+     - 80cd460 to da8c570
+     - detailed route
+     - -0.094 (routed, flow)
+     - -0.465
+     - +0.370 (func, slow, routed)
+     - 0
+     - 0 router markers
+     - -
