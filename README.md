@@ -13,15 +13,23 @@ ring on a 2.55 x 2.36 mm die.
 <img src="runs/pictures/08_routed.png" width="420" alt="Routed chip: pad ring, bank column of four SRAM pairs, output FIFO in the northeast corner, signal wiring">
 
 **The chip is not signed off.** The committed flow builds it from the RTL to a
-filled and sealed GDS in one `make signoff`, and the sign-off command gives
-SIGNOFF OPEN on it: 25 checks pass and four are open (see Status).
+filled and sealed GDS in one `make signoff`. The last whole sign-off run on a
+layout of the current RTL gave SIGNOFF FAIL (run record "Build of the
+reset-change RTL with the previous flow", commit 43ac784): its failures in
+the bench and the checks that run the bench came from a testbench that did not
+yet expect the new reset rules, and setup, capture hold, electrical and one
+clock slew are open. The closure build of the current flow was stopped in its
+ECO stage at the end of the working session (see Status).
 
 ## Targets and results
 
 Figures come from the build of commit 57bde90 (run record "Third routed
-build"), with its whole sign-off run and the project's own checks on that
-build. Slack is at the slow corner (1.08 V, 125 C) with 5% OCV and extracted
-parasitics, hold also at the fast corner.
+build"), the last whole sign-off run on a coherent commit, unless a row names
+another run. Slack is at the slow corner (1.08 V, 125 C) with 5% OCV and
+extracted parasitics, hold also at the fast corner. The RTL has changed since
+(review of the reset change); its builds are in run records "Build of the
+reset-change RTL with the previous flow" and "Closure build, stopped in the
+ECO stage".
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -47,52 +55,47 @@ parasitics, hold also at the fast corner.
 
 ## RTL freeze
 
-The RTL is frozen at commit 8f8ad39. The freeze declared first, at 16ff896,
-was lifted for the two faults of the second plan review (see the review
-table in `doc/design_review.rst`): every reset now empties the whole datapath
-and restarts at the line after the last delimiter sent, and the input waits
-for a RESUME write after every reset. `rtl/` has not changed since 8f8ad39.
-Later RTL changes need a reason from a report, a review or a failing test.
-The floorplan stage sets the core outline's width from 53% utilization of the
-frozen netlist (logic cells counted as their scan twins, plus the macros):
-the core is 1836.96 x 1648.08 um and the die 2547.36 x 2360.00 um
-(6.01 mm2). The plan's estimate of 32,000 cells is low at the smallest
-accepted SORT_DEPTH (38,725 logic cells at 32), which is why the core is
-1.84 mm wide instead of 1.67 mm.
+The RTL is frozen at commit a766f06. The freeze at 8f8ad39 was lifted once
+more for the review of the reset change (cases T1 to T5 in
+`doc/design_review.rst`): a soft reset now reaches the output FIFO's read side
+through a synchronizer on the read clock, an abort delimiter follows every
+`rst_n`, RESUME is ignored beside or ahead of a core reset, and the core takes
+`rst_n` through a 32-cycle delay so that MBIST and the read-clock switch stop
+in order. The die outline is frozen at 2547.36 x 2360.00 um (core
+1836.96 x 1648.08 um), the outline that 53% utilization of the netlist of
+8f8ad39 gives; the netlist of a766f06 fills 53.1% of it at the floorplan.
 
 ## Status
 
-Closed: the specification and interface, the review table with both reviews,
-the RTL at SORT_DEPTH 32 and its freeze, the testbench with twelve runs
-against the reference model (the five review cases included), mutants and
-coverage, constraints for the four modes with their crossings listed, and the
-flow from synthesis to a filled and sealed GDS with scan, clock trees,
-routing and an ECO stage, run end to end by `make signoff` on commit 57bde90.
-Of the sign-off checks, the bench, gatesim on both netlists, equivalence,
-structure, crossings, clocks, placement, macros, grid, antennas, power, IR
-drop, LVS, corners, parasitics, constraints and exceptions pass. So do the
-final-netlist scan shift, MBIST and four-state simulations, the core clock's
-insertion and skew, the floorplan check and the grid's drop and current
-density.
+Closed: the specification and interface with the reset rules of the second
+and third reviews, the review table, the RTL and its freeze, the testbench
+with twelve runs against the reference model (every review case included;
+bench, coverage and mutants pass in CI, mutants 27 of 30 and 20 of 20 on
+commit 84fc543), constraints for the four modes with their crossings listed,
+every flop on the scan chains, the frozen outline, the floorplan check's trace
+of the signal layers, the hand-off views with their read-back check, and the
+grid figures at 1.25 times the fast corner's workload power. In the build of
+commit 43ac784 the sign-off checks design, size, structure, antenna, equiv,
+crossings, placement, macros, routing, grid, rtl, parasitics, corners,
+exceptions, sdc and constrained pass, DRC has no marker, and the own scan
+shift, MBIST, four-state and clock tree checks pass on its final netlist.
 
 Open, each in `signoff/pending` with its figure:
 
-- `slack`: 9 ps of setup on one leaf-to-bank request path, and 17 ps of shift
-  hold at the fast corner on one bank flop. The ECO stage sizes only, and its
-  own estimate had closed both.
-- `electrical`: 23 slew and 17 capacitance misses at the slow corner, on the
-  MBIST compare flops of two banks, SRAM capture flops whose outputs cross
-  the bank column, and a few long nets.
-- `drc`: one TM1.b marker, a supply pad strap 0.8 um from a core strap of the
-  other net. Commit cfe4664 fixes the strap search in `flow/pdn.tcl`; that
-  was checked at the pdn stage (4.0 um clearance) and in `make ci`, but no
-  build after it has reached DRC.
-- `routing:top_layer`: the 44 signal ports, whose pins are on the bond pads
-  on TopMetal2. The specification puts pad connections there, so this limit
-  misstates it for a padded chip.
-- Four reset-synchronizer flops are left off the scan chains, because the
-  scan stage's trace of their resets is conservative (Floorplan and power
-  grid, section Scan chains).
+- `slack`: setup -0.033 ns on 5 ring-register endpoints, and capture hold
+  -0.695 ns from a tree-stage repair that rebuffered the clock trunk (now held
+  out of repair by the flow), in the build of 43ac784.
+- `electrical`: 24 slew and 17 capacitance misses at the slow corner on the
+  MBIST compare flops and the SRAM capture outputs, in that build.
+- `clocks`: one clock pin at 152 ps of slew at the typical corner, in that
+  build.
+- The closure build of the current flow (commit da8c570) reached detailed
+  routing with -0.094 ns of setup before its ECO, against -1.457 ns with the
+  previous flow on the same RTL, and was stopped in the ECO stage. No GDS,
+  sign-off run or release of the current flow exists yet. Release 1.0 has not
+  been made.
+- Three mutant survivors change nothing at any port or register; the
+  reasoning is in the specification's section on them.
 
 ## Using the repository
 
@@ -101,7 +104,7 @@ Test command: `make ci`
 `make ci` runs the function checks of the sign-off command (lock, design,
 bench, coverage, mutants), the flow through placement with the scan chains,
 the early sign-off of the placed database and the floorplan check with its bad-input
-cases. It took about 11 minutes on a clean clone of commit 1469512. `make signoff` rebuilds every stage from a
+cases. It took about 12 minutes on a clean clone of commit 80cd460 (5 passed, 0 failed). `make signoff` rebuilds every stage from a
 clean checkout to the GDS and the hand-off views, then runs the sign-off
 command and the project's own checks (`scripts/signoff.sh`). On commit
 57bde90 it ran from an empty build folder to the GDS and views in about 70
