@@ -40,8 +40,8 @@ ECO stage".
 | Clock port skew and slew | link 0.5 ns, scan 1.5 ns, slew 150 ps | 0.385 ns, 1.365 ns, 99 ps | sign-off `clocks` |
 | Core clock insertion from the pad | at most 3.5 ns | 3.260 ns | `make clock_tree` |
 | Core clock skew | at most 0.6 ns | 0.517 ns | `make clock_tree` |
-| Static IR drop at 1.25 x peak power | at most 2% per rail | VDD 0.69%, VSS 0.75% | `make grid_check` on the sign-off run's files |
-| Current density at 1.25 x peak power | at most 70% of the LEF DC limit | 32% at worst (a Metal1 follow-pin) | `make grid_check` |
+| Static IR drop at 1.25 x peak power | at most 2% per rail | VDD 0.85%, VSS 0.93% at 1.25 x the fast corner's power (the highest) | `make grid_check` on the sign-off run's files of 57bde90 |
+| Current density at 1.25 x peak power | at most 70% of the LEF DC limit | 39.7% at worst (a VSS Metal1 follow-pin), same basis | `make grid_check` |
 | Workload power | | 87.2 mW at the typical corner | sign-off `power` |
 | Scan chains | 8, balanced within 10% | 8 chains of 915 to 916 flops, 12 lockup latches; shift passes on the final netlist | `make check_floorplan_final`, `make scan_shift_test` |
 | MBIST on the final netlist | every macro | 9 of 9 pass; injected faults reported where put | `make mbist_sim_test` |
