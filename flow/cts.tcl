@@ -288,6 +288,25 @@ set start_y [expr {[microns [$core yMin]] + 10.0}]
 set core_tap [build_trunk core_trunk [[$core_pad_pin getNet] getName] {} \
     [list [list $pad_x $start_y] [list $pad_x $core_tap_y] [list $core_tap_x $core_tap_y]]]
 
+# Take the link clock mux's scan clock from the core trunk beside it
+# On the tap's tree the link and read domains were clocked about 0.8 ns after
+# the core domain in the test modes, and the scan clock's port skew reached
+# 1.558 ns against 1.5 ns.
+set link_scan_pin [[$block findInst core.clock_reset.link_clock_mux.mux] findITerm A1]
+lassign [pin_place $link_scan_pin] scan_pin_x scan_pin_y
+set nearest ""
+foreach inst [lrange $trunk_buffers 0 end-1] {
+    lassign [pin_place [$inst findITerm X]] x y
+    set distance [expr {abs($x - $scan_pin_x) + abs($y - $scan_pin_y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+        set nearest [list $inst $distance]
+    }
+}
+lassign $nearest scan_source scan_distance
+$link_scan_pin disconnect
+$link_scan_pin connect [[$scan_source findITerm X] getNet]
+puts [format "cts: link clock mux takes the scan clock from %s, %.0f um away" [$scan_source getName] $scan_distance]
+
 # Link clock trunk
 # The loads east of the column's west edge (transmitter, read-clock gate,
 # tx_clk pad) go on a trunk through the pin channel nearest them.
