@@ -128,3 +128,12 @@ that gives the figure was not reached.
      - 0
      - 0 router markers
      - -
+   * - `Closure build through sign-off <12_closure_build_signoff.rst>`_
+     - 113e1cb
+     - GDS, whole sign-off, own checks
+     - +0.107 (sign-off)
+     - 0
+     - +0.034 (sign-off)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 0.957
