@@ -137,7 +137,7 @@ Link and ring clocks
 The link clock leaves the test-mode mux near the ``rx_clk`` pad. The
 receiver stays near the pad on a short trunk of two buffers, and the loads
 east of the bank column (transmitter, read-clock gate of the output FIFO and
-the ``tx_clk`` pad) go on a trunk of six ``sg13g2_buf_16`` through the pin
+the ``tx_clk`` pad) go on a trunk of seven ``sg13g2_buf_16`` through the pin
 channel between ``bank[6]`` and ``bank[7]``. The forwarded ``tx_clk`` is
 driven from the east tree, next to the ``tx_data`` registers.
 
@@ -154,9 +154,16 @@ registers, since it drives the root of their tree, but leaves the two clock
 gates in front of it where placement put them. In run 07 they stood 480 um
 from the mux, and the gate's output took 0.92 ns over that wire at the slow
 corner. The tree stage therefore moves both gates next to the mux once the
-tree is built. In the scan modes the read side is clocked from ``core_clk``
-through the link clock mux, the link trunk, the gate and the mux, and it was
-2.2 ns later than the mean of all scan flops against a limit of 1.5 ns.
+tree is built.
+
+In the scan modes every link and read-side register is clocked from
+``core_clk`` through the link clock mux, the link trunk, the gate and the
+read-clock mux. The tree stage takes the link clock mux's scan input from the
+core trunk buffer nearest it (about 140 um away, 0.95 ns after the pad at the
+slow corner), not from the core clock's tree. Hung on the tree, it received
+the clock at 1.73 ns, and the read side's registers ended up 1.558 ns from
+the mean of all scan port registers against a limit of 1.5 ns (run record
+"Closure build through sign-off").
 
 Every ``tx_data`` and ``tx_valid`` output has a ``sg13g2_dlygate4sd3_1`` in
 front of its pad. Timed one corner at a time, these outputs missed hold
