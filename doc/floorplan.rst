@@ -9,8 +9,8 @@ The floorplan is built by ``flow/floorplan.tcl`` from the synthesized netlist
 inside the die outline that was frozen at RTL freeze. It finds the pads and
 macros by name and master, so their places follow the netlist and the kit's
 views rather than fixed coordinates. Unless a figure names another run, it
-comes from the third routed build (commit 57bde90, run record "Third routed
-build").
+comes from the build of record (commit e6f91dd, run record "Build of
+record").
 
 You build the stages with make, each from the checkpoint of the one before:
 
@@ -131,14 +131,17 @@ out.
 
 The specification's limit on the die area is this outline. The plan expected
 0.58 mm2 of cells and a 1.67 mm core, but the smallest accepted SORT_DEPTH
-already gives 38,725 logic cells.
+already gives 38,904 logic cells.
 
 The floorplan prints the share of the frozen core that the netlist needs
-(53.0% for the frozen netlist, 53.5% once the ties are added and the buffers
-removed) and stops with an error when it is above 60%. Placement and repair
-add to it: the final database of the third routed build is at 59.8%, and
-``make check_floorplan`` allows at most 60%, so a netlist that grows much
-beyond the frozen one needs a new outline.
+(53.0% for the frozen netlist and 53.1% for the build of record, 53.6% once
+the ties are added and the buffers removed) and stops with an error when it
+is above 60%. Placement and repair add to it. ``make check_floorplan``
+allows at most 60% on the placed database, and ``make
+check_floorplan_final`` allows 65% on the final one, because the clock trees,
+hold cells, repair buffers and antenna diodes come after placement. The
+final database is at 60.2%, so a netlist that grows much beyond the frozen
+one needs a new outline.
 
 Pad ring
 --------
@@ -274,24 +277,25 @@ overlaps. The scripts print how many cells were moved and how far.
      - Cells moved off the keep-outs
      - Farthest move
    * - After global placement
-     - 174
-     - 312.6 um
-   * - After ``repair_design`` (7,686 buffers added)
-     - 635
+     - 154
+     - 311.2 um
+   * - After ``repair_design`` (7,781 buffers added)
+     - 688
      - 627.5 um
    * - After ``repair_timing``
-     - 1
-     - 0.5 um
+     - 0
+     - 0.0 um
    * - Detailed placement
-     - 45,965 cells legalized
-     - 33.4 um
+     - 46,273 cells legalized
+     - 37.3 um
 
-Setup WNS in func with ideal clocks is -2.418 ns before ``repair_timing``, in
-leaf 6 of the merge, -0.814 ns after it and -0.823 ns after detailed
-placement. Repair leaves eight violating endpoints, all output link paths
-such as ``tx_data[6]``. With ideal clocks these paths leave out the forwarded
-clock's own pad and look late (run record "Placement after the path and
-channel fixes"). The figures are before the clock tree, so hold is not yet
+Setup WNS in func with ideal clocks is -2.877 ns before ``repair_timing``, at
+the boolean stage's active truth table, +0.109 ns after it and +0.042 ns
+after detailed placement. Repair works to a margin of 0.1 ns and leaves the
+link outputs out, because with ideal clocks these paths leave out the
+forwarded clock's own pad and look late (run record "Placement after the
+path and channel fixes"). The tree stage times them with the clocks
+propagated. The figures are before the clock tree, so hold is not yet
 meaningful.
 
 Scan chains
@@ -308,41 +312,31 @@ The stage writes the order of every chain to ``reports/scan_chains.txt``.
 
 Every flop belongs to the clock domain of the cell at the root of its clock
 net. In shift mode every domain runs from ``core_clk``, but each has its own
-tree, so the chains change domain only through a lockup latch. The last
-column is the scan stage of the current flow, run on the globally placed
-database of the same netlist, which puts the four reset-synchronizer flops
-of the third routed build on the chains (see below).
+tree, so the chains change domain only through a lockup latch.
 
 .. list-table::
    :header-rows: 1
 
    * - Domain (root of the clock net)
      - Clock
-     - Scan flops, third routed build
-     - Scan flops, current scan stage
+     - Scan flops
    * - ``pad_core_clk``
      - ``core_clk``
-     - 5,640
-     - 5,642
+     - 5,677
    * - ``core.sorter.array[0].sort.array_gate.gate``
      - ``core_clk`` behind the sort array's clock gate
-     - 544
      - 544
    * - ``core.sorter.array[1].sort.array_gate.gate``
      - ``core_clk`` behind the sort array's clock gate
      - 544
-     - 544
    * - ``core.clock_reset.link_clock_mux.mux``
      - link clock
-     - 311 and the 8 chain heads
      - 311 and the 8 chain heads
    * - ``core.clock_reset.read_clock_mux.mux``
      - output FIFO read clock
      - 178
-     - 178
    * - ``core.clock_reset.ring_clock_mux.mux``
      - ring clock
-     - 98
      - 100
 
 Each chain starts on a flop of the link domain, the one nearest its
@@ -376,34 +370,23 @@ stage moves such a flop away from the end of its segment.
 
    * - Chain
      - Scan in, scan out
-     - Flops, third routed build
-     - Flops, current scan stage
+     - Flops
      - Lockup latches
    * - 0
      - ``rx_data[0]``, ``tx_data[0]``
-     - 916
-     - 916
+     - 921
      - 2
    * - 1
      - ``rx_data[1]``, ``tx_data[1]``
-     - 916
-     - 916
-     - 4
-   * - 2
-     - ``rx_data[2]``, ``tx_data[2]``
-     - 916
-     - 916
-     - 1
-   * - 3 to 6
+     - 921
+     - 5
+   * - 2 to 7
      - ``rx_data[i]``, ``tx_data[i]``
-     - 915 each
-     - 916 each
+     - 920 each
      - 1 each
-   * - 7
-     - ``rx_data[7]``, ``tx_data[7]``
-     - 915
-     - 915
-     - 1
+
+The chains hold all 7,362 flops and 13 lockup latches, and the longest is
+0.1% longer than the shortest.
 
 Flops left off the chains
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -425,37 +408,25 @@ and the two values. The constant propagation is safe in one direction only: a
 pin it shows constant is constant whatever the registers hold, but a pin it
 cannot resolve stays off the chains.
 
-The second step is needed for the reset synchronizers. In test mode
+The second step is there for the reset synchronizers. In test mode
 ``sbe_reset_sync`` resets its stages from the chip reset pin, but synthesis
-builds that mux from ``sg13g2_a21oi_1`` and ``sg13g2_nand2_1`` gates, and an
-arc from the soft-reset request flop stays enabled although the mux output no
-longer depends on it. The trace alone therefore left four flops off in the
-third routed build, and a synchronizer of the same kind that the RTL adds
-later is handled the same way.
+can build that mux from ``sg13g2_a21oi_1`` and ``sg13g2_nand2_1`` gates, and
+an arc from the soft-reset request flop then stays enabled although the mux
+output no longer depends on it. The trace alone would leave such a flop off.
 
-.. list-table::
-   :header-rows: 1
+In the build of record no reset pin traces back to a register, so every flop
+is on a chain:
 
-   * - Flops (7,327 in all)
-     - Third routed build
-     - Current scan stage
-   * - Reset traced back to a register
-     - 4
-     - 4
-   * - Reset driven by ``rst_n`` alone in shift mode
-     - not tested
-     - 4
-   * - Left off the chains
-     - 4
-     - 0
+.. code-block:: text
 
-The four are both stages of ``datapath_reset_sync`` and
-``ring_core_reset_sync`` in ``core.clock_reset``, behind
-``datapath_request_reg`` and ``handshake_request_reg``. With them on the
-chains, the shift simulation of the placed database passes every chain. On a
-copy of the globally placed database in which one flop is reset from another
-flop's output (``tests/cases/scan_reset_from_register.tcl``), the stage leaves
-that flop off and prints it with its register and the values X and X.
+   scan: 7362 scan flops
+   scan: 0 flops have a register in their reset fan-in but follow rst_n alone in shift mode
+   scan: 0 flops left off, their reset follows a register in shift mode
+
+On a copy of the globally placed database in which one flop is reset from
+another flop's output (``tests/cases/scan_reset_from_register.tcl``), the
+stage leaves that flop off and prints it with its register and the values X
+and X.
 
 Shift simulation
 ~~~~~~~~~~~~~~~~
@@ -483,18 +454,15 @@ the middle.
    * - Netlist (4 threads)
      - Result
      - Time
-   * - ``6_final.odb`` of the third routed build
+   * - ``6_final.odb``
      - 8 chains, 600 bits each, no mismatch
-     - 34 s compiling
+     - 52 s compiling
    * - Chain 0 expected one cycle late
      - Chain 0 fails, 274 mismatches
      -
    * - Chain 4 cut at its middle flop
      - Chain 4 fails, 289 mismatches
-     -
-   * - ``4_place.odb`` of the current flow, the four synchronizer flops chained
-     - 8 chains, 600 bits each, no mismatch
-     - 38 s in all
+     - 49 s compiling
 
 Timing
 ~~~~~~
@@ -600,11 +568,13 @@ and at most 0.02 mA through a follow-pin's via stack against 0.28 mA for
 one Via1 cut. The widths are set by the drop and by the via arrays they
 carry.
 
-These are hand figures, and the runs on the routed design decide. In the
-third routed build the workload drew 87.2 mW at the typical corner. Sign-off
-measured a static drop of 0.55% on VDD and 0.60% on VSS, and ``make
-grid_check`` gave 0.69% and 0.75% at 1.25 times the workload's currents, with
-32% of the DC current limit at worst, on a Metal1 follow-pin.
+These are hand figures, and the runs on the routed design decide. The
+workload draws 90.1 mW at the typical corner and 111.3 mW at the fast one.
+Sign-off measured a static drop of 0.68% on VDD and 0.69% on VSS at the
+workload's typical power, against its 1.6%. ``make grid_check`` gave 1.05% on
+VDD and 1.07% on VSS at 1.25 times the fast corner's power, with 50.4% of the
+DC current limit at worst, on a VSS Metal1 follow-pin (Integration, section
+Power grid).
 
 Each macro takes Metal5 straps that cross its ``VDD!``, ``VDDARRAY!`` and
 ``VSS!`` pins on Metal4 and join the TopMetal1 straps above. A VDD strap lies
@@ -612,8 +582,9 @@ outside the 47.0 to 53.4 um gap between the ``VDD!`` and ``VDDARRAY!`` pins in
 both orientations. Sized for both ports accessing every cycle (33.4 pJ an
 access, 9.8 mA at 1.25 times), a strap segment carries at most 1.2 mA against
 2.8 mA allowed. The eight straps cover 16 um of the 136.97 um macro height
-(11.7% on every macro of the final database), so far more than half of the
-Metal5 tracks stay free for signals.
+(11.7%), so far more than half of the Metal5 tracks stay free for signals.
+``make check_floorplan_final`` holds every macro of the final database to at
+most half.
 
 Routing layers
 --------------
@@ -624,9 +595,10 @@ connections. Over the macros Metal5 is shared between the straps and signals.
 The placement and clock tree stages set Metal2 to Metal5 for signals and
 clocks, and the database keeps that setting.
 
-In the third routed build, the route stage's global route ended with no
-overflow after 12 extra iterations. The detailed routes put no wire on
-TopMetal1 or TopMetal2.
+The route stage's global route ended with no overflow after 14 extra
+iterations. The detailed routes put no wire on TopMetal1 or TopMetal2. The
+table gives the global route's usage in the route stage and the signal wire
+of the final database as the sign-off run counts it.
 
 .. list-table::
    :header-rows: 1
@@ -635,17 +607,17 @@ TopMetal1 or TopMetal2.
      - Global route usage
      - Routed signal wire
    * - Metal2
-     - 26.1%
-     - 998 mm
+     - 26.56%
+     - 1,036 mm
    * - Metal3
-     - 25.3%
-     - 1,366 mm
+     - 25.03%
+     - 1,353 mm
    * - Metal4
-     - 7.4%
-     - 409 mm
+     - 7.74%
+     - 432 mm
    * - Metal5
-     - 6.5%
-     - 415 mm
+     - 6.35%
+     - 403 mm
 
 ``make groute`` routes the placed database globally on Metal2 to Metal5, with
 30% of every layer's tracks held back for the detailed router, and fails on
@@ -706,7 +678,8 @@ through placement from an empty folder adds a few minutes.
    * - Pad sides
      - Every pad on its edge in the order above, 64 pads, a bond pad on each
    * - Utilization
-     - Cells and macros cover 45 to 60% of the core, every cell placed
+     - Cells and macros cover 45 to 60% of the core (65% on a routed
+       database), every cell placed
    * - Routing layers
      - Signals and clocks set to route up to Metal5, grid wires only on
        Metal1, Metal5, TopMetal1 and TopMetal2, Metal5 straps on every macro
@@ -731,20 +704,21 @@ there, and passes on the other items. ``make check_floorplan_final`` sets
 ``ROUTED=1``, so that a final database without wires fails. The pad nets have
 no wires, because each bond pad meets its pad cell at their pins, and the
 check counts them apart. The port pins on TopMetal2 are the cell geometry of
-those pads and are not wiring. On the final database of the third routed
-build the item passes:
+those pads and are not wiring. On the final database the item passes:
 
 .. code-block:: text
 
-   check_floorplan: signal layers pass (53050 nets traced, 923011 wire and via shapes,
+   check_floorplan: signal layers pass (53141 nets traced, 922896 wire and via shapes,
      0 above Metal5, 44 pad nets without wires, 88 port pins on the pads)
 
 The scan chains item repeats the scan stage's reset test. A flop parked off
 the chains whose reset follows ``rst_n`` alone fails, and so does a chained
-flop whose reset follows a register. The final database of the third routed
-build therefore fails this item, because it parks the four synchronizer flops
-that the scan stage now stitches. A rebuild from the current scan stage
-passes it.
+flop whose reset follows a register. The final database passes it:
+
+.. code-block:: text
+
+   check_floorplan: scan chains pass (8 chains of 920 to 921 flops, 13 lockup latches,
+     0 flops left off, 0 with a register in their reset fan-in that follow rst_n alone)
 
 ``make check_floorplan_test`` runs the check on five bad copies of the placed
 database and fails unless the check rejects each with the expected line:
@@ -780,6 +754,6 @@ signal layers item with that wire:
 
 .. code-block:: text
 
-   check_floorplan: signal layers FAIL (53050 nets traced, 923012 wire and via shapes,
+   check_floorplan: signal layers FAIL (53141 nets traced, 922897 wire and via shapes,
      1 above Metal5, 44 pad nets without wires, 88 port pins on the pads)
-       pad_tx_data_0_hold11077 has a wire on TopMetal1 at (2180.32, 400.00)
+       pad_tx_data_0_hold10971 has a wire on TopMetal1 at (2180.32, 400.00)
