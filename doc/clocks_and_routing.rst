@@ -61,6 +61,10 @@ and 0.6 ns of skew at the slow corner. The budget is split at the tap.
      - 3.5
      - 3.28
 
+The placed figures are from the first tree stage (commit d45bc35, run record
+"Clock tree and routing trial") and were not measured again. On the extracted
+wires of the build of record the latest pin is clocked at 3.322 ns (Results).
+
 The trunk runs north from the pad along the west strip to the pin channel
 nearest the core's middle (between ``bank[4]`` and ``bank[5]``) and then east
 through that channel. A ``sg13g2_buf_16`` stands every 300 um, eight in all.
@@ -499,9 +503,10 @@ window density (22.1% and 24.4% in run 06). It takes about two minutes.
 Results
 -------
 
-The figures below are from run 08 (the build of commit 57bde90), on the
-routed and extracted database at the slow corner unless stated otherwise.
-The sign-off run's own figures are in ``runs/signoff.csv``.
+The figures below are from the build of record (commit e6f91dd, run record
+"Build of record"), on the routed and extracted database at the slow corner
+unless stated otherwise. The sign-off run's own figures are in
+``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -509,36 +514,40 @@ The sign-off run's own figures are in ``runs/signoff.csv``.
    * - Figure
      - Target
      - Value
-   * - Core clock insertion, latest register or SRAM pin
+   * - Core clock insertion, latest register or SRAM pin (``make clock_tree``)
      - 3.5 ns
-     - 3.260 ns
-   * - Core clock skew over its register and SRAM pins
+     - 3.322 ns
+   * - Core clock skew over its 6,799 register and SRAM pins (``make clock_tree``)
      - 0.6 ns
-     - 0.517 ns
+     - 0.530 ns
    * - Link clock, port registers from their mean (sign-off)
      - 0.5 ns
-     - 0.385 ns
+     - 0.348 ns
    * - Scan clock, port registers from their mean (sign-off)
      - 1.5 ns
-     - 1.365 ns
+     - 0.738 ns
+   * - Clock pin slew, typical corner (sign-off)
+     - 150 ps
+     - 94.8 ps
    * - Setup WNS, ``func`` and ``mbist`` (sign-off)
      - 0
-     - -0.009 ns, 1 endpoint
-   * - Hold WNS, ``func`` and ``mbist``, fast corner (flow report)
+     - +0.127 ns
+   * - Hold WNS, ``func`` and ``mbist``, fast corner (sign-off)
      - 0
-     - 0.085 ns
-   * - Hold WNS, ``shift``, fast corner (sign-off)
+     - +0.034 ns, the output hold of ``tx_data[12]``
+   * - Hold WNS, ``shift`` and ``capture``, fast corner (sign-off)
      - 0
-     - -0.017 ns, 1 endpoint
+     - +0.052 ns and +0.067 ns
    * - Detailed route markers, antenna violations
      - 0
      - 0, 0
 
-Antenna repair took two rounds (4 nets, then none). Timed on the extraction
-scaled as sign-off reads it, the routed database missed setup by 0.841 ns,
-mostly in the merge leaves, whose buffer select logic fans out through weak
-buffers and whose refill requests cross the bank column. The ECO stage's
-clock balancing delayed 3,535 early clock pins on 577 nets and took the
-extracted skew from 0.803 ns to 0.499 ns on its own estimate, and its
-resizing of 21 cells took setup to -0.009 ns at sign-off. The last setup and
-shift hold misses are one endpoint each.
+Antenna repair took two rounds in the route stage (7 nets, then none). Timed
+on the extraction scaled as sign-off reads it, the routed database met setup
+at +0.055 ns before the ECO, with a core clock skew of 0.657 ns. The ECO
+stage's first round spent its whole budget of 64 balance buffers on 297 early
+clock pins, which took the skew on its own estimate from 0.709 to 0.587 ns.
+Its second round made the 10 hold changes that ``shift`` and ``capture`` at
+the fast corner asked for (-0.011 ns and -0.030 ns after the first round).
+The fresh extraction of the result gives 0.530 ns of skew and every target
+of the stage met.
