@@ -8,9 +8,11 @@ and a register ring master at 10 MHz. The ports and registers are specified in
 Interface, and the floorplan and the power grid in Floorplan and power grid.
 
 Unless a section names another source, the figures in these notes come from
-the build of commit 57bde90 (run record "Third routed build"), from its
-sign-off run and from the project's own checks on the same final database.
-The chip is not signed off. The open items are listed under Known weaknesses.
+the build of record, the build of commit e6f91dd (run record "Build of
+record"), from its sign-off run and from the project's own checks on the same
+final database. That sign-off run gives SIGNOFF PASS, and every own check of
+``scripts/signoff.sh`` passes on the same database. What remains is listed
+under Known weaknesses.
 
 Pad ring and supplies
 ---------------------
@@ -133,13 +135,13 @@ activity comes from a simulation without cell delays.
 ==================  ============  ============  ===================
 Corner              Total (mW)    Pad cells     Core, without pads
 ==================  ============  ============  ===================
-slow_1p08V_125C     69.63         7.74          61.88
-typ_1p20V_25C       87.23         9.49          77.74
-fast_1p32V_m40C     107.87        11.52         96.35
+slow_1p08V_125C     72.13         7.68          64.45
+typ_1p20V_25C       90.16         9.42          80.74
+fast_1p32V_m40C     111.29        11.43         99.86
 ==================  ============  ============  ===================
 
 The sign-off power check, which runs at the typical corner only, gave
-87.16 mW, 0.08% less. The project's session leaves 1,728 pins without the
+90.09 mW, 0.07% less. The project's session leaves 1,728 pins without the
 recorded activity, all of them SRAM outputs and the capture flops behind
 them.
 
@@ -180,16 +182,16 @@ registers.
 ===========================================  ===============  ==============
 Figure                                       Limit            Measured
 ===========================================  ===============  ==============
-Core clock insertion from the pin, latest    3.5 ns           3.260 ns
-Core clock skew over 6,764 clock pins        0.6 ns           0.517 ns
-Link clock port registers from their mean    0.5 ns           0.385 ns
-Ring clock port registers from their mean    3 ns             0.011 ns
-Scan clock port registers from their mean    1.5 ns           1.365 ns
-Clock pin slew, typical corner               150 ps           99 ps
+Core clock insertion from the pin, latest    3.5 ns           3.322 ns
+Core clock skew over 6,799 clock pins        0.6 ns           0.530 ns
+Link clock port registers from their mean    0.5 ns           0.348 ns
+Ring clock port registers from their mean    3 ns             0.017 ns
+Scan clock port registers from their mean    1.5 ns           0.738 ns
+Clock pin slew, typical corner               150 ps           94.8 ps
 ===========================================  ===============  ==============
 
-At the typical and fast corners the link clock's port registers stand 0.236
-and 0.163 ns from their mean.
+At the typical and fast corners the link clock's port registers stand 0.217
+and 0.141 ns from their mean.
 
 What the board must provide
 ---------------------------
@@ -233,34 +235,32 @@ views check read them back.
      - Hold slack, slow / typ / fast (ns)
    * - ``rx_data[15:0]``, ``rx_valid``
      - Valid from 4.0 ns after a rising ``rx_clk`` edge until the next edge
-     - 0.396 / 2.520 / 3.656
-     - 2.546 / 1.551 / 1.027
+     - 2.391 / 3.788 / 4.525
+     - 0.981 / 0.593 / 0.407
    * - ``tx_data[15:0]``, ``tx_valid``
      - Change between 0 and 5.0 ns after a rising ``tx_clk`` edge
-     - 1.729 / 2.905 / 3.568
-     - 0.896 / 0.371 / 0.117
+     - 2.079 / 3.120 / 3.693
+     - 0.659 / 0.235 / 0.034
    * - ``ring_in``
      - Valid from 40 ns after a rising ``ring_clk`` edge until the next edge
-     - 54.395 / 56.465 / 57.608
-     - 2.969 / 1.821 / 1.219
+     - 54.583 / 56.570 / 57.668
+     - 2.364 / 1.445 / 0.969
    * - ``ring_out``
      - Change within 40 ns after a rising ``ring_clk`` edge
-     - 54.039 / 56.288 / 57.407
-     - 4.684 / 2.657 / 1.720
+     - 54.085 / 56.314 / 57.419
+     - 4.700 / 2.666 / 1.724
 
-The worst input setup at the slow corner is the scan-in hop of chain 0, from
-``rx_data[0]`` to the scan input of the chain's first flop
-(``core.link_rx.capture_data[1]_reg``), which the functional mode times as
-well. The worst functional input is ``rx_data[6]``,
-at 0.508 ns.
+The worst input setup at the slow corner is ``rx_data[2]`` into its capture
+flop (``core.link_rx.capture_data[2]_reg``). The worst output hold at the fast
+corner is ``tx_data[12]``.
 
 For the link receiver, this means that ``tx_data`` and ``tx_valid`` are valid
-no later than 3.27 ns after a rising edge of ``tx_clk`` at the pins (slow
-corner) and change no earlier than 0.12 ns after the next one (fast corner).
+no later than 2.92 ns after a rising edge of ``tx_clk`` at the pins (slow
+corner) and change no earlier than 0.03 ns after the next one (fast corner).
 The receiver samples them on the rising edge of ``tx_clk`` that follows the
-one that launched them, so it has 0.12 ns of hold margin at the pins. Route
+one that launched them, so it has 0.03 ns of hold margin at the pins. Route
 ``tx_clk`` and ``tx_data`` with matched delay, and give the receiver a hold
-time of 0.1 ns or less at its pins, or delay its data to meet its hold.
+time of 0.03 ns or less at its pins, or delay its data to meet its hold.
 
 ``rx_ready`` and ``rst_n`` are asynchronous. ``rst_n`` meets a reset
 synchronizer in every domain, and the sender synchronizes ``rx_ready``. In the
@@ -442,14 +442,14 @@ first shift. Each chain starts on a flop of the link domain next to its
 =====  ===================  ===================  =====  ==============
 Chain  Scan in              Scan out             Flops  Lockup latches
 =====  ===================  ===================  =====  ==============
-0      ``rx_data[0]``       ``tx_data[0]``       916    2
-1      ``rx_data[1]``       ``tx_data[1]``       916    4
-2      ``rx_data[2]``       ``tx_data[2]``       916    1
-3      ``rx_data[3]``       ``tx_data[3]``       915    1
-4      ``rx_data[4]``       ``tx_data[4]``       915    1
-5      ``rx_data[5]``       ``tx_data[5]``       915    1
-6      ``rx_data[6]``       ``tx_data[6]``       915    1
-7      ``rx_data[7]``       ``tx_data[7]``       915    1
+0      ``rx_data[0]``       ``tx_data[0]``       921    2
+1      ``rx_data[1]``       ``tx_data[1]``       921    5
+2      ``rx_data[2]``       ``tx_data[2]``       920    1
+3      ``rx_data[3]``       ``tx_data[3]``       920    1
+4      ``rx_data[4]``       ``tx_data[4]``       920    1
+5      ``rx_data[5]``       ``tx_data[5]``       920    1
+6      ``rx_data[6]``       ``tx_data[6]``       920    1
+7      ``rx_data[7]``       ``tx_data[7]``       920    1
 =====  ===================  ===================  =====  ==============
 
 Every domain has its own clock tree, also in test mode, so a chain changes
@@ -468,19 +468,19 @@ Power grid
 ----------
 
 The sign-off ir check solved each core rail at the typical corner's workload
-power without the pad cells (77.7 mW), fed at the twelve supply pads. Its
-currents are scaled here to 1.25 times the fast corner's power of 96.35 mW,
-that is by 1.25 x 96.35 / 77.74 = 1.549. The scaling assumes the same share
+power without the pad cells (80.74 mW), fed at the twelve supply pads. Its
+currents are scaled here to 1.25 times the fast corner's power of 99.86 mW,
+that is by 1.25 x 99.86 / 80.74 = 1.546. The scaling assumes the same share
 of current among the cells at every corner and the grid resistance of the
 typical run. The power is taken as drawn at 1.2 V, so the currents are about
 10% higher than the fast corner's own 1.32 V supply would give. The figures
-come from ``make grid_check`` on the sign-off run of the third routed build.
+come from ``make grid_check`` on the sign-off run of the build of record.
 
 ======  ==========  ==================  =============================
 Rail    Limit       Drop                Place
 ======  ==========  ==================  =============================
-VDD     2% (24 mV)  0.85% (10.2 mV)     (1947.1, 1319.2) um
-VSS     2% (24 mV)  0.93% (11.1 mV)     (1939.2, 1338.1) um
+VDD     2% (24 mV)  1.05% (12.6 mV)     (913.4, 1341.9) um
+VSS     2% (24 mV)  1.07% (12.8 mV)     (905.0, 1300.3) um
 ======  ==========  ==================  =============================
 
 The table gives the worst current density of every class of strap and via,
@@ -489,8 +489,9 @@ as a share of the technology LEF's DC limit, against the specification's
 via array on one cut layer. The Via1 to Via4 arrays of 10, 14 and 24 cuts join
 the follow-pins to the 4 um and 6 um TopMetal1 straps and to the 10 um
 TopMetal1 ring, and the 10 um straps are the pad straps (VDD on TopMetal2, VSS
-on TopMetal1). Both worst drops lie east of the die's centre, between the bank
-column and the east pad row.
+on TopMetal1). Both worst drops lie just west of the bank column, 120 to
+160 um north of the die's centre. The sign-off ir check finds its worst drops
+there too, at two of the core clock's tree buffers.
 
 .. list-table::
    :header-rows: 1
@@ -502,188 +503,188 @@ column and the east pad row.
      - VDD, VSS read per um2 of cut
    * - Metal1 follow-pin 0.44 um
      - 1 mA/um
-     - 33.7%
-     - 39.7%
+     - 47.1%
+     - 50.4%
      -
    * - Via1, 10 cuts, 3.98 x 0.44 um
      - 0.4 mA/cut
-     - 3.5%
-     - 4.0%
-     - 98%, 112%
+     - 5.1%
+     - 5.8%
+     - 142%, 161%
    * - Via1, 14 cuts, 5.62 x 0.44 um
      - 0.4 mA/cut
-     - 7.9%
-     - 16.4%
-     - 218%, 453%
+     - 10.5%
+     - 14.1%
+     - 292%, 390%
    * - Via1, 24 cuts, 9.72 x 0.44 um
      - 0.4 mA/cut
-     - 1.9%
-     - 2.9%
-     - 54%, 80%
+     - 1.0%
+     - 1.6%
+     - 29%, 44%
    * - Via2, 10 cuts, 3.98 x 0.29 um
      - 0.4 mA/cut
-     - 3.5%
-     - 4.0%
-     - 98%, 112%
+     - 5.1%
+     - 5.8%
+     - 142%, 161%
    * - Via2, 14 cuts, 5.62 x 0.29 um
      - 0.4 mA/cut
-     - 6.8%
-     - 9.2%
-     - 188%, 255%
+     - 6.1%
+     - 5.8%
+     - 170%, 160%
    * - Via2, 24 cuts, 9.72 x 0.29 um
      - 0.4 mA/cut
-     - 2.1%
-     - 2.1%
-     - 59%, 58%
+     - 1.1%
+     - 1.3%
+     - 32%, 37%
    * - Via3, 10 cuts, 3.98 x 0.29 um
      - 0.4 mA/cut
-     - 3.5%
-     - 4.0%
-     - 98%, 112%
+     - 5.1%
+     - 5.8%
+     - 142%, 161%
    * - Via3, 14 cuts, 5.62 x 0.29 um
      - 0.4 mA/cut
-     - 6.8%
-     - 9.2%
-     - 188%, 255%
+     - 6.2%
+     - 5.7%
+     - 170%, 159%
    * - Via3, 24 cuts, 9.72 x 0.29 um
      - 0.4 mA/cut
-     - 2.0%
-     - 1.9%
-     - 56%, 54%
+     - 1.1%
+     - 1.2%
+     - 30%, 34%
    * - Metal4 macro pins 2.81 um
      - 2 mA/um
-     - 5.3%
-     - 2.9%
+     - 5.5%
+     - 3.0%
      -
    * - Metal4 macro pins 4.42 um
      - 2 mA/um
-     - 2.4%
-     - 4.0%
+     - 2.5%
+     - 4.4%
      -
    * - Via4, 10 cuts, 3.98 x 0.29 um
      - 0.4 mA/cut
-     - 3.5%
-     - 4.0%
-     - 98%, 112%
+     - 5.1%
+     - 5.8%
+     - 142%, 161%
    * - Via4, 14 cuts, 5.62 x 0.29 um
      - 0.4 mA/cut
-     - 8.9%
-     - 12.1%
-     - 248%, 336%
+     - 8.1%
+     - 7.6%
+     - 225%, 210%
    * - Via4, 24 cuts, 9.72 x 0.29 um
      - 0.4 mA/cut
-     - 2.3%
-     - 2.2%
-     - 63%, 61%
+     - 1.2%
+     - 1.4%
+     - 33%, 39%
    * - Via4, 24 cuts, 2.81 x 2 um (macro pins)
      - 0.4 mA/cut
      - 1.7%
-     - 1.7%
-     - 47%, 47%
+     - 1.8%
+     - 48%, 49%
    * - Via4, 36 cuts, 4.42 x 2 um (macro pins)
      - 0.4 mA/cut
      - 2.7%
-     - 3.3%
-     - 74%, 92%
+     - 3.6%
+     - 76%, 100%
    * - Metal5 strap 2 um
      - 2 mA/um
-     - 11.1%
-     - 11.4%
+     - 11.7%
+     - 12.2%
      -
    * - TopVia1, 4 cuts, 4 x 1.26 um
      - 1.4 mA/cut
-     - 2.5%
-     - 2.9%
-     - 14%, 16%
+     - 3.7%
+     - 4.2%
+     - 21%, 24%
    * - TopVia1, 6 cuts, 6 x 1.26 um
      - 1.4 mA/cut
-     - 5.2%
-     - 7.0%
-     - 29%, 40%
+     - 4.7%
+     - 4.4%
+     - 27%, 25%
    * - TopVia1, 11 cuts, 10 x 1.26 um
      - 1.4 mA/cut
-     - 0.9%
-     - 1.0%
-     - 5%, 6%
+     - 0.5%
+     - 0.6%
+     - 3%, 3%
    * - TopVia1, 4 cuts, 4 x 2 um
      - 1.4 mA/cut
-     - 8.0%
-     - 11.7%
-     - 45%, 66%
+     - 8.3%
+     - 12.2%
+     - 47%, 69%
    * - TopVia1, 6 cuts, 6 x 2 um
      - 1.4 mA/cut
-     - 7.2%
-     - 13.2%
-     - 41%, 75%
+     - 7.5%
+     - 13.9%
+     - 42%, 79%
    * - TopMetal1 strap 4 um
      - 15 mA/um
-     - 5.6%
-     - 6.3%
+     - 5.9%
+     - 6.7%
      -
    * - TopMetal1 strap 6 um
      - 15 mA/um
      - 6.4%
-     - 5.2%
+     - 5.5%
      -
    * - TopMetal1 strap 10 um (pad straps)
      - 15 mA/um
      -
-     - 13.4%
+     - 13.9%
      -
    * - TopMetal1 ring 10 um
      - 15 mA/um
-     - 2.9%
-     - 3.5%
+     - 3.2%
+     - 3.6%
      -
    * - TopVia2, 4 cuts, 4 x 4 um
      - 10 mA/cut
      - 1.4%
-     - 1.8%
+     - 1.7%
      - 2%, 2%
    * - TopVia2, 6 cuts, 6 x 4 um
      - 10 mA/cut
-     - 1.2%
      - 1.3%
-     - 2%, 2%
+     - 1.2%
+     - 2%, 1%
    * - TopVia2, 10 cuts, 4 x 10 um
      - 10 mA/cut
-     - 3.9%
-     - 4.4%
-     - 5%, 5%
+     - 4.1%
+     - 4.7%
+     - 5%, 6%
    * - TopVia2, 10 cuts, 10 x 4 um
      - 10 mA/cut
-     - 0.8%
-     - 1.3%
+     - 0.9%
+     - 1.6%
      - 1%, 2%
    * - TopVia2, 15 cuts, 6 x 10 um
      - 10 mA/cut
      - 4.7%
-     - 4.0%
+     - 4.2%
      - 6%, 5%
    * - TopVia2, 25 cuts, 10 x 10 um
      - 10 mA/cut
-     - 2.5%
-     - 16.6%
-     - 3%, 20%
+     - 2.8%
+     - 17.2%
+     - 3%, 21%
    * - TopMetal2 strap 4 um
      - 16 mA/um
-     - 2.4%
-     - 2.7%
+     - 2.5%
+     - 2.8%
      -
    * - TopMetal2 strap 10 um (pad straps)
      - 16 mA/um
-     - 13.2%
+     - 13.5%
      -
      -
    * - TopMetal2 ring 10 um
      - 16 mA/um
-     - 8.0%
-     - 8.1%
+     - 8.2%
+     - 7.9%
      -
 
-The metal of the via stacks stays under 3.5% of its layer's limit, and the
-pad cells' supply pins, the bond pads and the port pins under 1.2%. The
-standard cells' own Metal1 rails carry up to 55% of 1 mA/um. They belong to the
+The metal of the via stacks stays under 3.5% of its layer's limit, the bond
+pads and the port pins under 1.2%, and the pad cells' supply pins under 5.8%.
+The standard cells' own Metal1 rails carry up to 61% of 1 mA/um. They belong to the
 cell library and carry one cell's current, so they are reported but not judged.
 
 The DC limits of the cut layers are read as mA per cut, as sign-off's notes
@@ -693,7 +694,8 @@ of cut. With the grid's cuts that reading is 27.7 times stricter on Via1 to
 Via4 (0.19 um square), 5.67 times on TopVia1 (0.42 um) and 1.23 times on
 TopVia2 (0.9 um), and the last column gives the shares under it. Read that
 way, the Via1 to Via4 stacks under the follow-pins miss the limit by up to
-4.5 times, and the TopVia1 arrays on the macro straps reach 75%. Confirm with
+3.9 times, the Via4 arrays on the macro pins reach 100% and the TopVia1
+arrays on the macro straps 79%. Confirm with
 the kit's documentation which reading applies before you rely on these vias.
 
 The via figures are estimates. The solver merges nearby nodes, and the check
@@ -719,7 +721,7 @@ SRAM output drives, beside each clock trunk buffer's input and beside every
 load of a pad input net of up to eight loads. The SRAM abstract carries no
 antenna values, so the router cannot see the charge on these nets. After
 detailed routing, ``repair_antennas`` adds diodes on the nets that still break
-a rule, in two rounds in the route stage and one in the ECO stage. The counts
+a rule, in two rounds in the route stage and in four in the ECO stage. The counts
 below come from ``make antennas`` on the final database.
 
 .. list-table::
@@ -732,45 +734,47 @@ below come from ``make antennas`` on the final database.
      - Added by repair
      - To the nearest gate, median and worst (um)
    * - ``core_clk``, pad to the tap of the tree
-     - 9
-     - 8
-     - 9
+     - 7
+     - 6
+     - 7
      - 0
-     - 4.5, 15.0
+     - 4.1, 5.5
    * - ``rx_clk`` and ``ring_clk``, pad to the first branch
      - 3
      - 3
      - 3
      - 0
-     - 3.3 to 7.3
+     - 3.9 to 14.0
    * - Pad-to-core nets
-     - 29
-     - 21
-     - 29
-     - 0
-     - 4.2, 15.2
-   * - SRAM pins
-     - 3,281
-     - 2,779
-     - 3,281
-     - 0
-     - 17.0, 42.4
-   * - Other clock nets (link clock trunk and branches)
-     - 9
-     - 9
-     - 8
-     - 1
-     - 4.5, 16.3
-   * - Other nets
-     - 389
-     - 179
      - 31
-     - 358
-     - 8.0, 91.7
+     - 21
+     - 31
+     - 0
+     - 4.5, 13.2
+   * - SRAM pins
+     - 3,287
+     - 2,782
+     - 3,287
+     - 0
+     - 17.3, 42.5
+   * - Other clock nets (link clock trunk and branches)
+     - 10
+     - 10
+     - 10
+     - 0
+     - 4.5, 11.6
+   * - Other nets
+     - 375
+     - 149
+     - 25
+     - 350
+     - 15.2, 1,153.9
 
-In all the chip holds 3,720 diodes. No net carries a jumper. The repair
-reported diodes only (336, then 8, in the route stage and 15 in the ECO stage),
-and no net of the final database has the router's jumper flag. The sign-off
+In all the chip holds 3,713 diodes. No net carries a jumper. The repair
+reported diodes only (293, then 11, in the route stage, and 12, 20, 9 and 5
+in the ECO stage), and no net of the final database has the router's jumper
+flag. Of the other nets' diodes, 25 stand on nets that no longer reach a gate
+(Known weaknesses). The sign-off
 antenna check found no net over the rule. It cannot check the inputs of
 ``sg13g2_IOPadOut16mA`` and of the bond pad, whose LEF gives no gate area, and
 it sees the SRAMs only through their abstract.
@@ -828,8 +832,8 @@ forwarded clock on the model's pin, as the views check does:
 The models include the board driver (``sg13g2_buf_4``) on every input, so set
 no driving cell. The output delays are tables over a load of 1 to 15 pF. The
 models hold no on-chip variation. Against sign-off's 5% OCV figures they read
-every port slack 0.27 to 0.51 ns higher at the slow corner and 0.11 to
-0.21 ns higher at the fast corner, so give them a derate of your own or keep
+every port slack 0.25 to 0.54 ns higher at the slow corner and 0.10 to
+0.23 ns higher at the fast corner, so give them a derate of your own or keep
 that margin. They also hold only the latest delay of each output, so take the
 output hold of the link from Port timing, not from the models.
 
@@ -845,7 +849,7 @@ SDC left out), and each fails as it must.
 
    * - Comparison
      - Tolerance
-     - Result on the third routed build
+     - Result on the build of record
    * - LEF outline against the GDS top cell
      - 0.005 um
      - equal, 2547.36 by 2360 um
@@ -869,10 +873,10 @@ SDC left out), and each fails as it must.
    * - Liberty model against the netlist without derates, setup, and hold of
        the inputs
      - 10 ps
-     - 4.0 ps at most
+     - 3.9 ps at most
    * - Liberty model against the netlist without derates, output hold
      - 100 ps
-     - 91 ps at most, the model's latest-delay optimism
+     - 97 ps at most, the model's latest-delay optimism
 
 What was not run
 ----------------
@@ -890,7 +894,6 @@ What was not run
 - Liberty models of the test modes, and timing of the mode SDC views other
   than ``func`` in the views check, which only reads them. Sign-off times all
   four modes on the database.
-- A build of a commit after 57bde90 beyond the power grid stage.
 
 Known weaknesses
 ----------------
@@ -900,31 +903,17 @@ Known weaknesses
 
    * - Item
      - Figure
-   * - Setup, ``func`` and ``mbist``, slow corner
-     - -0.009 ns on one leaf-to-bank request path
-   * - Hold, ``shift``, fast corner
-     - -0.017 ns on one bank flop's scan input
-   * - Slew and capacitance
-     - 23 slew and 17 capacitance misses at the slow corner, on the MBIST
-       compare flops of banks 4 and 6, SRAM capture flops whose outputs cross
-       the bank column, and a few gates on long nets
-   * - DRC
-     - One TM1.b marker between a VSS pad strap and a VDD core strap. The
-       strap search of the flow was widened after this build, and no build
-       since has reached DRC.
-   * - Flops off the scan chains
-     - 4, the two reset synchronizers above
    * - Surviving mutants
-     - 4 of 30: a stuck-at-0 on bit 2 of the output FIFO's port A mismatch
-       flop, ``delimiter_written`` stuck at 1 in the ``MERGE_CYCLES``
-       update, ``datapath_rst_n`` stuck at 0 into MBIST's datapath-in-reset
-       wait, and a first synchronizer stage of ``fifo_link_reset_sync`` never
-       reset
+     - 3 of 30, with 2 more proved equivalent: ``delimiter_written`` stuck
+       at 1 in the ``MERGE_CYCLES`` update, ``datapath_rst_n`` stuck at 0
+       into MBIST's datapath-in-reset wait, and a first synchronizer stage of
+       ``fifo_link_reset_sync`` never reset
    * - Orphaned cells
-     - Two fanout buffers drive only four SRAM diodes each, left over where
-       repair moved the SRAM pins to other nets
+     - Six buffers of the final netlist drive nothing but antenna diodes, 25
+       in all: five ``sg13g2_buf_1`` fanout buffers and one ``sg13g2_buf_8``.
+       ``make antennas`` counts these diodes as on nets without a gate
    * - Via current under the per-area reading of the LEF
-     - Up to 453% of the limit on Via1 (Power grid)
+     - Up to 390% of the limit on Via1 (Power grid)
 
-The first four items stand in ``signoff/pending`` with their figures. The
+None of these items is a sign-off miss, and ``signoff/pending`` is empty. The
 testbench and sign-off's gate-level runs pass on both netlists.
