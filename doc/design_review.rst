@@ -11,12 +11,14 @@ Interface, and Floorplan and power grid are written from the changed plan.
 
 A test is named by its ``+test`` name. Several tests share one bench run
 where the sign-off command's limit of twelve runs calls for it. Every covering
-run named below passes: the twelve bench runs with
-``signoff run signoff/lielupe_sbe.toml --only bench`` on the RTL and testbench
-of commit 57bde90 (run record "Third routed build"), and
-``scripts/check_floorplan`` in ``make ci`` from commit 1469512 on. The
-global route with no overflow is that of run record "Placement after the path
-and channel fixes", on commit 16ff896.
+run named below passes: the twelve bench runs in the sign-off run of the
+build of record (commit e6f91dd, run record "Build of record"), on the RTL
+and on both netlists, and ``scripts/check_floorplan`` in ``make ci`` from
+commit 1469512 on, which ``make check_floorplan_final`` repeats on the final
+database of the build of record. The global route of the first floorplan with
+no overflow is that of run record "Placement after the path and channel
+fixes", on commit 16ff896, and the route stage of the build of record also
+ends its global route with no overflow.
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +248,7 @@ confirmed in the RTL of commit 8f8ad39. A directed test was written for each
 case and run on the RTL as it stood (commit 90fd617, the same RTL) before any
 fix. The result on that RTL is given in each row, and every test passes on the
 RTL of the fix (commits 4721a5b to 815fcaa) with the testbench of commit
-84fc543.
+84fc543, and again in the sign-off run of the build of record.
 
 .. list-table::
    :header-rows: 1
