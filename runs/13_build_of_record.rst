@@ -72,6 +72,42 @@ buffers in ``shift`` and ``capture`` at the fast corner.
      - 0.956 mm2
 
 The own checks of ``scripts/signoff.sh`` ran on this build after the
-sign-off command, and their results are in the README. Not run on this build:
+sign-off command and all passed:
+
+.. code-block:: text
+
+   clock_tree: insertion pass, 3.322 ns against at most 3.5 ns
+   clock_tree: skew pass, 0.530 ns against at most 0.6 ns
+   grid_check: VDD  drop        1.05% of 1.2 V (limit 2%), 12.6 mV at FILLER_260_1162/VDD (913.4400, 1341.9000)  pass
+   grid_check: VSS  drop        1.07% of 1.2 V (limit 2%), 12.8 mV at FILLER_249_1145/VSS (905.0400, 1300.3200)  pass
+   check_floorplan: utilization pass (60.2%)
+   scan_shift: PASS
+   mbist_sim: PASS, 9 macros
+   antennas: 3713 diodes in all, 0 nets with jumpers
+   signoff.sh: 9 passed (command scan_shift mbist_netlist xcheck clock_tree ir_em floorplan views antennas), 0 failed (none)
+
+The scan shift and MBIST simulations run on the final netlist without delays
+(no SDF), and MBIST runs on the project's behavioural model of the SRAM macro,
+so they show the chains' and the controller's function and not
+their timing, which sign-off times in ``shift`` and ``mbist``. Not run on this build:
 the kit's extra DRC rules, which the sign-off command leaves out for a design
 of over 10,000 cells, and the stricter antenna deck of the sign-off notes.
+
+Release run
+-----------
+
+``signoff run signoff/lielupe_sbe.toml --release`` was then run from the
+repository at commit 53b1f7a on the files of this build, with an empty
+``signoff/pending``. It compared the locked limits and the figures recorded in
+``runs/signoff.csv`` as well.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        84 of 84 items passed, 202 s
+   PASS  clocks       26 of 26 items passed, 338 s
+   PASS  drc          3 of 3 items passed, 1014 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  lvs          24 of 24 items passed, 1329 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS lielupe_sbe: 30 passed; not applicable: frozen, rebuilt, levels, faults

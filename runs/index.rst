@@ -139,7 +139,7 @@ that gives the figure was not reached.
      - 0.957
    * - `Build of record <13_build_of_record.rst>`_
      - e6f91dd
-     - GDS, whole sign-off (SIGNOFF PASS), own checks
+     - GDS, whole sign-off and release run (SIGNOFF PASS), own checks
      - +0.127 (sign-off)
      - 0
      - +0.034 (sign-off)

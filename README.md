@@ -10,47 +10,45 @@ runs at 140 MHz, the links at 100 MHz and the register ring at 10 MHz. The
 chip has about 39,000 logic cells, nine 256x32 two-port SRAMs and a 64-pad
 ring on a 2.55 x 2.36 mm die.
 
-<img src="runs/pictures/08_routed.png" width="420" alt="Routed chip: pad ring, bank column of four SRAM pairs, output FIFO in the northeast corner, signal wiring">
+<img src="runs/pictures/13_build_of_record.png" width="420" alt="Routed chip: pad ring, bank column of four SRAM pairs, output FIFO in the northeast corner, signal wiring">
 
-**The chip is not signed off.** The committed flow builds it from the RTL to a
-filled and sealed GDS in one `make signoff`. The last whole sign-off run on a
-layout of the current RTL gave SIGNOFF FAIL (run record "Build of the
-reset-change RTL with the previous flow", commit 43ac784): its failures in
-the bench and the checks that run the bench came from a testbench that did not
-yet expect the new reset rules, and setup, capture hold, electrical and one
-clock slew are open. The closure build of the current flow was stopped in its
-ECO stage at the end of the working session (see Status).
+**The chip is signed off.** `make signoff` of commit e6f91dd, from the
+synthesized netlist to a filled and sealed GDS, gave SIGNOFF PASS with nothing
+pending, and every own check of `scripts/signoff.sh` passed on the same build
+(run record "Build of record"). The release run of the sign-off command on that build also
+gave SIGNOFF PASS, with the lock and the recorded figures compared (see
+Release 1.0).
 
 ## Targets and results
 
-Figures come from the build of commit 57bde90 (run record "Third routed
-build"), the last whole sign-off run on a coherent commit, unless a row names
-another run. Slack is at the slow corner (1.08 V, 125 C) with 5% OCV and
-extracted parasitics, hold also at the fast corner. The RTL has changed since
-(review of the reset change); its builds are in run records "Build of the
-reset-change RTL with the previous flow" and "Closure build, stopped in the
-ECO stage".
+Every figure below comes from the build of commit e6f91dd (run record "Build
+of record"), its sign-off run and the own checks on its final database.
+Slack is at the slow corner (1.08 V, 125 C) with 5% OCV and extracted
+parasitics, hold at every corner.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock setup, func and mbist | slack not negative | -0.009 ns (1 endpoint, a leaf-to-bank request path) | sign-off `slack` |
-| Hold, func and mbist | not negative | +0.085 ns (fast corner) | sign-off `slack` |
-| Hold, shift and capture | not negative | shift -0.017 ns (1 endpoint, fast corner); capture met | sign-off `slack` |
+| Core clock setup, func and mbist | slack not negative | +0.127 ns | sign-off `slack` |
+| Hold, every mode and corner | not negative | +0.034 ns | sign-off `slack` |
 | Input link, output link, ring | budgets of the specification | met in func and mbist | sign-off `slack` |
-| Clock port skew and slew | link 0.5 ns, scan 1.5 ns, slew 150 ps | 0.385 ns, 1.365 ns, 99 ps | sign-off `clocks` |
-| Core clock insertion from the pad | at most 3.5 ns | 3.260 ns | `make clock_tree` |
-| Core clock skew | at most 0.6 ns | 0.517 ns | `make clock_tree` |
-| Static IR drop at 1.25 x peak power | at most 2% per rail | VDD 0.85%, VSS 0.93% at 1.25 x the fast corner's power (the highest) | `make grid_check` on the sign-off run's files of 57bde90 |
-| Current density at 1.25 x peak power | at most 70% of the LEF DC limit | 39.7% at worst (a VSS Metal1 follow-pin), same basis | `make grid_check` |
-| Workload power | | 87.2 mW at the typical corner | sign-off `power` |
-| Scan chains | 8, balanced within 10% | 8 chains of 915 to 916 flops, 12 lockup latches; shift passes on the final netlist | `make check_floorplan_final`, `make scan_shift_test` |
+| Link clock port skew | 0.5 ns | 0.348 ns | sign-off `clocks` |
+| Scan clock port skew | 1.5 ns | 0.738 ns | sign-off `clocks` |
+| Clock slew | 150 ps | 94.8 ps (typical corner) | sign-off `clocks` |
+| Core clock insertion from the pad | at most 3.5 ns | 3.322 ns | `make clock_tree` |
+| Core clock skew | at most 0.6 ns | 0.530 ns | `make clock_tree` |
+| Static IR drop at 1.25 x peak power | at most 2% per rail | VDD 1.05%, VSS 1.07% at 1.25 x the fast corner's power (the highest) | `make grid_check` |
+| Static IR drop at the workload, typical corner | 1.6% per rail | VDD 0.68%, VSS 0.69% | sign-off `ir` |
+| Current density at 1.25 x peak power | at most 70% of the LEF DC limit | 50.4% at worst (a VSS Metal1 follow-pin) | `make grid_check` |
+| Workload power | | 90.1 mW at the typical corner | sign-off `power` |
+| Slew, capacitance, fanout | Liberty limits | no miss | sign-off `electrical` |
+| Scan chains | 8, balanced within 10% | 8 chains of 920 to 921 flops, 13 lockup latches; shift passes on the final netlist | `make check_floorplan_final`, `make scan_shift_test` |
 | MBIST on the final netlist | every macro | 9 of 9 pass; injected faults reported where put | `make mbist_sim_test` |
 | Input link stalls, sustained workload | 0 | 0 | bench, `+test=workload` |
 | Merge cycles per line | at most 8D + 24 = 280 | 269 | bench, `+test=workload` |
-| DRC, LVS | no marker | LVS clean; DRC 1 marker (TM1.b, fixed in the flow after this build) | sign-off `drc`, `lvs` |
+| DRC, LVS | no marker | 0, clean | sign-off `drc`, `lvs` |
 | Routing, antennas | no marker | 0 router markers, 0 antenna violations | sign-off `routing`, `antenna` |
-| Core utilization | 53% at RTL freeze | 53.5% at floorplan, 59.8% routed | floorplan log, `make check_floorplan_final` |
-| Mutants caught | 85% of 30, 70% of 20 | 86.7%, 100% | sign-off `mutants` |
+| Core utilization | 53% at RTL freeze | 53.6% at floorplan, 60.2% routed | floorplan log, `make check_floorplan_final` |
+| Mutants caught | 85% of 30, 70% of 20 | 90% (27 of 30 caught, 2 equivalent), 100% (20 of 20) | sign-off `mutants` |
 | Coverage | 90% of lines and branches | pass | sign-off `coverage` |
 
 ## RTL freeze
@@ -67,35 +65,44 @@ in order. The die outline is frozen at 2547.36 x 2360.00 um (core
 
 ## Status
 
-Closed: the specification and interface with the reset rules of the second
-and third reviews, the review table, the RTL and its freeze, the testbench
-with twelve runs against the reference model (every review case included;
-bench, coverage and mutants pass in CI, mutants 27 of 30 and 20 of 20 on
-commit 84fc543), constraints for the four modes with their crossings listed,
-every flop on the scan chains, the frozen outline, the floorplan check's trace
-of the signal layers, the hand-off views with their read-back check, and the
-grid figures at 1.25 times the fast corner's workload power. In the build of
-commit 43ac784 the sign-off checks design, size, structure, antenna, equiv,
-crossings, placement, macros, routing, grid, rtl, parasitics, corners,
-exceptions, sdc and constrained pass, DRC has no marker, and the own scan
-shift, MBIST, four-state and clock tree checks pass on its final netlist.
+Closed: every target of the specification, at SIGNOFF PASS of commit e6f91dd
+with an empty `signoff/pending`, and the own checks on the same build (scan
+shift through all eight chains, MBIST on all nine macros with injected faults,
+the four-state check, core clock insertion and skew, IR drop and current
+density at 1.25 times the fast corner's workload power, the floorplan and scan
+targets, the hand-off views' read-back, and the antenna and pad lists).
 
-Open, each in `signoff/pending` with its figure:
+Open, or not run:
 
-- `slack`: setup -0.033 ns on 5 ring-register endpoints, and capture hold
-  -0.695 ns from a tree-stage repair that rebuffered the clock trunk (now held
-  out of repair by the flow), in the build of 43ac784.
-- `electrical`: 24 slew and 17 capacitance misses at the slow corner on the
-  MBIST compare flops and the SRAM capture outputs, in that build.
-- `clocks`: one clock pin at 152 ps of slew at the typical corner, in that
-  build.
-- The closure build of the current flow (commit da8c570) reached detailed
-  routing with -0.094 ns of setup before its ECO, against -1.457 ns with the
-  previous flow on the same RTL, and was stopped in the ECO stage. No GDS,
-  sign-off run or release of the current flow exists yet. Release 1.0 has not
-  been made.
+- The kit's extra DRC rules. The sign-off command leaves them out for a
+  design of over 10,000 cells.
+- The stricter antenna deck of the sign-off notes, for nets that cross a
+  macro edge. Each SRAM input has a diode instead (3,287 diodes on 2,782 nets).
 - Three mutant survivors change nothing at any port or register; the
   reasoning is in the specification's section on them.
+- IR drop is static only; no dynamic drop, AC or signal electromigration
+  analysis was run. ATPG and a capture-mode simulation were not run.
+
+## Release 1.0
+
+Release 1.0 is the chip as `make signoff` builds it from commit e6f91dd: the
+GDS with seal ring and fill, and the hand-off views of `make views` (LEF
+abstract, final netlist, SPEF and Liberty at each corner, SDC of each mode).
+No view is committed. The integration notes describe each view and how it was
+read back. `signoff run signoff/lielupe_sbe.toml --release` was run on the
+build of record from the repository at commit 53b1f7a, whose flow inputs are those of e6f91dd, where
+`signoff/pending` is empty, and its last line was `SIGNOFF PASS lielupe_sbe: 30 passed; not applicable:
+frozen, rebuilt, levels, faults`.
+
+The build of record took its synthesis, floorplan, grid, placement and scan
+checkpoints from the empty-folder build of commit 113e1cb (run record "Closure
+build through sign-off"), since their inputs have the same content, and built
+every stage from the clock trees on.
+One `make signoff` of this flow from an empty folder in a single command was
+not completed in the working session. The last such run is that of commit
+113e1cb, which differs only in where the link clock mux takes its scan clock.
+
+What is closed and what is open is listed under Status.
 
 ## Using the repository
 
@@ -103,13 +110,15 @@ Test command: `make ci`
 
 `make ci` runs the function checks of the sign-off command (lock, design,
 bench, coverage, mutants), the flow through placement with the scan chains,
-the early sign-off of the placed database and the floorplan check with its bad-input
-cases. It took about 12 minutes on a clean clone of commit 80cd460 (5 passed, 0 failed). `make signoff` rebuilds every stage from a
-clean checkout to the GDS and the hand-off views, then runs the sign-off
-command and the project's own checks (`scripts/signoff.sh`). On commit
-57bde90 it ran from an empty build folder to the GDS and views in about 70
-minutes, and the sign-off command took another 29; the own checks were then
-run on the same files by hand (run record "Third routed build" says why). Every stage is rebuilt when the content of its inputs changes;
+the early sign-off of the placed database and the floorplan check with its
+bad-input cases. It took about 13 minutes on a clean clone of commit 113e1cb
+(5 passed, 0 failed). `make signoff` rebuilds every stage from a clean
+checkout to the GDS and the hand-off views, then runs the sign-off command and
+the project's own checks (`scripts/signoff.sh`). On commit 113e1cb, with
+`THREADS=4` and `SIGNOFF_JOBS=12` on 15 cores, it took about 100 minutes from
+an empty build folder to the GDS and views, 17 minutes for the sign-off
+command and 10 for the own checks (run record "Closure build through
+sign-off"). Every stage is rebuilt when the content of its inputs changes;
 `build` may be a link to a folder outside the checkout.
 
 | Target | Result in `build/lielupe_sbe/` |
