@@ -12,12 +12,12 @@ ring on a 2.55 x 2.36 mm die.
 
 <img src="runs/pictures/13_build_of_record.png" width="420" alt="Routed chip: pad ring, bank column of four SRAM pairs, output FIFO in the northeast corner, signal wiring">
 
-**The chip is signed off.** `make signoff` of commit e6f91dd, from the
-synthesized netlist to a filled and sealed GDS, gave SIGNOFF PASS with nothing
-pending, and every own check of `scripts/signoff.sh` passed on the same build
-(run record "Build of record"). The release run of the sign-off command on that build also
-gave SIGNOFF PASS, with the lock and the recorded figures compared (see
-Release 1.0).
+**The chip is signed off.** `make signoff` of commit e6f91dd, from the RTL to
+a filled and sealed GDS, gave SIGNOFF PASS with nothing pending, and every own
+check of `scripts/signoff.sh` passed on the same build (run record "Build of
+record"). The release run of the sign-off command on that build also gave
+SIGNOFF PASS, with the lock and the recorded figures compared (see Release
+1.0).
 
 ## Targets and results
 
@@ -80,6 +80,8 @@ Open, or not run:
   macro edge. Each SRAM input has a diode instead (3,287 diodes on 2,782 nets).
 - Three mutant survivors change nothing at any port or register; the
   reasoning is in the specification's section on them.
+- One `make signoff` of commit e6f91dd or later from an empty build folder in
+  a single command (see Release 1.0).
 - IR drop is static only; no dynamic drop, AC or signal electromigration
   analysis was run. ATPG and a capture-mode simulation were not run.
 
@@ -90,15 +92,15 @@ GDS with seal ring and fill, and the hand-off views of `make views` (LEF
 abstract, final netlist, SPEF and Liberty at each corner, SDC of each mode).
 No view is committed. The integration notes describe each view and how it was
 read back. `signoff run signoff/lielupe_sbe.toml --release` was run on the
-build of record from the repository at commit 53b1f7a, whose flow inputs are those of e6f91dd, where
-`signoff/pending` is empty, and its last line was `SIGNOFF PASS lielupe_sbe: 30 passed; not applicable:
-frozen, rebuilt, levels, faults`.
+build of record from the repository at commit 53b1f7a, whose flow inputs are
+those of e6f91dd and whose `signoff/pending` is empty. Its last line was
+`SIGNOFF PASS lielupe_sbe: 30 passed; not applicable: frozen, rebuilt,
+levels, faults`.
 
 The build of record took its synthesis, floorplan, grid, placement and scan
 checkpoints from the empty-folder build of commit 113e1cb (run record "Closure
 build through sign-off"), since their inputs have the same content, and built
-every stage from the clock trees on.
-One `make signoff` of this flow from an empty folder in a single command was
+every stage from the clock trees on. One `make signoff` of this flow from an empty folder in a single command was
 not completed in the working session. The last such run is that of commit
 113e1cb, which differs only in where the link clock mux takes its scan clock.
 
