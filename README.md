@@ -113,8 +113,8 @@ Test command: `make ci`
 `make ci` runs the function checks of the sign-off command (lock, design,
 bench, coverage, mutants), the flow through placement with the scan chains,
 the early sign-off of the placed database and the floorplan check with its
-bad-input cases. It took about 13 minutes on a clean clone of commit 113e1cb
-(5 passed, 0 failed). `make signoff` rebuilds every stage from a clean
+bad-input cases. On a clean clone of commit 590c5bb it took about 18 minutes
+(5 passed, 0 failed), with a layout build running beside it. `make signoff` rebuilds every stage from a clean
 checkout to the GDS and the hand-off views, then runs the sign-off command and
 the project's own checks (`scripts/signoff.sh`). On commit 113e1cb, with
 `THREADS=4` and `SIGNOFF_JOBS=12` on 15 cores, it took about 100 minutes from
