@@ -111,3 +111,22 @@ repository at commit 53b1f7a on the files of this build, with an empty
    PASS  lvs          24 of 24 items passed, 1329 s
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS lielupe_sbe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Empty-folder rebuild
+--------------------
+
+To show that the carried checkpoints change nothing, ``make signoff`` of
+commit 53b1f7a, whose flow inputs are those of e6f91dd, was then started in
+an empty folder of a clean clone, in one command. It was stopped by the end
+of the working session in the ECO stage. Up to there it wrote the same files
+byte for byte:
+
+.. code-block:: text
+
+   8599290ef3110545eaa754b8bfb1bff7  1_synth.v     (both builds)
+   d12f35ee45f1966cd24bc2705461a6f0  4_place.odb   (both builds)
+   7dedc60b90289da43665e4fa210e0d16  5_cts.odb     (both builds)
+   21668db277f9523493de291e251b1a63  6_route.odb   (both builds)
+   timing: 6_route func slow WNS 0.055 ns, TNS 0.000 ns, hold WNS 0.368 ns
+
+Its ECO, GDS, sign-off run and own checks were not reached.

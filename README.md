@@ -81,7 +81,7 @@ Open, or not run:
 - Three mutant survivors change nothing at any port or register; the
   reasoning is in the specification's section on them.
 - One `make signoff` of commit e6f91dd or later from an empty build folder in
-  a single command (see Release 1.0).
+  a single command, to the end (see Release 1.0).
 - IR drop is static only; no dynamic drop, AC or signal electromigration
   analysis was run. ATPG and a capture-mode simulation were not run.
 
@@ -101,8 +101,11 @@ The build of record took its synthesis, floorplan, grid, placement and scan
 checkpoints from the empty-folder build of commit 113e1cb (run record "Closure
 build through sign-off"), since their inputs have the same content, and built
 every stage from the clock trees on. One `make signoff` of this flow from an empty folder in a single command was
-not completed in the working session. The last such run is that of commit
-113e1cb, which differs only in where the link clock mux takes its scan clock.
+started on commit 53b1f7a and stopped in its ECO stage by the end of the
+working session. Up to the routed database it wrote the same files byte for
+byte as the build of record (run record "Build of record"). The last such run
+that went to the end is that of commit 113e1cb, which differs only in where
+the link clock mux takes its scan clock.
 
 What is closed and what is open is listed under Status.
 
