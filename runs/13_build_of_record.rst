@@ -118,7 +118,7 @@ Empty-folder rebuild
 To show that the carried checkpoints change nothing, ``make signoff`` of
 commit 53b1f7a, whose flow inputs are those of e6f91dd, was then started in
 an empty folder of a clean clone, in one command. It was stopped by the end
-of the working session in the ECO stage. Up to there it wrote the same files
+of the working session in the ECO stage's second round. Up to there it wrote the same files
 byte for byte:
 
 .. code-block:: text
@@ -127,6 +127,7 @@ byte for byte:
    d12f35ee45f1966cd24bc2705461a6f0  4_place.odb   (both builds)
    7dedc60b90289da43665e4fa210e0d16  5_cts.odb     (both builds)
    21668db277f9523493de291e251b1a63  6_route.odb   (both builds)
+   743e5476dd34856e1487c4e345328027  6_eco_round0.odb (both builds)
    timing: 6_route func slow WNS 0.055 ns, TNS 0.000 ns, hold WNS 0.368 ns
 
-Its ECO, GDS, sign-off run and own checks were not reached.
+Its last ECO round, GDS, sign-off run and own checks were not reached.
