@@ -100,8 +100,8 @@ levels, faults`.
 The build of record took its synthesis, floorplan, grid, placement and scan
 checkpoints from the empty-folder build of commit 113e1cb (run record "Closure
 build through sign-off"), since their inputs have the same content, and built
-every stage from the clock trees on. One `make signoff` of this flow from an empty folder in a single command was
-started on commit 53b1f7a and stopped in its ECO stage by the end of the
+every stage from the clock trees on. One `make signoff` of this flow from an
+empty folder in a single command was started on commit 53b1f7a and stopped in its ECO stage by the end of the
 working session. Up to the first ECO round it wrote the same files byte for
 byte as the build of record (run record "Build of record"). The last such run
 that went to the end is that of commit 113e1cb, which differs only in where
