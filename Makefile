@@ -467,6 +467,19 @@ pad_list: $(BUILD)/6_final.odb
 	DATABASE=$< $(OPENROAD) -log $(LOGS)/pad_list.log scripts/pad_list.tcl
 	@grep "^pad_list:" $(LOGS)/pad_list.log > $(REPORTS)/pad_list.rpt
 
+# The stricter copy of the kit's antenna deck that the sign-off notes give for
+# nets across a macro's edge, on the final GDS. It takes about half an hour
+# or more, so it is not part of signoff; its markers are listed by rule.
+.PHONY: strict_antenna strict_antenna_test
+strict_antenna: $(BUILD)/6_final.gds
+	PYTHON_EXE=$(PYTHON_EXE) scripts/strict_antenna/run.sh $< $(TOP) $(BUILD)/strict_antenna \
+		| tee $(REPORTS)/strict_antenna.rpt
+
+# The run must count markers on an inverter with a long input wire, find none
+# on the bare inverter, and stop on a missing GDS
+strict_antenna_test:
+	PYTHON_EXE=$(PYTHON_EXE) scripts/strict_antenna/test.sh $(BUILD)/strict_antenna_test
+
 # Build to the layout and run the whole sign-off. It takes hours.
 signoff: $(BUILD)/6_final.gds eco views
 	BUILD=$(BUILD) THREADS=$(THREADS) scripts/signoff.sh
