@@ -11,8 +11,12 @@ Unless a section names another source, the figures in these notes come from
 the build of record, the build of commit e6f91dd (run record "Build of
 record"), from its sign-off run and from the project's own checks on the same
 final database. That sign-off run gives SIGNOFF PASS, and every own check of
-``scripts/signoff.sh`` passes on the same database. What remains is listed
-under Known weaknesses.
+``scripts/signoff.sh`` passes on the same database. One ``make signoff`` of
+commit 95d5395, whose flow inputs are those of e6f91dd, from an empty build
+folder in a single command wrote the same netlist, placed, tree and routed
+databases byte for byte and gave the same sign-off figures (run record
+"Single-command build from an empty folder"). What remains is listed under
+Known weaknesses.
 
 Pad ring and supplies
 ---------------------
@@ -779,6 +783,16 @@ antenna check found no net over the rule. It cannot check the inputs of
 ``sg13g2_IOPadOut16mA`` and of the bond pad, whose LEF gives no gate area, and
 it sees the SRAMs only through their abstract.
 
+The stricter copy of the kit's antenna deck that the sign-off notes give
+(``make strict_antenna``) judges every net by the limit without a diode and
+drops a layer's ratio only once a diffusion has joined the net at that layer
+or below. Run on the final GDS of the single-command build of 95d5395 (run
+record "Single-command build from an empty folder"), it marked one gate:
+input A of the hold buffer ``hold10717`` on the net
+``core.bank[0].layer_bank.bist_a_wen``, with a cumulative Metal1 to Metal3
+ratio of 202.6 against 200. The notes let a ratio of up to 220 stand under
+this deck, and it was not repaired (Known weaknesses).
+
 Hand-off views
 --------------
 
@@ -878,14 +892,21 @@ SDC left out), and each fails as it must.
      - 100 ps
      - 97 ps at most, the model's latest-delay optimism
 
+Design rules beyond the sign-off run
+------------------------------------
+
+The sign-off run checks the kit's main DRC deck and leaves out its extra
+rules, as it does for any design of over 10,000 cells. On the final GDS of the
+single-command build of 95d5395, ``signoff run
+signoff/lielupe_sbe_extra_rules.toml --only drc`` ran the same deck with the
+extra rules and passed, with no marker counted. It noted 822 markers where the
+kit's bond pad meets its own I/O cell (Pad.fR on Metal2 to TopMetal2), which
+the sign-off command does not count on any run, and it does not look inside
+the kit's pad cells, bond pads and SRAM.
+
 What was not run
 ----------------
 
-- The kit's extra DRC rules. Sign-off leaves them out for a design of over
-  10,000 cells, and they run for over an hour on this die.
-- The stricter copy of the kit's antenna deck that sign-off's notes give for
-  nets that cross a macro edge. The SRAM pins are protected by a diode each
-  instead.
 - Static IR drop at the fast corner itself. Its figures are the typical run's,
   scaled. No dynamic drop, AC or RMS current, or signal electromigration
   analysis was run.
@@ -912,6 +933,11 @@ Known weaknesses
      - Six buffers of the final netlist drive nothing but antenna diodes, 25
        in all: five ``sg13g2_buf_1`` fanout buffers and one ``sg13g2_buf_8``.
        ``make antennas`` counts these diodes as on nets without a gate
+   * - Stricter antenna deck
+     - One gate over the limit without a diode: input A of ``hold10717`` on
+       ``core.bank[0].layer_bank.bist_a_wen``, cumulative Metal1 to Metal3
+       ratio 202.6 against 200, within the 220 that the sign-off notes let
+       stand under that deck; not repaired
    * - Via current under the per-area reading of the LEF
      - Up to 390% of the limit on Via1 (Power grid)
 

@@ -146,3 +146,12 @@ that gives the figure was not reached.
      - 0
      - 0 router markers, 0 DRC markers
      - 0.956
+   * - `Single-command build from an empty folder <14_single_command_build.rst>`_
+     - 95d5395
+     - GDS, whole sign-off and release run (SIGNOFF PASS), own checks, in one command
+     - +0.127 (sign-off)
+     - 0
+     - +0.034 (sign-off)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 0.956

@@ -3,11 +3,12 @@
 #
 # The sign-off notes give this copy for nets that cross the edge of a macro
 # whose abstract has no antenna values. The kit's deck counts a gate as
-# protected when any diode joins its net at the top metal, so a diode that
-# only a higher metal reaches hides the charge collected below it. The copy
-# gives every net the ratio limit without a diode, and takes a net as
-# protected only where a diode of more than 0.16 um2 is on it. The copy is
-# made at run time in the work folder, from the installed kit.
+# protected when any contacted diffusion of over 0.16 um2 (a driver's too)
+# is on its finished net, so a driver that only a higher metal reaches hides
+# the charge collected below it. The copy gives every net the ratio limit
+# without a diode (Ant.b), and drops a layer's ratio only where such a
+# diffusion has joined the net at that layer or below. The copy is made at
+# run time in the work folder, from the installed kit.
 #
 # Usage: run.sh GDS TOP WORK
 # Writes WORK/strict_antenna.lyrdb and prints one line for each rule with
@@ -15,9 +16,10 @@
 # changed so that an edit does not apply, or if KLayout or the report fails.
 
 set -euo pipefail
-gds=$1
+# KLayout takes a relative report path from the input's folder
+gds=$(realpath -m "$1")
 top=$2
-work=$3
+work=$(realpath -m "$3")
 decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 deck=$work/strict_antenna.drc
 report=$work/strict_antenna.lyrdb

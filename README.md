@@ -12,18 +12,23 @@ ring on a 2.55 x 2.36 mm die.
 
 <img src="runs/pictures/13_build_of_record.png" width="420" alt="Routed chip: pad ring, bank column of four SRAM pairs, output FIFO in the northeast corner, signal wiring">
 
-**The chip is signed off.** `make signoff` of commit e6f91dd, from the RTL to
-a filled and sealed GDS, gave SIGNOFF PASS with nothing pending, and every own
-check of `scripts/signoff.sh` passed on the same build (run record "Build of
-record"). The release run of the sign-off command on that build also gave
-SIGNOFF PASS, with the lock and the recorded figures compared (see Release
-1.0).
+**The chip is signed off.** One `make signoff` of commit 95d5395, from an
+empty build folder in a single command, built the RTL to a filled and sealed
+GDS and the hand-off views, gave SIGNOFF PASS with nothing pending, and every
+own check of `scripts/signoff.sh` passed on the same build (run record
+"Single-command build from an empty folder"). Its netlist and its placed,
+tree, routed and first-ECO databases are byte for byte those of the earlier
+build of commit e6f91dd, which has the same flow inputs, and its sign-off
+figures are the same (run record "Build of record"). The release run of the sign-off command on
+that build also gave SIGNOFF PASS, with the lock and the recorded figures
+compared (see Release 1.0).
 
 ## Targets and results
 
-Every figure below comes from the build of commit e6f91dd (run record "Build
-of record"), its sign-off run and the own checks on its final database.
-Slack is at the slow corner (1.08 V, 125 C) with 5% OCV and extracted
+Every figure below comes from the single-command build of commit 95d5395
+(run record "Single-command build from an empty folder"), its sign-off run and
+the own checks on its final database; the build of e6f91dd gave each of them
+too. Slack is at the slow corner (1.08 V, 125 C) with 5% OCV and extracted
 parasitics, hold at every corner.
 
 | Target | Limit | Measured | Source |
@@ -65,47 +70,47 @@ in order. The die outline is frozen at 2547.36 x 2360.00 um (core
 
 ## Status
 
-Closed: every target of the specification, at SIGNOFF PASS of commit e6f91dd
-with an empty `signoff/pending`, and the own checks on the same build (scan
-shift through all eight chains, MBIST on all nine macros with injected faults,
-the four-state check, core clock insertion and skew, IR drop and current
-density at 1.25 times the fast corner's workload power, the floorplan and scan
-targets, the hand-off views' read-back, and the antenna and pad lists).
+Closed: every target of the specification, at SIGNOFF PASS of one
+`make signoff` of commit 95d5395 from an empty build folder with an empty
+`signoff/pending`, and the own checks on the same build (scan shift through
+all eight chains, MBIST on all nine macros with injected faults, the
+four-state check, core clock insertion and skew, IR drop and current density
+at 1.25 times the fast corner's workload power, the floorplan and scan
+targets, the hand-off views' read-back, and the antenna and pad lists). The
+kit's DRC deck with its extra rules, which the sign-off run leaves out for a
+design of over 10,000 cells, was run on the same GDS by
+`signoff/lielupe_sbe_extra_rules.toml` and passed (run record
+"Single-command build from an empty folder").
 
 Open, or not run:
 
-- The kit's extra DRC rules. The sign-off command leaves them out for a
-  design of over 10,000 cells.
-- The stricter antenna deck of the sign-off notes, for nets that cross a
-  macro edge. Each SRAM input has a diode instead (3,287 diodes on 2,782 nets).
+- The stricter antenna deck of the sign-off notes (`make strict_antenna`)
+  marks one gate: input A of the hold buffer `hold10717`, on the net
+  `core.bank[0].layer_bank.bist_a_wen`, at a cumulative Metal1 to Metal3
+  ratio of 202.6 against 200. The notes let up to 220 stand under that deck,
+  and the kit's own deck and sign-off's antenna check pass it; it was not
+  repaired.
 - Three mutant survivors change nothing at any port or register; the
   reasoning is in the specification's section on them.
-- One `make signoff` of commit e6f91dd or later from an empty build folder in
-  a single command, to the end (see Release 1.0).
 - IR drop is static only; no dynamic drop, AC or signal electromigration
   analysis was run. ATPG and a capture-mode simulation were not run.
 
 ## Release 1.0
 
-Release 1.0 is the chip as `make signoff` builds it from commit e6f91dd: the
-GDS with seal ring and fill, and the hand-off views of `make views` (LEF
-abstract, final netlist, SPEF and Liberty at each corner, SDC of each mode).
-No view is committed. The integration notes describe each view and how it was
-read back. `signoff run signoff/lielupe_sbe.toml --release` was run on the
-build of record from the repository at commit 53b1f7a, whose flow inputs are
-those of e6f91dd and whose `signoff/pending` is empty. Its last line was
-`SIGNOFF PASS lielupe_sbe: 30 passed; not applicable: frozen, rebuilt,
-levels, faults`.
+Release 1.0 is the chip as `make signoff` builds it from commit 95d5395 and
+later (the flow inputs are those of e6f91dd): the GDS with seal ring and
+fill, and the hand-off views of `make views` (LEF abstract, final netlist,
+SPEF and Liberty at each corner, SDC of each mode). No view is committed. The
+integration notes describe each view and how it was read back.
 
-The build of record took its synthesis, floorplan, grid, placement and scan
-checkpoints from the empty-folder build of commit 113e1cb (run record "Closure
-build through sign-off"), since their inputs have the same content, and built
-every stage from the clock trees on. One `make signoff` of this flow from an
-empty folder in a single command was started on commit 53b1f7a and stopped in its ECO stage by the end of the
-working session. Up to the first ECO round it wrote the same files byte for
-byte as the build of record (run record "Build of record"). The last such run
-that went to the end is that of commit 113e1cb, which differs only in where
-the link clock mux takes its scan clock.
+One `make signoff THREADS=4` of commit 95d5395, on a clean clone in an empty
+build folder, ran to the end in 2 h 13 min. It gave SIGNOFF PASS, and all 9
+steps of `scripts/signoff.sh` passed. `signoff run signoff/lielupe_sbe.toml
+--release` was then run on that build from the repository at commit 062e73a,
+whose flow inputs are the same and whose `signoff/pending` is empty. Its last
+line was `SIGNOFF PASS lielupe_sbe: 30 passed; not applicable: frozen,
+rebuilt, levels, faults` (run record "Single-command build from an empty
+folder").
 
 What is closed and what is open is listed under Status.
 
@@ -117,14 +122,20 @@ Test command: `make ci`
 bench, coverage, mutants), the flow through placement with the scan chains,
 the early sign-off of the placed database and the floorplan check with its
 bad-input cases. On a clean clone of commit 590c5bb it took about 18 minutes
-(5 passed, 0 failed), with a layout build running beside it. `make signoff` rebuilds every stage from a clean
-checkout to the GDS and the hand-off views, then runs the sign-off command and
-the project's own checks (`scripts/signoff.sh`). On commit 113e1cb, with
-`THREADS=4` and `SIGNOFF_JOBS=12` on 15 cores, it took about 100 minutes from
-an empty build folder to the GDS and views, 17 minutes for the sign-off
-command and 10 for the own checks (run record "Closure build through
-sign-off"). Every stage is rebuilt when the content of its inputs changes;
-`build` may be a link to a folder outside the checkout.
+(5 passed, 0 failed), with a layout build running beside it.
+
+`make signoff` rebuilds every stage from a clean checkout to the GDS and the
+hand-off views, then runs the sign-off command and the project's own checks
+(`scripts/signoff.sh`). On commit 95d5395, with `THREADS=4` and
+`SIGNOFF_JOBS=12` on 15 cores, it took 1 h 44 min from an empty build folder
+to the GDS and views, 19 minutes for the sign-off command and 10 for the own
+checks (run record "Single-command build from an empty folder"). Every stage
+is rebuilt when the content of its inputs changes; `build` may be a link to a
+folder outside the checkout. Two runs on the final GDS are kept out of
+`make signoff` for their time: the kit's extra DRC rules (`signoff run
+signoff/lielupe_sbe_extra_rules.toml --only drc --out
+build/signoff_extra_rules`, about 32 minutes on 8 cores) and
+`make strict_antenna` (about 20 minutes).
 
 | Target | Result in `build/lielupe_sbe/` |
 |---|---|
@@ -134,13 +145,14 @@ sign-off"). Every stage is rebuilt when the content of its inputs changes;
 | `finish` (`gds`) | `6_final.odb`, `.def`, `.v` and `6_final.gds` with seal ring and fill |
 | `views` | GDS, LEF, netlist, SDC, and Liberty and SPEF at each corner, in `views/` |
 | `signoff` | all of the above, the sign-off run and the own checks |
+| `strict_antenna` | the stricter antenna deck's markers on the final GDS, in `reports/strict_antenna.rpt` |
 
 The project needs these installed tools: `signoff` (the sign-off command;
 only its SIGNOFF PASS signs the design off), Yosys with read_slang, OpenROAD,
 Verilator, Icarus Verilog, KLayout, Python 3 and GNU make, and the ihp-sg13g2
 kit in `$PDK_ROOT` with OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
 The everyday sign-off run leaves out the kit's extra DRC rules, as a release
-of over 10,000 cells does.
+of over 10,000 cells does; `signoff/lielupe_sbe_extra_rules.toml` runs them.
 
 | Folder | Contents |
 |---|---|
@@ -168,4 +180,5 @@ has been seen to fail on a bad input.
 | `make xcheck_test` | A four-state Icarus simulation of the final netlist in which no control output is unknown after reset (`scripts/xcheck/xcheck.sh` alone runs it on the RTL) |
 | `make clock_tree_test` | Core clock insertion from the pad and skew over every register and SRAM clock pin of the routed tree, slow corner |
 | `make grid_check_test` | Static drop and current density of every strap and via at 1.25 times the workload's power, from the sign-off run's files |
+| `make strict_antenna_test` | The stricter antenna deck's run (`make strict_antenna`): markers counted on an inverter with a 400 um input strip, none on the bare inverter, a stop on a missing GDS |
 | `python3 model/test_sbe_model.py` | The reference model against hand-worked cases |
