@@ -121,8 +121,8 @@ Test command: `make ci`
 `make ci` runs the function checks of the sign-off command (lock, design,
 bench, coverage, mutants), the flow through placement with the scan chains,
 the early sign-off of the placed database and the floorplan check with its
-bad-input cases. On a clean clone of commit 590c5bb it took about 18 minutes
-(5 passed, 0 failed), with a layout build running beside it.
+bad-input cases. Run by `.ci/run` on a clean clone of commit 0cc74d2 with an
+empty HOME, it took about 15 minutes (5 passed, 0 failed).
 
 `make signoff` rebuilds every stage from a clean checkout to the GDS and the
 hand-off views, then runs the sign-off command and the project's own checks
