@@ -294,23 +294,44 @@ report_core_clock balanced
 # Make the hold changes of each mode and corner
 # A change whose loads now sit on different nets, because another mode's
 # change came first, gets one buffer for each net.
+# Each mode and corner repairs the same database in a session of its own, so
+# two sessions that are short on one path can both give it the same buffer
+# of the same cell on the same loads. The release 1.1 build put five such
+# copies in the path of rx_data[0]. Each session asked for one, so a buffer
+# that an earlier change file already made on those loads is made once: the
+# k-th copy within one file is made only if no earlier file made k copies.
+# Buffer names count from the same number in each session, so a change
+# file's own buffers are looked up under the file's name.
 set replayed [dict create]
+set made [dict create]
+set in_file [dict create]
 proc eco_buffer {name master x y loads} {
     set by_net [dict create]
+    set targets {}
     foreach load $loads {
         lassign $load kind target
         if {$kind eq "buffer"} {
-            if {![dict exists $::replayed $target]} {
+            if {![dict exists $::replayed [list $::change_file $target]]} {
                 error "eco: hold buffer $target was not made before $name"
             }
-            set pin [sta::find_pin [dict get $::replayed $target]]
-        } else {
-            set pin [sta::find_pin $target]
+            set target [dict get $::replayed [list $::change_file $target]]
         }
+        set pin [sta::find_pin $target]
         if {$pin eq "" || $pin eq "NULL"} {
             error "eco: no pin $target for hold buffer $name"
         }
+        lappend targets $target
         dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+
+    # Skip a copy of an earlier file's change
+    set key [list $master {*}[lsort $targets]]
+    dict incr ::in_file [list $::change_file $key]
+    set copy [dict get $::in_file [list $::change_file $key]]
+    if {[dict exists $::made $key] && $copy <= [llength [dict get $::made $key]]} {
+        dict set ::replayed [list $::change_file $name] [lindex [dict get $::made $key] [expr {$copy - 1}]]
+        incr ::hold_copies
+        return
     }
     dict for {net pins} $by_net {
         insert_buffer -buffer_cell $master -load_pins $pins -location [list $x $y] \
@@ -318,11 +339,13 @@ proc eco_buffer {name master x y loads} {
         set driver [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput]
         foreach iterm [[$driver getInst] getITerms] {
             if {[$iterm isInputSignal]} {
-                dict set ::replayed $name "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+                set input "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+                dict set ::replayed [list $::change_file $name] $input
             }
         }
         incr ::hold_buffers
     }
+    dict lappend ::made $key $input
 }
 proc eco_resize {name master} {
     set inst [[ord::get_db_block] findInst $name]
@@ -333,11 +356,13 @@ proc eco_resize {name master} {
     incr ::hold_resized
 }
 set hold_buffers 0
+set hold_copies 0
 set hold_resized 0
-foreach changes $::env(CHANGES) {
-    source $changes
+foreach change_file $::env(CHANGES) {
+    source $change_file
 }
-puts "eco: $hold_buffers hold buffers and $hold_resized resized cells from [llength $::env(CHANGES)] change files"
+puts "eco: $hold_buffers hold buffers and $hold_resized resized cells from [llength $::env(CHANGES)] change files,\
+    $hold_copies copies of an earlier file's buffer left out"
 
 # Let resized cells that the tree stage fixed in place move to a legal site
 # The tree stage fixes the SRAM capture flops and their tie cells beside the

@@ -157,8 +157,8 @@ puts "route: $diodes diodes at the SRAM pins"
 
 # Protect the clock trunks and the pad inputs
 # These nets run up to 300 um on one layer into one or a few gates. A pad
-# net with many loads (scan_en) spreads its charge over many gates and gets
-# no diodes here.
+# net with more than nine loads spreads its charge over many gates and gets
+# no diodes here. The scan_en pad drives one delay cell, so it gets one.
 set diodes 0
 foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -61,8 +61,12 @@ write_timing_model -library_name ${top}_$corner -cell_name $top $model
 
 # Drop the delay tables that no path fills
 # The model writer gives tx_clk a falling_edge arc and fills its rising
-# output, which no path from the falling edge has, with minus half a period.
-# A generated clock on the pin would then take that negative delay.
+# output, which no path from the falling edge has, with a value that no path
+# gives: minus half a period at the typical and fast corners of the release
+# 1.1 build, and about 2e26 ns at its slow corner. A generated clock on the
+# pin would then take that delay. A table is dropped when all of its values
+# are negative or above unfilled_ns, far beyond any path of the chip.
+set unfilled_ns 1e6
 set file [open $model]
 set lines [split [read $file] "\n"]
 close $file
@@ -74,7 +78,16 @@ for {set at 0} {$at < [llength $lines]} {incr at} {
         set end [lsearch -start $at -regexp $lines {^\s*\}\s*$}]
         set values [regexp -inline {values\("([^"]*)"\)} [join [lrange $lines $at $end]]]
         set numbers [split [string map {" " ""} [lindex $values 1]] ,]
-        if {[llength $numbers] && [llength [lsearch -all -inline -not -regexp $numbers {^-}]] == 0} {
+        set filled 0
+        foreach number $numbers {
+            if {![string is double -strict $number]} {
+                error "views: cannot read the delay $number in $model line [expr {$at + 1}]"
+            }
+            if {$number >= 0 && $number <= $unfilled_ns} {
+                incr filled
+            }
+        }
+        if {[llength $numbers] && $filled == 0} {
             set next [lsearch -start [expr {$end + 1}] -regexp $lines "^\\s*${edge}_transition\\("]
             set next_end [lsearch -start $next -regexp $lines {^\s*\}\s*$}]
             set lines [lreplace $lines $next $next_end]

@@ -9,7 +9,8 @@ proc is_diode {inst} {
 }
 
 # Follow each clock from its pad along single buffers to its first branch
-# For core_clk that branch is the tap of the tree at the end of the trunk.
+# For core_clk that branch is the split in the middle of the bank column,
+# where the trunk divides into the west and east branches to the two taps.
 set trunk {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isPad]} continue
