@@ -491,7 +491,8 @@ Each round runs these sessions, each with its log in ``logs/``:
      - ``flow/eco.tcl``
      - Loads those routes and the fresh extraction at the slow corner,
        touches up the core clock (first round only), makes the hold changes
-       of the round before, repairs slew, capacitance, fanout and setup with
+       of the round before (a buffer that several mode and corner sessions
+       ask for on the same loads is made once), repairs slew, capacitance, fanout and setup with
        buffers and sizing in two passes, legalizes, and routes the changed
        nets in detail. Writes ``6_eco_round<n>.odb``.
    * - Timing
@@ -574,7 +575,7 @@ window density (22.1% and 24.4% in run 06). It takes about two minutes.
 Results
 -------
 
-The figures below are from the release 1.1 build of record (commit 7ef26f4,
+The figures below are from the release 1.1 build of record (commit 100480c,
 run record "Release 1.1 build of record"), on the routed and extracted
 database at the slow corner unless stated otherwise. The sign-off run's own
 figures are in ``runs/signoff.csv``.
@@ -605,10 +606,10 @@ figures are in ``runs/signoff.csv``.
      - 0.404 ns
    * - Scan clock, port registers from their mean (sign-off)
      - 1.5 ns
-     - 0.738 ns
+     - 0.739 ns
    * - Clock pin slew, typical corner (sign-off)
      - 150 ps
-     - 69.5 ps
+     - 69.7 ps
    * - Clock network power, typical corner, workload (sign-off)
      - 28 mW (project)
      - 21.69 mW
@@ -639,4 +640,5 @@ routed tree's skew was 0.239 ns, below the ECO's window of 0.45 ns, so the
 ECO added no balance buffer and left the tree as routed. Its first round
 made the setup and slew repairs, and its second the hold changes that the
 link outputs and ``capture`` at the fast corner asked for (-0.135 ns and
--0.126 ns after the first round).
+-0.126 ns after the first round). Five sessions had asked for the same
+delay cell in the ``rx_data[0]`` path, and it was made once.

@@ -9,7 +9,7 @@ The floorplan is built by ``flow/floorplan.tcl`` from the synthesized netlist
 inside the die outline that was frozen at RTL freeze. It finds the pads and
 macros by name and master, so their places follow the netlist and the kit's
 views rather than fixed coordinates. Unless a figure names another run, it
-comes from the release 1.1 build of record (commit 7ef26f4, run record
+comes from the release 1.1 build of record (commit 100480c, run record
 "Release 1.1 build of record"). Its netlist, floorplan, placement and scan
 chains are those of release 1.0.
 

@@ -8,12 +8,10 @@ and a register ring master at 10 MHz. The ports and registers are specified in
 Interface, and the floorplan and the power grid in Floorplan and power grid.
 
 Unless a section names another source, the figures in these notes come from
-the release 1.1 build of record, the build of commit 7ef26f4 (run record
+the release 1.1 build of record, the build of commit 100480c (run record
 "Release 1.1 build of record"), from its sign-off run and from the project's
 own checks on the same final database. That sign-off run gives SIGNOFF PASS,
-and eight of the nine steps of ``scripts/signoff.sh`` pass on the same
-database. The views read-back fails on the slow corner's Liberty model of the
-output-link ports (Known weaknesses).
+and all nine steps of ``scripts/signoff.sh`` pass on the same database.
 Release 1.0 was the build of commit e6f91dd and its rebuild from an empty
 folder at commit 95d5395 (run records "Build of record" and "Single-command
 build from an empty folder"). What remains is listed under Known weaknesses.
@@ -191,8 +189,8 @@ Core clock insertion from the pin, latest    3.5 ns           2.614 ns
 Core clock skew over 6,799 clock pins        0.6 ns           0.240 ns
 Link clock port registers from their mean    0.5 ns           0.404 ns
 Ring clock port registers from their mean    3 ns             0.013 ns
-Scan clock port registers from their mean    1.5 ns           0.738 ns
-Clock pin slew, typical corner               150 ps           69.2 ps
+Scan clock port registers from their mean    1.5 ns           0.739 ns
+Clock pin slew, typical corner               150 ps           69.7 ps
 ===========================================  ===============  ==============
 
 At the typical and fast corners the link clock's port registers stand 0.252
@@ -240,8 +238,8 @@ views check read them back.
      - Hold slack, slow / typ / fast (ns)
    * - ``rx_data[15:0]``, ``rx_valid``
      - Valid from 4.0 ns after a rising ``rx_clk`` edge until the next edge
-     - 0.836 / 2.773 / 3.827
-     - 0.908 / 0.519 / 0.316
+     - 2.511 / 3.832 / 4.535
+     - 0.872 / 0.470 / 0.269
    * - ``tx_data[15:0]``, ``tx_valid``
      - Change between 0.3 and 5.0 ns after a rising ``tx_clk`` edge
      - 1.668 / 2.860 / 3.517
@@ -255,8 +253,9 @@ views check read them back.
      - 54.105 / 56.314 / 57.409
      - 4.686 / 2.670 / 1.734
 
-The worst input setup at the slow corner is ``rx_data[0]`` into its capture
-flop (``core.link_rx.capture_data[0]_reg``). The worst output setup at the
+The worst input setup at the slow corner is ``rx_valid`` into the flow
+control's flop (``core.link_rx.ready_sync.d_reg``), and the worst input hold
+is ``rx_data[0]`` at the fast corner. The worst output setup at the
 slow corner is ``tx_data[15]``, and the worst output hold at the fast corner
 is ``tx_data[0]``.
 
@@ -937,7 +936,10 @@ the session that read the view and in the session that read the mode file.
 ``make views_check_test`` runs it on four bad copies (a LEF pin moved by
 10 um, ``rx_data[5]`` removed from the slow Liberty, the capture SDC left
 out, and one scan-hop bound deleted from the func SDC), and each fails as it
-must.
+must. On the first build of release 1.1 (commit 7ef26f4) it failed on a real
+fault: the slow model kept a ``tx_clk`` delay table of about 2e26 ns, which
+no path fills. ``flow/views.tcl`` now drops such tables, and the build of
+record drops one at each corner.
 
 .. list-table::
    :header-rows: 1
@@ -982,13 +984,13 @@ Design rules beyond the sign-off run
 
 The sign-off run checks the kit's main DRC deck and leaves out its extra
 rules, as it does for any design of over 10,000 cells. On the final GDS of
-release 1.0, from the single-command build of 95d5395, ``signoff run
+the release 1.1 build of record, as on that of release 1.0 (the
+single-command build of 95d5395), ``signoff run
 signoff/lielupe_sbe_extra_rules.toml --only drc`` ran the same deck with the
 extra rules and passed, with no marker counted. It noted 822 markers where the
 kit's bond pad meets its own I/O cell (Pad.fR on Metal2 to TopMetal2), which
 the sign-off command does not count on any run, and it does not look inside
-the kit's pad cells, bond pads and SRAM. This run has not been repeated on the
-release 1.1 GDS.
+the kit's pad cells, bond pads and SRAM.
 
 What was not run
 ----------------
@@ -1005,14 +1007,6 @@ What was not run
 Known weaknesses
 ----------------
 
-- Read back at the slow corner, the Liberty model ``lielupe_sbe_slow.lib``
-  gives every ``tx_data`` and ``tx_valid`` port a hold slack of about
-  -2e26 ns, against 1.63 to 2.00 ns from the netlist with its SPEF, so
-  ``make views_check`` fails. The cause was not found. Time output hold at
-  the slow corner from the netlist and SPEF until it is.
-- Five hold sessions of the ECO put the same delay cell into the
-  ``rx_data[0]`` path, whose setup slack at the slow corner is +0.836 ns
-  (+2.391 ns in release 1.0). The budget is met.
 
 .. list-table::
    :header-rows: 1

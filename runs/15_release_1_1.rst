@@ -1,5 +1,11 @@
-Release 1.1 build of record
-===========================
+Release 1.1 first build
+=======================
+
+This was the first build of record of release 1.1. Its views read-back
+failed, and the run record "Release 1.1 build of record" replaces it with a
+build of commit 100480c, which fixes the timing model and the ECO's repeated
+hold changes and repeats this build's placed, tree and routed databases.
+The figures below are this build's.
 
 This build is one ``make signoff THREADS=4`` with ``SIGNOFF_JOBS=12`` on a
 clean clone of commit 7ef26f4, in an empty build folder. It carries the

@@ -155,9 +155,18 @@ that gives the figure was not reached.
      - 0
      - 0 router markers, 0 DRC markers
      - 0.956
-   * - `Release 1.1 build of record <15_release_1_1.rst>`_
+   * - `Release 1.1 first build <15_release_1_1.rst>`_
      - 7ef26f4
      - GDS, whole sign-off (SIGNOFF PASS), own checks (8 of 9 pass) in one command
+     - +0.131 (sign-off)
+     - 0
+     - +0.051 (sign-off)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 0.907
+   * - `Release 1.1 build of record <16_release_1_1_record.rst>`_
+     - 100480c
+     - GDS, whole sign-off and release run (SIGNOFF PASS), own checks (9 of 9 pass) in one command
      - +0.131 (sign-off)
      - 0
      - +0.051 (sign-off)

@@ -10,22 +10,20 @@ runs at 140 MHz, the links at 100 MHz and the register ring at 10 MHz. The
 chip has about 39,000 logic cells, nine 256x32 two-port SRAMs and a 64-pad
 ring on a 2.55 x 2.36 mm die.
 
-<img src="runs/pictures/15_release_1_1.png" width="420" alt="Routed chip: pad ring, bank column of four SRAM pairs, output FIFO in the northeast corner, signal wiring">
+<img src="runs/pictures/16_release_1_1_record.png" width="420" alt="Routed chip: pad ring, bank column of four SRAM pairs, output FIFO in the northeast corner, signal wiring">
 
-**The chip passes sign-off; one own check fails.** One `make signoff` of
-commit 7ef26f4, from an empty build folder in a single command, built the RTL
-to a filled and sealed GDS and the hand-off views and gave SIGNOFF PASS with
-nothing pending (run record "Release 1.1 build of record"). Eight of the
-nine steps of `scripts/signoff.sh` passed. The ninth, the views read-back,
-failed: the session that reads the slow corner's Liberty model back gives
-every output-link port a hold slack of about -2e26 ns, against 1.63 to
-2.00 ns from the netlist. The cause was not found; the fast and typical
-models and the release 1.0 build's models read back within their limits.
+**The chip passes sign-off, and every own check passes.** One `make signoff`
+of commit 100480c, from an empty build folder in a single command, built the
+RTL to a filled and sealed GDS and the hand-off views and gave SIGNOFF PASS
+with nothing pending, and all nine steps of `scripts/signoff.sh` passed (run
+record "Release 1.1 build of record"). `signoff run signoff/lielupe_sbe.toml
+--release` passed on the same build, and the stricter antenna deck marks
+nothing on its GDS.
 
 ## Targets and results
 
 Every figure below comes from the release 1.1 build of record, one
-`make signoff` of commit 7ef26f4 from an empty build folder (run record
+`make signoff` of commit 100480c from an empty build folder (run record
 "Release 1.1 build of record"), its sign-off run and the own checks on its
 final database. Slack is at the slow corner (1.08 V, 125 C) with 5% OCV and
 extracted parasitics, hold at every corner. Limits marked "project" are the
@@ -35,13 +33,13 @@ project's own, tighter than the specification.
 |---|---|---|---|
 | Core clock setup, func and mbist | slack not negative | +0.131 ns | sign-off `slack` |
 | Hold, every mode and corner | not negative | +0.051 ns | sign-off `slack` |
-| Input link, output link, ring | budgets of the specification | met in func and mbist | sign-off `slack` |
+| Input link, output link, ring | budgets of the specification | met in func and mbist; input link setup +2.511 ns at the slow corner | sign-off `slack` |
 | Output link hold at the pins, fast corner | 0.3 ns beyond the edge (project) | met, +0.051 ns against `set_output_delay -min -0.3` | sign-off `slack` |
 | Output link setup at the pins, slow corner | 1.0 ns of slack (project) | 1.668 ns | sign-off `slack` |
 | `scan_en` into every SCE pin and clock gate, capture | slack not negative | met, live input | sign-off `slack` |
 | Link clock port skew | 0.5 ns | 0.404 ns | sign-off `clocks` |
-| Scan clock port skew | 1.5 ns | 0.738 ns | sign-off `clocks` |
-| Clock slew | 150 ps | 69.5 ps (typical corner) | sign-off `clocks` |
+| Scan clock port skew | 1.5 ns | 0.739 ns | sign-off `clocks` |
+| Clock slew | 150 ps | 69.7 ps (typical corner) | sign-off `clocks` |
 | Core clock insertion from the pad | 3.5 ns; 3.30 ns (project) | 2.614 ns | `make clock_tree` |
 | Core clock skew | 0.6 ns; 0.50 ns (project) | 0.240 ns | `make clock_tree` |
 | Routed tree before the ECO | skew 0.55 ns, insertion 3.35 ns (project) | 0.239 ns, 2.613 ns | route stage timing report |
@@ -50,7 +48,7 @@ project's own, tighter than the specification.
 | Workload power, typical corner | at most 75 mW (project) | 66.5 mW | sign-off `power` (goal) |
 | Static IR drop at 1.25 x peak power | at most 2% per rail | VDD 0.62%, VSS 0.69% at 1.25 x the fast corner's power (the highest) | `make grid_check` |
 | Static IR drop at the workload, typical corner | 1.6% per rail | 0.45% at worst | sign-off `ir` |
-| Current density at 1.25 x peak power | at most 70% of the LEF DC limit | 49.2% at worst (a VSS Metal1 cell pin) | `make grid_check` |
+| Current density at 1.25 x peak power | at most 70% of the LEF DC limit | 49.1% at worst (a VSS Metal1 cell pin) | `make grid_check` |
 | Slew, capacitance, fanout | Liberty limits | no miss | sign-off `electrical` |
 | Scan chains | 8, balanced within 10% | 8 chains of 920 to 921 flops, 13 lockup latches; shift passes on the final netlist | `make check_floorplan_final`, `make scan_shift_test` |
 | MBIST on the final netlist | every macro | 9 of 9 pass; injected faults reported where put | `make mbist_sim_test` |
@@ -58,7 +56,7 @@ project's own, tighter than the specification.
 | Merge cycles per line | at most 8D + 24 = 280 | 269 | bench, `+test=workload` |
 | DRC, LVS | no marker | 0, clean | sign-off `drc`, `lvs` |
 | Routing, antennas | no marker | 0 router markers, 0 antenna violations | sign-off `routing`, `antenna` |
-| Diodes on nets without a gate | none | 0 of 3,724 | `make antennas` |
+| Diodes on nets without a gate | none | 0 of 3,728 | `make antennas` |
 | Stricter antenna deck | no marker (project) | 0 markers | `make strict_antenna` |
 | Core utilization | 53% at RTL freeze | 53.6% at floorplan, 58.6% routed | floorplan log, `make check_floorplan_final` |
 | Mutants caught | 85% of 30, 70% of 20 | 90% (27 of 30 caught, 2 equivalent), 100% (20 of 20) | sign-off `mutants` |
@@ -79,26 +77,19 @@ in order. The die outline is frozen at 2547.36 x 2360.00 um (core
 ## Status
 
 Closed: every target of the specification and the project's release 1.1
-targets at SIGNOFF PASS of one `make signoff` of commit 7ef26f4 from an empty
-build folder with an empty `signoff/pending`, and eight own checks on the
-same build (scan shift through all eight chains, MBIST on all nine macros
-with injected faults, the four-state check, core clock insertion and skew
-against the specification's and the project's limits, IR drop and current
-density at 1.25 times the fast corner's workload power, the floorplan and
-scan targets, and the antenna count with no diode on a gateless net). The
-stricter antenna deck (`make strict_antenna`) marks nothing on its GDS.
+targets at SIGNOFF PASS of one `make signoff` of commit 100480c from an
+empty build folder with an empty `signoff/pending`, the release run of the
+sign-off command on the same build, and the nine own checks on it (scan shift
+through all eight chains, MBIST on all nine macros with injected faults, the
+four-state check, core clock insertion and skew against the specification's
+and the project's limits, IR drop and current density at 1.25 times the fast
+corner's workload power, the floorplan and scan targets, the hand-off views
+read back at every corner, and the antenna count with no diode on a gateless
+net). The stricter antenna deck (`make strict_antenna`) marks nothing on its
+GDS, and the kit's DRC deck with its extra rules passes on it.
 
 Open, or not run:
 
-- The views read-back (`make views_check`) fails on the slow corner's
-  Liberty model of the output-link ports, as given at the top; the model
-  was not checked by hand and should not be used for hold at the slow
-  corner until this is understood.
-- The ECO applies each mode and corner's hold changes in turn and does not
-  merge equal ones, so five sessions' copies of one delay cell went into the
-  `rx_data[0]` path. Its setup slack at the slow corner is +0.836 ns,
-  against +2.391 ns in release 1.0; the budget is met (run record "Release
-  1.1 build of record", section Found and not fixed).
 - The core clock tree keeps `sg13g2_buf_16` at its roots and on the level
   above the leaves, which the tree builder sizes itself (237 cells off the
   trunk). Sized down to `sg13g2_buf_8` on the placed tree they saved 2.6 mW
@@ -106,13 +97,12 @@ Open, or not run:
 - Three mutant survivors change nothing at any port or register; the
   reasoning is in the specification's section on them.
 - IR drop is static only; no dynamic drop, AC or signal electromigration
-  analysis was run. ATPG and a capture-mode simulation were not run. The
-  kit's DRC deck with its extra rules was run on the release 1.0 GDS only.
+  analysis was run. ATPG and a capture-mode simulation were not run.
 
 ## Release 1.1
 
-Release 1.1 is the chip as `make signoff` builds it from commit 7ef26f4 and
-later. Against release 1.0:
+Release 1.1 is the chip as `make signoff` builds it from commit 100480c.
+Against release 1.0:
 
 - The core clock runs on a trunk that splits in the middle of the bank
   column into two equal branches, to a tap on each side, and each side has
@@ -130,14 +120,25 @@ later. Against release 1.0:
 - No buffer drives only antenna diodes, and `make antennas` fails on a diode
   without a gate. An ECO net split keeps each SRAM pin's diode with the pin.
 - Metal3 is filled in tiles, like Metal2 and Metal4.
+- The ECO makes a hold buffer once when several modes and corners ask for
+  the same cell on the same loads. The first build of the new flow (run
+  record "Release 1.1 first build", commit 7ef26f4) put five such copies in
+  the `rx_data[0]` path; the input link's worst setup slack at the slow
+  corner is now +2.511 ns (+0.836 ns in that build, +2.391 ns in 1.0).
+- The slow corner's timing model no longer carries an unfilled `tx_clk`
+  table of about 2e26 ns, which made the views read-back fail on that
+  first build.
 - The notes cite the grid current limits from the kit's "SG13G2 Process
   Specification", section 2.15, send integrators to each mode's view SDC
   with its bound count, and give the tester rule for `scan_en`.
 
-One `make signoff THREADS=4` of commit 7ef26f4, on a clean clone in an empty
-build folder, ran to the end in 2 h 2 min and gave SIGNOFF PASS, 28 passed,
-with `--record`. `signoff run signoff/lielupe_sbe.toml --release` was not run
-on this build before the release commit.
+One `make signoff THREADS=4` of commit 100480c, on a clean clone in an
+empty build folder, ran to the end in 2 h 14 min and gave SIGNOFF PASS, 28
+passed, with `--record`, and 9 of 9 own checks passed. Its placed, tree and
+routed databases are byte for byte those of the first build; the ECO and
+what follows it differ. `signoff run signoff/lielupe_sbe.toml --release`
+then passed on the same build folder (run record "Release 1.1 build of
+record").
 
 Release 1.0 is the build of commit e6f91dd, rebuilt from 95d5395 (run
 records "Build of record" and "Single-command build from an empty folder").
@@ -155,12 +156,13 @@ empty HOME, it took about 15 minutes (5 passed, 0 failed).
 
 `make signoff` rebuilds every stage from a clean checkout to the GDS and the
 hand-off views, then runs the sign-off command and the project's own checks
-(`scripts/signoff.sh`). On commit 7ef26f4, with `THREADS=4` and `SIGNOFF_JOBS=12` on 15 cores, it took 2 h 2 min from an empty build folder to the last own check (run record "Release 1.1 build of record"). Every stage is rebuilt when the content of
+(`scripts/signoff.sh`). On commit 100480c, with `THREADS=4` and `SIGNOFF_JOBS=12` on 15 cores, it took 2 h 14 min from an empty build folder to the last own check (run record "Release 1.1 build of record"). Every stage is rebuilt when the content of
 its inputs changes; `build` may be a link to a folder outside the checkout.
 Two runs on the final GDS are kept out of `make signoff` for their time: the
 kit's extra DRC rules (`signoff run signoff/lielupe_sbe_extra_rules.toml
---only drc --out build/signoff_extra_rules`, about 32 minutes on 8 cores)
-and `make strict_antenna` (about 22 minutes).
+--only drc --out build/signoff_extra_rules`, 27 minutes with `-j 4`)
+and `make strict_antenna` (17 minutes), both on the release 1.1 build of
+record, side by side with its release run.
 
 | Target | Result in `build/lielupe_sbe/` |
 |---|---|
