@@ -151,8 +151,8 @@ Test command: `make ci`
 `make ci` runs the function checks of the sign-off command (lock, design,
 bench, coverage, mutants), the flow through placement with the scan chains,
 the early sign-off of the placed database and the floorplan check with its
-bad-input cases. Run by `.ci/run` on a clean clone of commit 7ef26f4 with an
-empty HOME, it took about 15 minutes (5 passed, 0 failed).
+bad-input cases. Run by `.ci/run` on a clean clone of commit 100480c with an
+empty HOME, it took about 12 minutes (5 passed, 0 failed).
 
 `make signoff` rebuilds every stage from a clean checkout to the GDS and the
 hand-off views, then runs the sign-off command and the project's own checks
