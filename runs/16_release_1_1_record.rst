@@ -35,7 +35,8 @@ stages after it differ.
    SIGNOFF PASS lielupe_sbe: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
    signoff.sh: 9 passed (command scan_shift mbist_netlist xcheck clock_tree ir_em floorplan views antennas), 0 failed (none)
    clock_tree: skew target pass, 0.240 ns against at most 0.50 ns
-   SIGNOFF PASS lielupe_sbe: 30 passed; not applicable: frozen, rebuilt, levels, faults   (--release)
+   $ signoff run signoff/lielupe_sbe.toml --release -j 10
+   SIGNOFF PASS lielupe_sbe: 30 passed; not applicable: frozen, rebuilt, levels, faults
    strict_antenna: 0 markers in all, 31 rules run
 
 Figures against the first build
