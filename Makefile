@@ -39,6 +39,14 @@ export ADDER_MAP := $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 export LATCH_MAP := $(PLATFORM_DIR)/cells_latch.v
 export ABC_PERIOD_PS := 7140
 
+# Outline and bank column
+# Release 1.x takes the core width frozen at its RTL freeze and centres the
+# column. The derivative passes its own width, or "derive" for 53% of its
+# netlist, and places the column by the units' cell area on each side.
+CORE_WIDTH ?= 1836.96
+COLUMN_PLACE ?= centre
+export CORE_WIDTH COLUMN_PLACE
+
 # Stage inputs
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SETUP := flow/setup.tcl
@@ -57,7 +65,7 @@ PICTURE_INPUTS := scripts/layout_picture.tcl
 # stage before it, changes, whatever the files' dates are.
 digest = $(firstword $(shell (cat $(1); echo '$(2)') | sha256sum))
 SYNTH_HASH := $(call digest,$(SYNTH_INPUTS),$(DONT_USE) $(ABC_PERIOD_PS))
-FLOORPLAN_HASH := $(call digest,$(FLOORPLAN_INPUTS),$(SYNTH_HASH) $(THREADS))
+FLOORPLAN_HASH := $(call digest,$(FLOORPLAN_INPUTS),$(SYNTH_HASH) $(THREADS) $(CORE_WIDTH) $(COLUMN_PLACE))
 PDN_HASH := $(call digest,$(PDN_INPUTS),$(FLOORPLAN_HASH))
 GPLACE_HASH := $(call digest,$(GPLACE_INPUTS),$(PDN_HASH))
 GPLACE_TIMING_HASH := $(call digest,$(TIMING_INPUTS),$(GPLACE_HASH))
@@ -553,7 +561,7 @@ signoff: $(BUILD)/6_final.gds eco views
 	status=0; \
 	$(MAKE) change || status=1; \
 	if [ $$status -eq 0 ]; then \
-		DESIGN=lielupe_sbe_eco BUILD=$(CHANGE_BUILD) THREADS=$(THREADS) scripts/signoff.sh || status=1; \
+		DESIGN=lielupe_sbe_eco BUILD=$(CHANGE_BUILD) THREADS=$(THREADS) METAL_ONLY=1 scripts/signoff.sh || status=1; \
 	fi; \
 	wait $$base || status=1; \
 	echo "make: release 1.2 sign-off and own checks"; cat $(LOGS)/signoff_sh.log; \
@@ -761,3 +769,57 @@ change_layers:
 	klayout -b -r eco/layers_changed.py -rd base=build/lielupe_sbe/6_final.gds \
 		-rd change=$(CHANGE_BUILD)/6_final.gds -rd top=$(TOP) | tee $(CHANGE_BUILD)/reports/change_layers.rpt
 	@grep -q "^layers_changed: [0-9]* of [0-9]* layers differ" $(CHANGE_BUILD)/reports/change_layers.rpt
+
+# Release 2.0: the D = 64 derivative lielupe_sbe_d64
+# Its sources are release 1.3's patched copy with the derivative's own
+# patches after it, and every run's vectors made again at D = 64 by the
+# copy's model. Its flow is release 1.2's, with the settings below. The
+# core width was derived by the floorplan with CORE_WIDTH=derive from the
+# derivative's first synthesis, and is frozen here.
+D64_BUILD := build/lielupe_sbe_d64
+D64_SOURCE := $(D64_BUILD)/source
+D64_PATCHES := d64/rtl.patch d64/tb.patch
+D64_SOURCE_HASH := $(call digest,$(CHANGE_PATCHES) $(D64_PATCHES) $(CHANGE_SCRIPTS) $(CHANGE_SOURCE_FILES),64)
+D64_SETTINGS := BUILD=$(D64_BUILD) DESIGN=lielupe_sbe_d64 DESIGN_JSON=$(D64_SOURCE)/design.json \
+	CORE_WIDTH=1970.88 COLUMN_PLACE=balanced
+D64_MAKE := $(MAKE) $(D64_SETTINGS)
+
+.PHONY: d64_source d64_synth d64_place d64_settings signoff_d64
+d64_source: $(D64_SOURCE)/design.json
+
+$(D64_BUILD)/source.sha: FORCE $(CHANGE_PATCHES) $(D64_PATCHES) $(CHANGE_SCRIPTS)
+	@mkdir -p $(D64_BUILD)
+	@echo $(D64_SOURCE_HASH) | cmp -s - $@ || echo $(D64_SOURCE_HASH) > $@
+
+$(D64_SOURCE)/design.json: $(D64_BUILD)/source.sha
+	@echo "make: patched copy of the sources for the D = 64 derivative"
+	rm -rf $(D64_SOURCE)
+	mkdir -p $(D64_SOURCE)/tests
+	cp -r rtl tb model $(D64_SOURCE)/
+	cp -r tests/cases $(D64_SOURCE)/tests/
+	cp design.json $(D64_SOURCE)/
+	for patch in $(CHANGE_PATCHES) $(D64_PATCHES); do \
+		echo "make: applying $$patch"; \
+		patch -p1 --no-backup-if-mismatch --forward -s -d $(D64_SOURCE) < $$patch; \
+	done
+	@echo "make: vectors of every run at D = 64"
+	rm -f $(D64_SOURCE)/tests/cases/*.hex
+	python3 $(D64_SOURCE)/model/make_cases.py --depth 64 --out $(D64_SOURCE)/tests/cases
+	python3 eco/relocate_design.py $(D64_SOURCE)
+
+# Print the settings for a make run on the derivative
+d64_settings:
+	@echo $(D64_SETTINGS)
+
+d64_synth: $(D64_SOURCE)/design.json
+	$(D64_MAKE) synth
+
+d64_place: $(D64_SOURCE)/design.json
+	$(D64_MAKE) gplace place
+
+# Build the derivative to its layout and views, and run its whole sign-off
+# and own checks. It takes hours, and can run beside make signoff.
+signoff_d64: d64_source
+	$(D64_MAKE) $(D64_BUILD)/6_final.gds eco views
+	DESIGN=lielupe_sbe_d64 BUILD=$(D64_BUILD) THREADS=$(THREADS) MAKE_SETTINGS="$(D64_SETTINGS)" \
+		scripts/signoff.sh

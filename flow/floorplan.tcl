@@ -98,13 +98,8 @@ set core_y [snap_up [expr {$ring_offset + $pad_depth + $core_margin}] 0.42]
 set rows [expr {int(($die_height - 2 * $core_y) / $row_height)}]
 set core_height [expr {$rows * $row_height}]
 
-# Take the core width frozen at RTL freeze, from 53% utilization of that
-# netlist
-set core_width 1836.96
-set die_width [expr {2 * $core_x + $core_width}]
-
-# Check that the netlist fits the frozen core. Every flop is counted as its
-# scan twin, and the mapping buffers, which are removed below, are left out.
+# Count the area that the netlist needs. Every flop is counted as its scan
+# twin, and the mapping buffers, which are removed below, are left out.
 set scan_master [[ord::get_db] findMaster sg13g2_sdfrbpq_1]
 set scan_area [expr {[$scan_master getWidth] * [$scan_master getHeight] / double($dbu * $dbu)}]
 set needed 0.0
@@ -118,6 +113,17 @@ foreach inst [$block getInsts] {
         set needed [expr {$needed + [$cell getWidth] * [$cell getHeight] / double($dbu * $dbu)}]
     }
 }
+
+# Take the frozen core width, or derive one from 53% utilization of this
+# netlist for a new part's outline
+if {$::env(CORE_WIDTH) eq "derive"} {
+    set core_width [snap_up [expr {$needed / (0.53 * $core_height)}] $site_width]
+    puts [format "floorplan: 53%% of this netlist over the %.2f um core height gives a core width of %.2f um" \
+        $core_height $core_width]
+} else {
+    set core_width $::env(CORE_WIDTH)
+}
+set die_width [expr {2 * $core_x + $core_width}]
 set needed_share [expr {100.0 * $needed / ($core_width * $core_height)}]
 puts [format "floorplan: the netlist needs %.0f um2 of cells and macros, %.1f%% of the frozen core" \
     $needed $needed_share]
@@ -228,12 +234,77 @@ set master [$block findInst [lindex $banks 0]]
 set macro_width [expr {[[$master getMaster] getWidth] / double($dbu)}]
 set macro_height [expr {[[$master getMaster] getHeight] / double($dbu)}]
 
-# Stack the banks in face-to-face pairs near the middle, lower MX, upper R0
+# Share the free width between the strips by the cell area of the units on
+# each side, so that both are filled to about the same share. Mapped logic
+# carries no unit name, so each cell takes the unit of the nearest named
+# register, found breadth first over nets of up to 32 pins. The bank
+# wrappers are written from the sorter and stand at the channels' west
+# mouths, so they count on the west side. The register block and ring slave
+# stand north of the column and count on neither side, and the output FIFO
+# macro counts on the east side. For release 1.x's netlist this rule gives
+# the west strip 51% of the free width, close to its centred column.
+proc west_share {block} {
+    set dbu [$block getDbUnitsPerMicron]
+    set sides {link_rx west parser west sorter west bank west merge east boolean east
+        out_fifo east link_tx east mbist east clock_reset east}
+    set unit {}
+    set queue {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^core\.([a-z_]+)} [$inst getName] -> name] && [dict exists $sides $name]} {
+            dict set unit $inst $name
+            lappend queue $inst
+        }
+    }
+    for {set next 0} {$next < [llength $queue]} {incr next} {
+        set inst [lindex $queue $next]
+        set name [dict get $unit $inst]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 32} continue
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {[dict exists $unit $neighbour]} continue
+                dict set unit $neighbour $name
+                lappend queue $neighbour
+            }
+        }
+    }
+
+    set area(west) 0.0
+    set area(east) 0.0
+    set unit_area {}
+    foreach inst [$block getInsts] {
+        set cell [$inst getMaster]
+        set size [expr {[$cell getWidth] * [$cell getHeight] / double($dbu * $dbu)}]
+        if {[string match "core.out_fifo*" [$inst getName]] && [$cell getType] eq "BLOCK"} {
+            set area(east) [expr {$area(east) + $size}]
+            continue
+        }
+        if {![$cell isCore] || [string match "sg13g2_buf_*" [$cell getName]] || ![dict exists $unit $inst]} continue
+        set name [dict get $unit $inst]
+        dict incr unit_area $name [expr {round($size)}]
+        set side [dict get $sides $name]
+        set area($side) [expr {$area($side) + $size}]
+    }
+    foreach name [dict keys $sides] {
+        puts [format "floorplan: unit %s, %s, %d um2" $name [dict get $sides $name] [dict get $unit_area $name]]
+    }
+    set share [expr {$area(west) / ($area(west) + $area(east))}]
+    puts [format "floorplan: %.0f um2 of the units west of the column and %.0f um2 east, so the west strip takes %.1f%% of the free width" \
+        $area(west) $area(east) [expr {100 * $share}]]
+    return $share
+}
+
+# Stack the banks in face-to-face pairs, lower MX, upper R0
 set channel 70.0
 set back_gap 2.0
 set halo_x 5.0
 set halo_y 2.0
-set column_x [snap_up [expr {$core_x + ($core_width - $macro_width) / 2}] $site_width]
+if {$::env(COLUMN_PLACE) eq "centre"} {
+    set column_x [snap_up [expr {$core_x + ($core_width - $macro_width) / 2}] $site_width]
+} else {
+    set column_x [snap_up [expr {$core_x + ($core_width - $macro_width) * [west_share $block]}] $site_width]
+}
 set y $core_y
 set channels {}
 foreach {lower upper} $banks {

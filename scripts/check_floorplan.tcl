@@ -240,6 +240,21 @@ if {$bonds != $pads} {
 }
 verdict "pad sides" $problems "($pads pads)"
 
+# Check the outline: the core width frozen for this part, the height set by
+# the west pad row
+set problems {}
+set frozen_width [expr {[info exists ::env(CORE_WIDTH)] ? $::env(CORE_WIDTH) : 1836.96}]
+if {![string is double -strict $frozen_width]} {
+    lappend problems "CORE_WIDTH is '$frozen_width', not a frozen width"
+} elseif {abs([um [$core dx]] - $frozen_width) > 0.001} {
+    lappend problems [format "the core is %.2f um wide, not the frozen %.2f um" [um [$core dx]] $frozen_width]
+}
+if {abs([um [$die dy]] - 2360.0) > 0.001} {
+    lappend problems [format "the die is %.2f um high, not the 2,360 um of the west pad row" [um [$die dy]]]
+}
+verdict "outline" $problems [format "(die %.2f x %.2f um, core %.2f x %.2f um)" \
+    [um [$die dx]] [um [$die dy]] [um [$core dx]] [um [$core dy]]]
+
 # Check utilization: cells and macros over the core, without fill and decap
 set cell_area 0.0
 set macro_area 0.0

@@ -10,10 +10,17 @@ jobs=${SIGNOFF_JOBS:-$threads}
 logs=$build/logs
 mkdir -p "$logs"
 
-# A metal-only change has no stages of its own before its routed database,
-# so make must not try to rebuild those from the base's rules
+# Pass a part's own make settings, such as the derivative's sources and
+# outline, so that make finds its stages up to date
 settings=(BUILD="$build" THREADS="$threads" DESIGN="$design")
-if [ "$design" != lielupe_sbe ]; then
+read -r -a part_settings <<<"${MAKE_SETTINGS:-}"
+settings+=("${part_settings[@]}")
+
+# A metal-only change has no stages of its own before its routed database,
+# so make must not try to rebuild those from the base's rules. Only release
+# 1.3's call sets METAL_ONLY.
+metal_only=${METAL_ONLY:-0}
+if [ "$metal_only" = 1 ]; then
     settings+=(-o "$build/6_eco.odb" -o "$build/6_final.odb" -o "$build/6_final.gds" ECO=1)
 fi
 passed=()
@@ -50,7 +57,7 @@ check floorplan make check_floorplan_final check_floorplan_final_test "${setting
 check views make views_check views_check_test "${settings[@]}" VIEWS_CHECK_SIGNOFF="build/signoff/$design"
 check antennas make antennas pad_list "${settings[@]}"
 check base_digest make base_digest "${settings[@]}"
-if [ "$design" != lielupe_sbe ]; then
+if [ "$metal_only" = 1 ]; then
     check change_paths make change_paths change_paths_test "${settings[@]}"
 fi
 grep "^base_digest:" "$logs/signoff_base_digest.log" || true

@@ -1,6 +1,11 @@
 // MBIST netlist testbench
 `timescale 1ns / 1ps
 
+// Chip top, lielupe_sbe unless the run names another
+`ifndef CHIP
+`define CHIP lielupe_sbe
+`endif
+
 module mbist_sim_tb;
 
     localparam logic [7:0]  ID = 8'h00;
@@ -24,7 +29,7 @@ module mbist_sim_tb;
     wire         tx_valid;
     wire         ring_out;
 
-    lielupe_sbe dut (
+    `CHIP dut (
         .core_clk  (core_clk),
         .rst_n     (rst_n),
         .test_mode (1'b0),

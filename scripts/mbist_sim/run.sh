@@ -74,13 +74,14 @@ echo "mbist_sim: nine macros in $netlist"
 # Compile once for each netlist and model set
 sources=("$here/mbist_sim_tb.sv" "$mapped" "$models" "$here/../scan_shift/cells.v" "$here/sram_model.sv"
     "$sram_models/$macro_cell.v" "$sram_models/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")
-stamp=$(cat "${sources[@]}" | sha256sum | cut -c1-16)
+chip=${TOP:-lielupe_sbe}
+stamp=$( (cat "${sources[@]}"; echo "$chip") | sha256sum | cut -c1-16)
 binary=$work/obj/Vmbist_sim_tb
 if [ ! -x "$binary" ] || [ "$(cat "$work/obj/stamp" 2>/dev/null)" != "$stamp" ]; then
-    echo "mbist_sim: compiling $netlist with Verilator"
+    echo "mbist_sim: compiling $netlist with Verilator, top $chip"
     start=$SECONDS
     rm -rf "$work/obj"
-    verilator --binary --timing -j "$threads" --Mdir "$work/obj" --top-module mbist_sim_tb \
+    verilator --binary --timing -j "$threads" --Mdir "$work/obj" --top-module mbist_sim_tb -DCHIP="$chip" \
         -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
         --timescale 1ns/1ps -O1 -CFLAGS -O1 "${sources[@]}" \
         >"$work/compile.log" 2>&1 || {

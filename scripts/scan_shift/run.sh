@@ -72,13 +72,14 @@ yosys -q -p "read_liberty -ignore_miss_func $stdcell; read_liberty -ignore_miss_
 mv "$models.tmp" "$models"
 
 # Compile once for each netlist and model set
-stamp=$(cat "$netlist" "$models" "$work/sram_ports.v" "$here/cells.v" "$here/scan_shift_tb.sv" | sha256sum | cut -c1-16)
+chip=${TOP:-lielupe_sbe}
+stamp=$( (cat "$netlist" "$models" "$work/sram_ports.v" "$here/cells.v" "$here/scan_shift_tb.sv"; echo "$chip") | sha256sum | cut -c1-16)
 binary=$work/obj/Vscan_shift_tb
 if [ ! -x "$binary" ] || [ "$(cat "$work/obj/stamp" 2>/dev/null)" != "$stamp" ]; then
-    echo "scan_shift: compiling $netlist with Verilator"
+    echo "scan_shift: compiling $netlist with Verilator, top $chip"
     start=$SECONDS
     rm -rf "$work/obj"
-    verilator --binary --timing -j "$threads" --Mdir "$work/obj" --top-module scan_shift_tb \
+    verilator --binary --timing -j "$threads" --Mdir "$work/obj" --top-module scan_shift_tb -DCHIP="$chip" \
         -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
         --timescale 1ns/1ps -O1 -CFLAGS -O1 \
         "$here/scan_shift_tb.sv" "$netlist" "$models" "$work/sram_ports.v" "$here/cells.v" \

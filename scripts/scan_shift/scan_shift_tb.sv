@@ -1,6 +1,11 @@
 // Scan shift testbench
 `timescale 1ns / 1ps
 
+// Chip top, lielupe_sbe unless the run names another
+`ifndef CHIP
+`define CHIP lielupe_sbe
+`endif
+
 module scan_shift_tb;
 
     localparam int CHAINS = 8;
@@ -17,7 +22,7 @@ module scan_shift_tb;
     wire         tx_valid;
     wire         ring_out;
 
-    lielupe_sbe dut (
+    `CHIP dut (
         .core_clk  (core_clk),
         .rst_n     (rst_n),
         .test_mode (test_mode),

@@ -16,8 +16,9 @@ else
 fi
 
 # Build the chip with the kit's cell, pad and SRAM models
-echo "xcheck: building in $out from ${NETLIST:-the RTL}"
-iverilog -g2012 -DFUNCTIONAL -o "$out/xcheck.vvp" -s xcheck_tb \
+chip=${TOP:-lielupe_sbe}
+echo "xcheck: building $chip in $out from ${NETLIST:-the RTL}"
+iverilog -g2012 -DFUNCTIONAL -DCHIP="$chip" -o "$out/xcheck.vvp" -s xcheck_tb \
     "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
     "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
     "$kit/sg13g2_io/verilog/sg13g2_io.v" \

@@ -2,6 +2,11 @@
 
 `timescale 1ns/1ps
 
+// Chip top, lielupe_sbe unless the run names another
+`ifndef CHIP
+`define CHIP lielupe_sbe
+`endif
+
 module xcheck_tb;
 
     logic        core_clk = 1'b0;
@@ -21,7 +26,7 @@ module xcheck_tb;
     integer      unknown = 0;
     integer      cycles = 0;
 
-    lielupe_sbe dut (
+    `CHIP dut (
         .core_clk  (core_clk),
         .rst_n     (rst_n),
         .test_mode (test_mode),
@@ -58,7 +63,7 @@ module xcheck_tb;
 
     // Apply reset, unless the bad-input case asks to leave it out
     initial begin
-        $display("xcheck: four-state simulation of lielupe_sbe after reset");
+        $display("xcheck: four-state simulation of the chip after reset");
         #20;
         if (!$test$plusargs("no_reset")) begin
             rst_n = 1'b0;
