@@ -3,14 +3,12 @@
 
 set -u
 build=${BUILD:-build/lielupe_sbe}
+d64_build=${D64_BUILD:-build/lielupe_sbe_d64}
 threads=${THREADS:-4}
 signoff_out=${SIGNOFF_OUT:-build/signoff}
-logs=$build/logs
-mkdir -p "$logs"
-passed=0
-failed=0
 
-# Run one step with its output in a log, and stop the run at its first failure
+# Run one step of a chain with its output in a log, and stop the chain at its
+# first failure
 step() {
     local name=$1
     shift
@@ -29,27 +27,72 @@ step() {
     exit 1
 }
 
-# Check the function with the sign-off command
-step function signoff run signoff/lielupe_sbe.toml -j "$threads" \
-    --only lock,design,bench,coverage,mutants --out "$signoff_out/ci-function"
+# Releases 1.2 and 1.3
+release_chain() {
+    logs=$build/logs
+    mkdir -p "$logs"
+    passed=0
+    failed=0
+    local chain_start=$SECONDS
 
-# Check the function of release 1.3 on the patched copy of the sources
-step eco_source make eco_source BUILD="$build"
-step eco_function signoff run signoff/lielupe_sbe_eco.toml -j "$threads" \
-    --only lock,design,bench --out "$signoff_out/ci-eco-function"
+    # Check the function with the sign-off command
+    step function signoff run signoff/lielupe_sbe.toml -j "$threads" \
+        --only lock,design,bench,coverage,mutants --out "$signoff_out/ci-function"
 
-# Build through placement with the scan chains, with the constraint checks of
-# global placement in func and mbist
-step place make gplace place BUILD="$build" THREADS="$threads"
+    # Check the function of release 1.3 on the patched copy of the sources
+    step eco_source make eco_source BUILD="$build"
+    step eco_function signoff run signoff/lielupe_sbe_eco.toml -j "$threads" \
+        --only lock,design,bench --out "$signoff_out/ci-eco-function"
 
-# Hold the constraints to the specification on the placed database
-# The scan hop bounds match paths only once the chains are stitched, so the
-# early run reads the database after the scan stage.
-step early signoff run signoff/lielupe_sbe.toml -j "$threads" \
-    --early "$build/4_place.odb" --out "$signoff_out/ci-early"
+    # Build through placement with the scan chains, with the constraint checks of
+    # global placement in func and mbist
+    step place make gplace place BUILD="$build" THREADS="$threads"
 
-# Check the floorplan and scan targets, and that the check rejects a bad floorplan
-step check_floorplan make check_floorplan BUILD="$build" THREADS="$threads"
-step check_floorplan_test make check_floorplan_test BUILD="$build" THREADS="$threads"
+    # Hold the constraints to the specification on the placed database
+    # The scan hop bounds match paths only once the chains are stitched, so the
+    # early run reads the database after the scan stage.
+    step early signoff run signoff/lielupe_sbe.toml -j "$threads" \
+        --early "$build/4_place.odb" --out "$signoff_out/ci-early"
 
-echo "$passed passed, $failed failed"
+    # Check the floorplan and scan targets, and that the check rejects a bad floorplan
+    step check_floorplan make check_floorplan BUILD="$build" THREADS="$threads"
+    step check_floorplan_test make check_floorplan_test BUILD="$build" THREADS="$threads"
+    echo "$passed passed, $failed failed, in $((SECONDS - chain_start)) s"
+}
+
+# The D = 64 derivative, on its own copy of the sources and with its outline
+d64_chain() {
+    logs=$d64_build/logs
+    mkdir -p "$logs"
+    passed=0
+    failed=0
+    local chain_start=$SECONDS
+    step d64_source make d64_source
+    local settings
+    read -r -a settings <<<"$(make -s d64_settings)"
+    step d64_function signoff run signoff/lielupe_sbe_d64.toml -j "$threads" \
+        --only lock,design,bench --out "$signoff_out/ci-d64-function"
+    step d64_place make gplace place "${settings[@]}" THREADS="$threads"
+    step d64_early signoff run signoff/lielupe_sbe_d64.toml -j "$threads" \
+        --early "$d64_build/4_place.odb" --out "$signoff_out/ci-d64-early"
+    step d64_check_floorplan make check_floorplan "${settings[@]}" THREADS="$threads"
+    step d64_check_floorplan_test make check_floorplan_test "${settings[@]}" THREADS="$threads"
+    echo "$passed passed, $failed failed, in $((SECONDS - chain_start)) s"
+}
+
+# Run the two chains side by side, since they share no files
+mkdir -p "$build" "$d64_build"
+start=$SECONDS
+(release_chain) >"$build/ci_chain.log" 2>&1 &
+release=$!
+(d64_chain) >"$d64_build/ci_chain.log" 2>&1 &
+d64=$!
+status=0
+wait $release || status=1
+wait $d64 || status=1
+echo "ci: releases 1.2 and 1.3"
+cat "$build/ci_chain.log"
+echo "ci: the D = 64 derivative"
+cat "$d64_build/ci_chain.log"
+echo "ci: both chains done in $((SECONDS - start)) s"
+exit $status

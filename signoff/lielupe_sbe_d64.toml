@@ -69,6 +69,12 @@ max = 31.0
 figure = "power_mw"
 max = 87.0
 
+# Die outline, frozen from the derivative's first synthesis: core width at
+# 53% utilization, height from the west pad row (2,681.28 x 2,360.00 um)
+[[goal]]
+figure = "die_area_um2"
+max = 6327821
+
 # Output pads into the board load
 [[timing.macro_pin]]
 name = ["pad_tx_data_0/pad", "pad_tx_data_1/pad", "pad_tx_data_2/pad", "pad_tx_data_3/pad", "pad_tx_data_4/pad", "pad_tx_data_5/pad", "pad_tx_data_6/pad", "pad_tx_data_7/pad", "pad_tx_data_8/pad", "pad_tx_data_9/pad", "pad_tx_data_10/pad", "pad_tx_data_11/pad", "pad_tx_data_12/pad", "pad_tx_data_13/pad", "pad_tx_data_14/pad", "pad_tx_data_15/pad", "pad_tx_valid/pad", "pad_tx_clk/pad", "pad_rx_ready/pad", "pad_ring_out/pad"]
