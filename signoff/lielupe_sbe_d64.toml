@@ -67,7 +67,7 @@ max = 31.0
 
 [[goal]]
 figure = "power_mw"
-max = 87.0
+max = 80.0
 
 # Die outline, frozen from the derivative's first synthesis: core width at
 # 53% utilization, height from the west pad row (2,681.28 x 2,360.00 um)
