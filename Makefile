@@ -775,13 +775,14 @@ change_layers:
 # patches after it, and every run's vectors made again at D = 64 by the
 # copy's model. Its flow is release 1.2's, with the settings below. The
 # core width was derived by the floorplan with CORE_WIDTH=derive from the
-# derivative's first synthesis, and is frozen here.
+# derivative's first synthesis, and is frozen here. The router runs on 6
+# threads, so that the derivative can be built beside make signoff.
 D64_BUILD := build/lielupe_sbe_d64
 D64_SOURCE := $(D64_BUILD)/source
 D64_PATCHES := d64/rtl.patch d64/tb.patch
 D64_SOURCE_HASH := $(call digest,$(CHANGE_PATCHES) $(D64_PATCHES) $(CHANGE_SCRIPTS) $(CHANGE_SOURCE_FILES),64)
 D64_SETTINGS := BUILD=$(D64_BUILD) DESIGN=lielupe_sbe_d64 DESIGN_JSON=$(D64_SOURCE)/design.json \
-	CORE_WIDTH=1970.88 COLUMN_PLACE=balanced
+	CORE_WIDTH=1970.88 COLUMN_PLACE=balanced ROUTE_THREADS=6
 D64_MAKE := $(MAKE) $(D64_SETTINGS)
 
 .PHONY: d64_source d64_synth d64_place d64_settings signoff_d64
