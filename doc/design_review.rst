@@ -579,3 +579,80 @@ releases in one command (run record "Release 1.3 build of record").
        channel.
      - The release 1.2 record's spare map and reach figures, from ``make
        check_floorplan_final``.
+
+Review of the D = 64 derivative plan
+------------------------------------
+
+The plan for release 2.0 (the derivative ``lielupe_sbe_d64``, release 1.3's
+function at ``SORT_DEPTH`` = 64) was read against the requirements, the
+sign-off command's function notes, and the release 1.3 RTL, flow, own-checks
+script and Makefile. Nothing was run for the review. The plan was changed
+for every finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - medium
+     - CI took about 18 minutes for releases 1.2 and 1.3. The derivative's
+       chain (lock, design and bench on lines twice as long, placement of
+       about 25% more cells, its early run and its floorplan check with the
+       bad-input cases) would bring CI to about 28 minutes if run after
+       them, against the 20 that CI aims at.
+     - ``scripts/ci.sh`` runs the derivative's chain beside release 1.2's,
+       since the two share no files, and prints the time of each chain.
+     - ``.ci/run`` on a clean clone, with the time of each chain and of the
+       whole (README, section Status).
+   * - D2
+     - medium
+     - The bench does not override parameters, and ``design``, ``bench``,
+       ``equiv``, coverage and mutants build the top from the file list with
+       its default ``SORT_DEPTH`` of 32. A synthesis parameter of 64 would
+       give a netlist that ``equiv`` cannot prove against the RTL, and the
+       RTL bench would stop in its depth check.
+     - ``d64/rtl.patch``, applied after ``eco/rtl.patch`` to the
+       derivative's own copy, sets the default to 64, and the copy's design
+       description names that top.
+     - ``make d64_source``, and sign-off ``design`` (14 of 14) and
+       ``bench`` (17 of 17, ``sort_depth`` 64) on the copy in CI. ``equiv``
+       on the derivative's layout in its sign-off.
+   * - D3
+     - medium
+     - ``scripts/signoff.sh`` took any design other than ``lielupe_sbe`` for
+       the metal-only change. On the derivative it would add ``ECO=1`` and
+       run ``make change_paths``, which stops with "no used spare", so its
+       own checks would fail.
+     - Release 1.3's metal-only checks are chosen by ``METAL_ONLY=1``, which
+       only ``make signoff`` passes for release 1.3. The derivative's make
+       settings reach the own checks through ``MAKE_SETTINGS``.
+     - The derivative's own checks in ``make signoff_d64``, and release
+       1.3's eleven in ``make signoff``.
+   * - D4
+     - low
+     - The plan scaled cells and area linearly from the D = 32 to 48 step,
+       which is the sort arrays' growth less six bank line slots. From 48
+       to 64 the banks lose only two, so the flops grow by about 488, not
+       272. The bank wrappers shrink, so none of the added width belongs at
+       the channels' west mouths.
+     - The estimate was restated as provisional, the outline is derived
+       from the derivative's own netlist, and the column's place from the
+       units' cell area on each side.
+     - Run record "Derivative first synthesis and placement": 47,284 logic
+       cells and 8,109 flops, a 1,970.88 um core, and the west strip 720.5
+       um wide against 567.4 um.
+   * - D5
+     - low
+     - The Makefile names the views after the top module, which would stay
+       ``lielupe_sbe`` in the copy, so the derivative's GDS top cell, LEF
+       macro and Liberty cell would carry release 1.x's name at another
+       size.
+     - ``d64/rtl.patch`` renames the top module to ``lielupe_sbe_d64``, and
+       the copy's file list names it.
+     - The derivative's views read back by ``make views_check`` in its own
+       checks, with their cell name and size in its build record.

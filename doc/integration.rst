@@ -1055,10 +1055,11 @@ Design rules beyond the sign-off run
 
 The sign-off run checks the kit's main DRC deck and leaves out its extra
 rules, as it does for any design of over 10,000 cells. On the final GDS of
-the release 1.1 build of record, as on that of release 1.0 (the
-single-command build of 95d5395), ``signoff run
+releases 1.2 and 1.3 from their build of record (run record "Release 1.3
+build of record"), as on those of releases 1.1 and 1.0, ``signoff run
 signoff/lielupe_sbe_extra_rules.toml --only drc`` ran the same deck with the
-extra rules and passed, with no marker counted. It noted 822 markers where the
+extra rules and passed, with no marker counted. For release 1.3 the run
+takes ``-D build=build/lielupe_sbe_eco``. It noted 822 markers where the
 kit's bond pad meets its own I/O cell (Pad.fR on Metal2 to TopMetal2), which
 the sign-off command does not count on any run, and it does not look inside
 the kit's pad cells, bond pads and SRAM.

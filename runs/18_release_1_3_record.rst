@@ -324,5 +324,23 @@ over 31 rules on release 1.3's GDS in 1,372 s. Release 1.2's GDS has the
 digest of its build of record, on which the deck counted 0 markers.
 ``make change_layers`` ran as above.
 
-Not run: the kit's DRC deck with its extra rules on either GDS, dynamic IR
-drop, ATPG and a capture-mode simulation.
+Extra DRC rules
+---------------
+
+Later, from the checkout with ``build`` linked to this build folder, the
+kit's DRC deck with its extra rules ran on both final GDS files, each with
+its own ``--out`` and ``-j 4``, both at once:
+
+.. code-block:: text
+
+   signoff run signoff/lielupe_sbe_extra_rules.toml --only drc -j 4 --out build/signoff_extra_rules_1_2
+   PASS  drc          3 of 3 items passed, 1833 s
+   signoff run signoff/lielupe_sbe_extra_rules.toml -D build=build/lielupe_sbe_eco --only drc -j 4 --out build/signoff_extra_rules_1_3
+   PASS  drc          3 of 3 items passed, 1858 s
+   note: not counted: 822 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+
+Each ran 863 rules with density and counted no marker. The 822 markers that
+are not counted lie where the kit's bond pad meets its own I/O cell, as on
+every earlier release.
+
+Not run: dynamic IR drop, ATPG and a capture-mode simulation.

@@ -6,6 +6,9 @@
 # folder of its own:
 #
 #   signoff run signoff/lielupe_sbe_extra_rules.toml --only drc --out build/signoff_extra_rules
+#
+# Add -D build=build/lielupe_sbe_eco for release 1.3. The derivative has a
+# configuration of its own, lielupe_sbe_d64_extra_rules.toml.
 
 include = "signoff/lielupe_sbe.limits.toml"
 design = "design.json"

@@ -99,8 +99,6 @@ release 1.3 the slack of the new paths. The stricter antenna deck
 
 Open, or not run:
 
-- The kit's DRC deck with its extra rules was not run on the release 1.2 or
-  1.3 GDS; it passed on release 1.1's.
 - The bench of release 1.3's patched copy took 50 s in its release run, over
   the 40 s that the sign-off command's note asks for (a note, not a
   failure).
@@ -247,7 +245,8 @@ commit b8fc02e, with `THREADS=4` and `SIGNOFF_JOBS=8` on 15 cores, it took
 its inputs changes; `build` may be a link to a folder outside the checkout.
 Two runs on the final GDS are kept out of `make signoff` for their time: the
 kit's extra DRC rules (`signoff run signoff/lielupe_sbe_extra_rules.toml
---only drc --out build/signoff_extra_rules`, 27 minutes with `-j 4`)
+--only drc --out build/signoff_extra_rules`, 31 minutes with `-j 4`; add
+`-D build=build/lielupe_sbe_eco` for release 1.3)
 and `make strict_antenna` (17 minutes on the release 1.1 build of record).
 
 | Target | Result in `build/lielupe_sbe/` |
