@@ -891,3 +891,138 @@ above on the final database:
    check_floorplan: signal layers FAIL (52796 nets traced, 915963 wire and via shapes,
      1 above Metal5, 44 pad nets without wires, 88 port pins on the pads)
        eco_hold_1_11944 has a wire on TopMetal1 at (2180.32, 400.00)
+
+The D = 64 derivative
+---------------------
+
+The derivative ``lielupe_sbe_d64`` is built by the same scripts from its own
+synthesized netlist, with three settings that only its make runs pass
+(``make d64_settings``). Release 1.x keeps the defaults, and its floorplan
+database is byte for byte what it was before the settings existed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Release 1.x
+     - Derivative
+   * - ``CORE_WIDTH``
+     - 1836.96
+     - 1970.88
+   * - ``COLUMN_PLACE``
+     - ``centre``
+     - ``balanced``
+   * - ``ROUTE_THREADS``
+     - 8
+     - 6
+
+Outline
+~~~~~~~
+
+The die height stays 2,360 um, set by the west pad row. The core width was
+derived by the floorplan with ``CORE_WIDTH=derive`` from 53% utilization of
+the derivative's first synthesis (run record "Derivative first synthesis and
+placement"), and is frozen in its settings. ``make check_floorplan`` holds
+the core to that width and the die to the pad row's height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Width item
+     - Value
+   * - Cells and macros of the netlist, flops as scan twins
+     - 1,721,437 um2
+   * - Width at 53% over the 1,648.08 um core height
+     - 1,970.88 um, whole 0.48 um sites (4,106)
+   * - Die width, 2 x 355.20 um of pad ring and margin added
+     - 2,681.28 um
+   * - Die, 2,681.28 x 2,360.00 um
+     - 6,327,821 um2
+
+The die area is a goal of the derivative's configuration. The north and south
+pads are spread by the same rule over the longer edge.
+
+Bank column
+~~~~~~~~~~~
+
+With ``COLUMN_PLACE=balanced`` the floorplan shares the free width, the core
+width less the column's, between the strips in proportion to the cell area of
+the units that stand on each side. West are the receiver, parser, sorter and
+bank wrappers, which are written from the sorter and stand at the channels'
+west mouths. East are the merge, boolean stage, FIFO controller with its
+macro, transmitter, MBIST controller and clock and reset block. The register
+block and ring slave stand north of the column and count on neither side.
+Mapped logic carries no unit name, so each cell takes the unit of the
+nearest named register, found breadth first over nets of up to 32 pins. The
+log lists the area of each unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.x
+     - Derivative
+   * - Units west, units east (um2)
+     - 427,906, 410,093
+     - 540,403, 410,887
+   * - West strip's share of the free width
+     - 51.1% (the rule, not used), 50% (centred)
+     - 56.8%
+   * - Column west edge
+     - 922.56 um
+     - 1,075.68 um
+   * - West strip, east strip
+     - 567.4 um, 566.8 um
+     - 720.5 um, 547.6 um
+
+The 134 um of added width and 19 um of the east strip went to the sort
+arrays in the west strip. With the bank wrappers counted half on each side,
+the column stood 35 um west of the centre, the placer put one sort array east
+of the column, and the channels overflowed (run record "Derivative first
+synthesis and placement"). The clock trunk, its taps, the TopMetal1 straps
+and the spare grid are found by query from the outline and the column, as
+for release 1.x.
+
+Power goals
+~~~~~~~~~~~
+
+The derivative's goals for the typical corner were set from release 1.3's
+workload power before its first routed build, and are not raised
+afterwards. Release 1.3 draws 66.96 mW with the workload, as release 1.2
+does. Split by unit with the same nearest-register rule on the final database
+of its build of record, with the sign-off run's activity and typical
+parasitics, it is made up as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 1.3 (mW)
+     - Derivative, estimate (mW)
+   * - Clock tree cells
+     - 20.75
+     - 23.01, scaled by 7,598 clock pins against 6,851
+   * - Pad cells
+     - 9.42
+     - 9.42
+   * - Bank wrappers
+     - 14.99
+     - 14.99, none taken off for the slots they lose
+   * - Merge and boolean stage
+     - 11.88
+     - 11.88, the same endpoint rate
+   * - Sorter
+     - 1.94
+     - 3.88, twice the entries clocked and shifted for each insertion
+   * - Everything else
+     - 7.98
+     - 7.98
+   * - Workload, in all
+     - 66.96
+     - 71.16
+
+The clock network figure of the sign-off run (21.7 mW on release 1.3) scales
+with the clock pins to 24.1 mW. The goals keep release 1.x's margins over its
+own figures (75 mW over 66.5 mW and 28 mW over 21.7 mW): 80 mW for the
+workload and 31 mW for the clock network. The grid is checked at 1.25 times
+the derivative's own peak power by ``make grid_check``.

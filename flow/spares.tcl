@@ -142,20 +142,25 @@ set registers_y [lindex [lsort -integer $ys] $middle]
 puts [format "spares: register block centre at (%.1f, %.1f) um" \
     [expr {$registers_x / double($dbu)}] [expr {$registers_y / double($dbu)}]]
 
-# Spread groups over both sides of the column, two columns by five rows each
-# Each group then serves a cell of about 280 by 330 um, so no cell outside
-# the pin channels is more than about 220 um from a group.
+# Spread groups over both sides of the column, five rows by as many columns
+# as keep each group's cell at most 300 um wide, two on release 1.x's
+# outline. Each group then serves a cell of at most about 300 by 330 um, so
+# no cell outside the pin channels is more than about 220 um from a group.
 set held {}
 set count 0
 set groups 0
+set logic_groups {}
 set rows 5
 foreach {side x0 x1} [list west [$core xMin] $column_x0 east $column_x1 [$core xMax]] {
     set index 0
+    set columns [expr {int(ceil(($x1 - $x0) / (300.0 * $dbu)))}]
     for {set row 0} {$row < $rows} {incr row} {
         set y [expr {[$core yMin] + round(($row + 0.5) * [$core dy] / double($rows))}]
-        foreach share {0.25 0.75} {
+        for {set column 0} {$column < $columns} {incr column} {
+            set share [expr {($column + 0.5) / $columns}]
             set x [expr {$x0 + round($share * ($x1 - $x0))}]
             incr count [make_group spare_${side}_$index $plain_group $x $y]
+            lappend logic_groups [list $x $y]
             incr index
             incr groups
         }
@@ -166,6 +171,7 @@ foreach {side x0 x1} [list west [$core xMin] $column_x0 east $column_x1 [$core x
 set x [expr {$column_x0 + round(0.2 * ($column_x1 - $column_x0))}]
 set y [expr {($column_y1 + [$core yMax]) / 2}]
 incr count [make_group spare_north_0 $plain_group $x $y]
+lappend logic_groups [list $x $y]
 incr groups
 
 # Put four groups around the register block, the first one richer
@@ -175,6 +181,7 @@ foreach {offset_x offset_y} {-60 -30 60 -30 -60 50 40 60} {
     set x [expr {$registers_x + round($offset_x * $dbu)}]
     set y [expr {$registers_y + round($offset_y * $dbu)}]
     incr count [make_group spare_regs_$index $contents $x $y]
+    lappend logic_groups [list $x $y]
     incr index
     incr groups
 }
@@ -215,6 +222,56 @@ foreach channel $channels {
     }
     incr index
     incr groups 2
+}
+# Add logic groups where a logic cell is still far from all of them
+# The grid serves any outline, but a register block that stands off the
+# column's middle leaves part of the strip above the column uncovered. A
+# group goes onto the farthest logic cell outside the channels until every
+# such cell is within 230 um of a group, 20 um inside the floorplan check's
+# bound, since detailed placement still moves the cells.
+set logic_cells {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isCore] || [string match "spare_*" [$inst getName]]} continue
+    if {[regexp {^sg13g2_(buf|dlygate|tie|fill|decap|antenna)} [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set inside 0
+    foreach channel $channels {
+        lassign $channel x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            set inside 1
+            break
+        }
+    }
+    if {!$inside} {
+        lappend logic_cells $x $y
+    }
+}
+set added 0
+while 1 {
+    set reach 0.0
+    foreach {x y} $logic_cells {
+        set nearest 1e12
+        foreach centre $logic_groups {
+            set nearest [expr {min($nearest, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
+        }
+        if {$nearest > $reach} {
+            set reach $nearest
+            set farthest [list $x $y]
+        }
+    }
+    if {$reach <= 230.0 * $dbu || $added == 8} break
+    lassign $farthest x y
+    incr count [make_group spare_reach_$added $plain_group $x $y]
+    lappend logic_groups [list $x $y]
+    incr added
+    incr groups
+}
+puts [format "spares: %d groups added for reach, every logic cell within %.1f um of a logic group" \
+    $added [expr {$reach / $dbu}]]
+if {$reach > 230.0 * $dbu} {
+    error "spares: a logic cell is still [format %.1f [expr {$reach / $dbu}]] um from every logic group after 8 added groups"
 }
 puts "spares: $groups groups, $count cells with their tie cells, at [llength $channels] pin channels"
 
