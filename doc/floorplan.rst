@@ -323,10 +323,14 @@ any other flop. Detailed placement then legalizes them with the rest.
        2 ``sg13g2_nor2_1``, 2 ``sg13g2_a21oi_1``, 2 ``sg13g2_o21ai_1``,
        1 ``sg13g2_xnor2_1``, 1 ``sg13g2_inv_2``, 1 ``sg13g2_buf_4``,
        1 ``sg13g2_dlygate4sd3_1``
-     - 20 on a grid of two columns by five rows on each side of the bank
-       column (``spare_west_*``, ``spare_east_*``), one over the column's
-       north end west of the register block (``spare_north_0``), four around
-       the register block (``spare_regs_*``)
+     - 20 on a grid of five rows on each side of the bank column
+       (``spare_west_*``, ``spare_east_*``), with as many columns as keep
+       each group's cell at most 300 um wide, two on this outline; one over
+       the column's north end west of the register block
+       (``spare_north_0``); four around the register block
+       (``spare_regs_*``); and one on the farthest logic cell while any
+       logic cell outside the channels is more than 230 um from a group
+       (``spare_reach_*``, none on this outline)
    * - Register block group
      - as a logic group, with 4 ``sg13g2_mux2_1`` and 4 ``sg13g2_nor2_1``
      - ``spare_regs_0``, one of the four

@@ -152,7 +152,39 @@ orientation after the edit and after routing, and routed the 84 changed
 nets again: 46 of them over 100 um on its own guides, and ``net6793``, which
 broke the antenna rule on them, once more on the global router's guides.
 The sign-off ``frozen`` check counts 90 nets rerouted against the 84 that
-the script took up; which six more it counts was not traced here.
+the script took up. The other six are base nets that the detailed router
+ripped up and routed again to clear a violation against a changed net. A
+later rerun of ``eco/change.tcl`` on the same base at 2 threads, which gave
+the same routes for all 53,061 nets, kept the router's markers after each
+iteration: each of the six had a marker against a changed net after the
+first or second iteration, and none was left after the third. Their guides
+are the same in both releases, and none is a tie, fill or supply net or
+shares a pin with a spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Wire before and after (um)
+     - Marker that moved it
+   * - ``core.merge.leaf[6].prefetch.buffer[40]``
+     - Metal2 7.14 to 7.62, Metal3 6.72 to 6.24
+     - Metal3 spacing to ``first_layer_new_inverted_0``
+   * - ``core.regs.write_table[7]``
+     - Metal3 24.00 to 6.24, Metal5 457.02 to 471.36
+     - Metal5 short to ``first_layer_answer_5_A2``
+   * - ``net11852`` (between two ``buf_8`` repeaters)
+     - Metal5 620.64 to 609.06, Metal3 0 to 12.00
+     - Metal5 short to ``spare_regs_0_sdfrbpq_1_0_q``
+   * - ``net3488``
+     - Metal2 72.36 to 58.26, Metal4 0 to 11.76
+     - Metal2 short over the output pin of ``spare_west_7_a21oi_1_0``
+   * - ``net7624``
+     - the same lengths, one Metal3 jog moved 1.26 um
+     - Metal2 spacing to ``first_layer_mismatch_layer_0``
+   * - ``net7844``
+     - Metal5 441.60 to 347.46, Metal3 115.38 to 209.94
+     - Metal5 shorts to ``net6793`` and ``net6792``
 
 Slack of the new paths
 ----------------------
@@ -295,9 +327,18 @@ Release 1.3 against release 1.2
      - 51,092 (patched copy)
 
 The change adds no cell, so it costs no area or leakage, and the workload
-power is the same to 0.01 mW. The core clock's latest pin reads 2 ps later
-on the same tree (``frozen`` found its cells, places and sinks unchanged);
-the cause, most likely the coupling of new wires beside it, was not traced.
+power is the same to 0.01 mW. The core clock's latest pin is
+``core.regs.shadow_words[29]_reg/CLK`` in both releases, at 2.609267 ns on
+release 1.2 and 2.611039 ns on release 1.3, 1.8 ps later on the same tree
+(``frozen`` found its cells, places and sinks unchanged). Its leaf net
+``clknet_3_5_0_core_east_tap_regs`` keeps its wires, but the extracted
+capacitance rose from 97.11 to 99.30 fF: 2.19 fF of new coupling to
+``first_layer_answer_5_early``, whose Metal4 wire runs on the next track
+beside the clock net's Metal4 at x 1341.12 um for 25.6 um, and 0.12 fF to
+``first_layer_address_error``. ``clkbuf_3_5_0`` is 1.10 ps slower and
+``clkbuf_7_85`` 0.52 ps slower through the slower slew. The trunk net
+``core_trunk_310008`` also gained 0.06 fF (0.04 ps), which was not traced
+further.
 
 Time
 ----

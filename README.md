@@ -147,7 +147,8 @@ testbench, model and vectors stay frozen; the change lives in `eco/`:
 Sign-off of `signoff/lielupe_sbe_eco.toml` proves the layout equivalent to
 the patched copy's synthesis (`equiv`, 6 of 6) and finds release 1.2's
 cells, places, pins, outline and clock tree unchanged (`frozen`: 0 cells
-added, removed, resized or moved, 90 nets rerouted). The cell digest of
+added, removed, resized or moved, 90 nets rerouted: the 84 changed nets and
+six base nets that the router moved off them). The cell digest of
 release 1.3's final database equals release 1.2's. Only Metal1 to Metal5,
 Via1 to Via4 and the metal fill differ in the GDS (`make change_layers`).
 Through the used spares, the new paths keep at least 0.807 ns of setup and
