@@ -191,3 +191,12 @@ that gives the figure was not reached.
      - 0
      - 0 router markers, 0 DRC markers
      - 0.916
+   * - `Derivative first synthesis and placement <19_d64_first_placement.rst>`_
+     - 70d8dd1
+     - D = 64 synthesis, two column placements, the clock tree of the second
+     - -0.196 placed (registers, ideal clocks), +0.081 after the tree
+     - -14.276 placed (link outputs included)
+     - +0.103 after the tree's hold repair (capture)
+     - 16 gcells (trial 1), 0 (trial 2)
+     - -
+     - 0.954
