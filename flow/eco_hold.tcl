@@ -79,6 +79,22 @@ if {$mode eq "func" && $corner eq "fast"} {
     close $file
     set dbu [$block getDbUnitsPerMicron]
     set core_east [expr {[[$block getCoreArea] xMax] / double($dbu) - 10.0}]
+
+    # Collect the macros with their halos and the channel blockages
+    # The top east pads stand beside the output FIFO in the northeast
+    # corner, and a delay cell put on the macro or in its channel leaves the
+    # legalizer no place within its reach (DPL-0036).
+    set keepouts {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "BLOCK"} continue
+        set box [$inst getBBox]
+        lappend keepouts [list [expr {[$box xMin] - 5 * $dbu}] [expr {[$box yMin] - 2 * $dbu}] \
+            [expr {[$box xMax] + 5 * $dbu}] [expr {[$box yMax] + 2 * $dbu}]]
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
     foreach port [get_ports {tx_data* tx_valid}] {
         set name [get_full_name $port]
         if {![dict exists $setup $name]} {
@@ -90,6 +106,20 @@ if {$mode eq "func" && $corner eq "fast"} {
             set pad [$iterm getInst]
         }
         lassign [[$pad findITerm c2p] getAvgXY] found x y
+
+        # Move the place south of any keep-out that holds it
+        set x [expr {round($core_east * $dbu)}]
+        set moved 1
+        while {$moved} {
+            set moved 0
+            foreach keepout $keepouts {
+                lassign $keepout x0 y0 x1 y1
+                if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                    set y [expr {$y0 - 4 * $dbu}]
+                    set moved 1
+                }
+            }
+        }
         set before_port [get_property [lindex [find_timing_paths -to $port -path_delay min] 0] slack]
         set cells 0
         while {[set hold [get_property [lindex [find_timing_paths -to $port -path_delay min] 0] slack]] < $::env(HOLD_MARGIN)} {

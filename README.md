@@ -227,19 +227,24 @@ Both stay buildable from their commits.
 
 Test command: `make ci`
 
-`make ci` runs the function checks of the sign-off command (lock, design,
+`make ci` runs two chains side by side, since they share no files. The
+first runs the function checks of the sign-off command (lock, design,
 bench, coverage, mutants), the design and bench checks of release 1.3 on
 its patched copy, the flow through placement with the spares and the scan
 chains, the early sign-off of the placed database and the floorplan check
-with its bad-input cases. Run by `.ci/run` on a clean clone of commit
-77098d9 with an empty HOME, it took about 18 minutes (7 passed, 0 failed).
-Later commits change only the README, docs and runs.
+with its bad-input cases. The second runs the same for the D = 64
+derivative on its own copy: lock, design and bench, the flow through
+placement, the early run and the floorplan check with its bad-input cases.
+Run by `.ci/run` on a clean clone of commit c34cacb with an empty HOME,
+while two full builds shared the machine's 15 cores, the first chain took
+907 s (7 passed) and the second 563 s (6 passed), 15 minutes in all.
 
 `make signoff` rebuilds every stage of release 1.2 from a clean checkout to
 the GDS and the hand-off views, then runs its sign-off and own checks
 (`scripts/signoff.sh`) while `make change` makes release 1.3 on its final
 database, and then runs release 1.3's sign-off and own checks
-(`DESIGN=lielupe_sbe_eco scripts/signoff.sh`). It fails if either does. On
+(`DESIGN=lielupe_sbe_eco METAL_ONLY=1 scripts/signoff.sh`). It fails if
+either does. On
 commit b8fc02e, with `THREADS=4` and `SIGNOFF_JOBS=8` on 15 cores, it took
 3 h 15 min from an empty build folder to the last own check (run record
 "Release 1.3 build of record"). Every stage is rebuilt when the content of
@@ -264,6 +269,9 @@ and `make strict_antenna` (17 minutes on the release 1.1 build of record).
 | `eco_base_check` | the rebuilt release 1.2 base against `eco/base_digest.txt` |
 | `change` | release 1.3 on the release 1.2 final database: base check, edit, routing, then `6_final.odb`, `6_final.gds`, timing of every mode and corner, the new paths' slack (`reports/change_paths.rpt`) and views, in `build/lielupe_sbe_eco/` |
 | `change_layers` | the GDS layers that release 1.3 alters against release 1.2, in `build/lielupe_sbe_eco/reports/change_layers.rpt` (about ten minutes) |
+| `d64_source`, `d64_synth` | the derivative's patched copy of the sources with its vectors at D = 64, and its synthesis, in `build/lielupe_sbe_d64/` |
+| `signoff_d64` | the derivative from an empty folder to its GDS and views, its sign-off run and its own checks, in `build/lielupe_sbe_d64/` |
+| `d64_settings` | the make settings of the derivative, for any other target: `make $(make -s d64_settings) check_floorplan` |
 
 The project needs these installed tools: `signoff` (the sign-off command;
 only its SIGNOFF PASS signs the design off), Yosys with read_slang, OpenROAD,
@@ -283,6 +291,7 @@ of over 10,000 cells does; `signoff/lielupe_sbe_extra_rules.toml` runs them.
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configuration, locked limits and the list of open items |
 | `eco/` | Release 1.3: the RTL, model and testbench patches, the edit on the spares and its routing, the recorded base digests |
+| `d64/` | Release 2.0: the derivative's RTL and testbench patches, applied after release 1.3's |
 | `doc/` | Specification, interface, floorplan and power grid, clocks and routing, review, integration notes |
 | `runs/` | The table of runs, a record of each, and the figures of the last recorded sign-off run (`signoff.csv`) |
 
