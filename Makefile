@@ -47,6 +47,10 @@ CORE_WIDTH ?= 1836.96
 COLUMN_PLACE ?= centre
 export CORE_WIDTH COLUMN_PLACE
 
+# Depth that the MBIST netlist run expects in the ID register
+SORT_DEPTH ?= 32
+export SORT_DEPTH
+
 # Stage inputs
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SETUP := flow/setup.tcl
@@ -782,7 +786,7 @@ D64_SOURCE := $(D64_BUILD)/source
 D64_PATCHES := d64/rtl.patch d64/tb.patch
 D64_SOURCE_HASH := $(call digest,$(CHANGE_PATCHES) $(D64_PATCHES) $(CHANGE_SCRIPTS) $(CHANGE_SOURCE_FILES),64)
 D64_SETTINGS := BUILD=$(D64_BUILD) DESIGN=lielupe_sbe_d64 DESIGN_JSON=$(D64_SOURCE)/design.json \
-	CORE_WIDTH=1970.88 COLUMN_PLACE=balanced ROUTE_THREADS=6
+	CORE_WIDTH=1970.88 COLUMN_PLACE=balanced ROUTE_THREADS=6 SORT_DEPTH=64
 D64_MAKE := $(MAKE) $(D64_SETTINGS)
 
 .PHONY: d64_source d64_synth d64_place d64_settings signoff_d64

@@ -607,8 +607,9 @@ for every finding.
        them, against the 20 that CI aims at.
      - ``scripts/ci.sh`` runs the derivative's chain beside release 1.2's,
        since the two share no files, and prints the time of each chain.
-     - ``.ci/run`` on a clean clone, with the time of each chain and of the
-       whole (README, section Status).
+     - ``.ci/run`` on a clean clone of c34cacb, while two full builds
+       shared the machine: 907 s for release 1.2's chain (7 passed), 563 s
+       for the derivative's (6 passed), 15 minutes in all.
    * - D2
      - medium
      - The bench does not override parameters, and ``design``, ``bench``,
@@ -620,8 +621,10 @@ for every finding.
        derivative's own copy, sets the default to 64, and the copy's design
        description names that top.
      - ``make d64_source``, and sign-off ``design`` (14 of 14) and
-       ``bench`` (17 of 17, ``sort_depth`` 64) on the copy in CI. ``equiv``
-       on the derivative's layout in its sign-off.
+       ``bench`` (17 of 17, ``sort_depth`` 64) on the copy in CI. In the
+       derivative's first full build, ``equiv`` (6 of 6), ``rtl`` and
+       ``gatesim`` passed on its layout (run record "Derivative first full
+       build").
    * - D3
      - medium
      - ``scripts/signoff.sh`` took any design other than ``lielupe_sbe`` for
@@ -631,8 +634,10 @@ for every finding.
      - Release 1.3's metal-only checks are chosen by ``METAL_ONLY=1``, which
        only ``make signoff`` passes for release 1.3. The derivative's make
        settings reach the own checks through ``MAKE_SETTINGS``.
-     - The derivative's own checks in ``make signoff_d64``, and release
-       1.3's eleven in ``make signoff``.
+     - Release 1.3's eleven own checks passed in ``make signoff`` of
+       03c3f06, and the derivative's own checks ran in its first full
+       build without ``change_paths`` (run record "Derivative first full
+       build").
    * - D4
      - low
      - The plan scaled cells and area linearly from the D = 32 to 48 step,
@@ -654,5 +659,7 @@ for every finding.
        size.
      - ``d64/rtl.patch`` renames the top module to ``lielupe_sbe_d64``, and
        the copy's file list names it.
-     - The derivative's views read back by ``make views_check`` in its own
-       checks, with their cell name and size in its build record.
+     - The derivative's first full build wrote ``lielupe_sbe_d64.gds``,
+       ``.lef`` (macro ``lielupe_sbe_d64``, 2681.28 by 2360 um), ``.v`` and
+       the Liberty, SPEF and SDC views, and ``make views_check`` read them
+       back in its own checks (run record "Derivative first full build").

@@ -987,6 +987,19 @@ synthesis and placement"). The clock trunk, its taps, the TopMetal1 straps
 and the spare grid are found by query from the outline and the column, as
 for release 1.x.
 
+Spares and scan chains
+~~~~~~~~~~~~~~~~~~~~~~
+
+The west strip is 720.5 um wide, so the spare grid takes three columns
+there and two in the east strip. The register block stands west of the
+column's middle, at (1096.4, 1867.6) um, and the strip above the column's
+east half was then more than 230 um from every group, so the stage added
+two ``spare_reach`` groups. The placed database holds 556 spares in 42
+groups, 1.18% of 47,297 logic cells, with every logic cell outside the
+channels within 212.2 um of a group and four groups within 79.2 um of the
+register block. The eight chains hold 1,021 to 1,022 flops each, with 13
+lockup latches (``make check_floorplan`` in CI on commit c34cacb).
+
 Power goals
 ~~~~~~~~~~~
 

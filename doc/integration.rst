@@ -1076,6 +1076,95 @@ What was not run
   than ``func`` in the views check, which reads them and counts their
   exceptions. Sign-off times all four modes on the database.
 
+The D = 64 derivative
+---------------------
+
+Release 2.0 adds a second part, ``lielupe_sbe_d64``, for writers whose
+patterns carry up to 64 endpoints per layer-line in a stripe. It is release
+1.3's function, ``ERROR.FIRST_LAYER`` included, at ``SORT_DEPTH`` = 64. The
+pads and their order, the links, clocks, modes, registers, macros, port
+budgets and targets are those of release 1.3, and so is everything in the
+sections above unless this section says otherwise. ``ID`` reads
+``0x5BE0_0040``, and a layer-line may carry up to 64 endpoints before
+``COUNT_OVER`` is set. The derivative is not yet signed off: its first full
+build (run record "Derivative first full build") misses one capacitance
+limit in mode ``capture``, and its figures below come from that build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Derivative
+   * - Top cell, LEF macro, Liberty cell, view files
+     - ``lielupe_sbe``
+     - ``lielupe_sbe_d64``, in ``build/lielupe_sbe_d64/views/``
+   * - Die
+     - 2,547.36 x 2,360.00 um
+     - 2,681.28 x 2,360.00 um
+   * - Core
+     - 1,836.96 x 1,648.08 um
+     - 1,970.88 x 1,648.08 um
+   * - East bond pads, x
+     - 2,442.0 um
+     - 2,576.0 um
+   * - Line slots in each bank
+     - 16
+     - 8
+   * - Merge cycles a line, at most
+     - 280
+     - 536
+   * - Build
+     - ``make signoff``
+     - ``make signoff_d64``
+
+The west pads keep their places, and the east pads keep their y. The north
+and south pads are spread evenly over the wider edges:
+
+South edge of the derivative, 12 pads, west to east:
+
+========  =============  =======================  =============
+Position  Pad            Cell                     Bond pad (um)
+========  =============  =======================  =============
+1         ``core_clk``   ``sg13g2_IOPadIn``       443.0, 105.0
+2         ``rst_n``      ``sg13g2_IOPadIn``       606.0, 105.0
+3         ``test_mode``  ``sg13g2_IOPadIn``       769.0, 105.0
+4         ``scan_en``    ``sg13g2_IOPadIn``       932.0, 105.0
+5         VDD            ``sg13g2_IOPadVdd``      1095.0, 105.0
+6         VSS            ``sg13g2_IOPadVss``      1258.0, 105.0
+7         VDD            ``sg13g2_IOPadVdd``      1421.0, 105.0
+8         VSS            ``sg13g2_IOPadVss``      1584.0, 105.0
+9         IOVDD          ``sg13g2_IOPadIOVdd``    1747.0, 105.0
+10        IOVSS          ``sg13g2_IOPadIOVss``    1910.0, 105.0
+11        VDD            ``sg13g2_IOPadVdd``      2073.0, 105.0
+12        VSS            ``sg13g2_IOPadVss``      2236.0, 105.0
+========  =============  =======================  =============
+
+North edge of the derivative, 11 pads, west to east:
+
+========  =============  =======================  =============
+Position  Pad            Cell                     Bond pad (um)
+========  =============  =======================  =============
+1         VDD            ``sg13g2_IOPadVdd``      456.0, 2255.0
+2         VSS            ``sg13g2_IOPadVss``      632.0, 2255.0
+3         ``ring_clk``   ``sg13g2_IOPadIn``       808.0, 2255.0
+4         ``ring_in``    ``sg13g2_IOPadIn``       984.0, 2255.0
+5         ``ring_out``   ``sg13g2_IOPadOut16mA``  1160.0, 2255.0
+6         VDD            ``sg13g2_IOPadVdd``      1336.0, 2255.0
+7         VSS            ``sg13g2_IOPadVss``      1512.0, 2255.0
+8         IOVDD          ``sg13g2_IOPadIOVdd``    1688.0, 2255.0
+9         IOVSS          ``sg13g2_IOPadIOVss``    1864.0, 2255.0
+10        VDD            ``sg13g2_IOPadVdd``      2040.0, 2255.0
+11        VSS            ``sg13g2_IOPadVss``      2216.0, 2255.0
+========  =============  =======================  =============
+
+``make signoff_d64`` writes the views of the derivative into
+``build/lielupe_sbe_d64/views/`` by the same scripts, named after its top
+cell: ``lielupe_sbe_d64.gds``, ``.lef``, ``.v``, the Liberty and SPEF files
+of each corner and the SDC of each mode. The LEF macro ``lielupe_sbe_d64`` is
+2681.28 by 2360 um. Read the views of one part together, since the two parts'
+netlists share cell and net names.
+
 Known weaknesses
 ----------------
 

@@ -200,3 +200,12 @@ that gives the figure was not reached.
      - 16 gcells (trial 1), 0 (trial 2)
      - -
      - 0.954
+   * - `Derivative first full build <20_d64_first_build.rst>`_
+     - c34cacb, 33afb64 from the ECO
+     - GDS and views, sign-off (SIGNOFF FAIL, 27 passed, one capacitance miss in capture), own checks
+     - +0.117 (sign-off)
+     - 0
+     - +0.050 (sign-off)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 1.048

@@ -12,7 +12,7 @@ module mbist_sim_tb;
     localparam logic [7:0]  CONTROL = 8'h01;
     localparam logic [7:0]  MBIST_RESULT = 8'h08;
     localparam logic [7:0]  MBIST_FAIL0 = 8'h20;
-    localparam logic [31:0] ID_VALUE = 32'h5be0_0020;
+    int unsigned sort_depth = 32;
     localparam logic [31:0] MBIST_START = 32'h08;
     localparam int          MACROS = 9;
     localparam int          MAX_POLLS = 40;
@@ -142,15 +142,16 @@ module mbist_sim_tb;
     string       failed_list;
 
     initial begin
-        $display("mbist_sim: resetting the chip");
+        void'($value$plusargs("sort_depth=%d", sort_depth));
+        $display("mbist_sim: resetting the chip, SORT_DEPTH %0d expected in ID", sort_depth);
         repeat (6) @(negedge ring_clk);
         rst_n = 1'b1;
 
         // Read the ID once the ring slave has left reset
         repeat (3) @(negedge ring_clk);
         ring_read(ID, "ID", value);
-        if (value !== ID_VALUE) begin
-            fail($sformatf("ID reads 0x%08h, expected 0x%08h", value, ID_VALUE));
+        if (value !== {24'h5be000, 8'(sort_depth)}) begin
+            fail($sformatf("ID reads 0x%08h, expected 0x%08h", value, {24'h5be000, 8'(sort_depth)}));
         end
 
         // Start MBIST and poll until done

@@ -98,7 +98,8 @@ fi
 start=$SECONDS
 log=$work/run${fault:+_fault}.log
 status=0
-"$binary" +verilator+rand+reset+2 +verilator+seed+${SEED:-1} "${plusargs[@]}" | tee "$log" || status=$?
+"$binary" +verilator+rand+reset+2 +verilator+seed+${SEED:-1} +sort_depth=${SORT_DEPTH:-32} "${plusargs[@]}" \
+    | tee "$log" || status=$?
 echo "mbist_sim: simulated in $((SECONDS - start)) s"
 
 # Take the verdict

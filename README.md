@@ -99,6 +99,9 @@ release 1.3 the slack of the new paths. The stricter antenna deck
 
 Open, or not run:
 
+- Release 2.0, the D = 64 derivative, is not signed off: its first full
+  build misses one capacitance limit in `capture` (section Release 2.0),
+  and its build of record has not been made.
 - The bench of release 1.3's patched copy took 50 s in its release run, over
   the 40 s that the sign-off command's note asks for (a note, not a
   failure).
@@ -114,6 +117,44 @@ Open, or not run:
   reasoning is in the specification's section on them.
 - IR drop is static only; no dynamic drop, AC or signal electromigration
   analysis was run. ATPG and a capture-mode simulation were not run.
+
+## Release 2.0
+
+Release 2.0 adds a second part, `lielupe_sbe_d64`, for writers whose
+patterns carry up to 64 endpoints per layer-line in a stripe: release 1.3's
+function at `SORT_DEPTH` = 64, with the same pads, links, clocks, modes,
+macros, port budgets and targets on a die 134 um wider (2,681.28 x 2,360.00
+um). Its sources are release 1.3's patched copy with `d64/rtl.patch` (the
+depth and the top's name) and `d64/tb.patch` (the top's name, and the link
+reset sweep of one run scaled with D) after it, and every run's vectors made
+again at D = 64 by the copy's model (`make d64_source`). The flow is release
+1.2's, with three settings of the derivative's own (`make d64_settings`):
+the core width frozen from its first synthesis, the bank column placed by
+the units' cell area on each side, and the router on 6 threads. `make
+signoff_d64` builds it from an empty folder to its GDS and views and runs its
+sign-off (`signoff/lielupe_sbe_d64.toml`) and own checks. Releases 1.2 and
+1.3 build as before, and release 1.2's floorplan, spares and placed
+databases are byte for byte those of its build of record.
+
+The first full build (run record "Derivative first full build") passed
+every sign-off check but one: `electrical` fails on one repair buffer,
+`fanout10689`, which drives 328.6 fF against 300 fF in mode `capture` at
+the slow corner, a mode that the ECO does not repair for capacitance. The
+item stands in `signoff/pending`, so the derivative is not signed off.
+Its first synthesis and the choice of its column are in run record
+"Derivative first synthesis and placement".
+
+Open for this release:
+
+- The capacitance miss above, and with it SIGNOFF PASS.
+- The build of record from an empty folder on the release commit, its
+  `--record` and `--release` runs, and the README's targets column from it.
+- `make signoff` of the release commit, beside `make signoff_d64`. The
+  build of commit 03c3f06 rebuilt release 1.2 to its recorded digests and
+  passed both 1.x configurations with 10 and 11 own checks; the later flow
+  changes (spare grid, ECO delay cell places) were checked to leave release
+  1.2's spares database and delay cell places unchanged, not by a full
+  build.
 
 ## Release 1.3
 
