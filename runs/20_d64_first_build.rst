@@ -203,7 +203,24 @@ settings and without release 1.3's ``change_paths``:
 MBIST passed on all nine macros, but the run expected release 1.x's ``ID``
 of 0x5BE0_0020 and so failed on the derivative's 0x5BE0_0040. The run now
 takes the expected depth from ``SORT_DEPTH``, 32 unless a part's settings
-give another (64 in ``make d64_settings``).
+give another (64 in ``make d64_settings``). Commit 1801310's ``make
+mbist_sim_test`` then passed on this build's final netlist, with both
+injected faults reported where they were put, and ``make mbist_sim`` on the
+release 1.2 netlist of the ``make signoff`` build of 03c3f06 still read
+0x5BE0_0020 and passed. The other own checks passed in the build:
+
+.. code-block:: text
+
+   mbist_sim: PASS, 9 macros
+   mbist_sim_test: the simulation fails on each stuck bit and reports it where it was put, as it must
+   signoff.sh: 8 passed (scan_shift xcheck clock_tree ir_em floorplan views antennas base_digest), 2 failed (command mbist_netlist)
+   antennas: 3916 diodes in all, 0 nets with jumpers
+   antennas: pass, every diode is on a net with a gate
+
+The views check read back ``lielupe_sbe_d64.lef`` (macro ``lielupe_sbe_d64``,
+2681.28 by 2360 um), the GDS, the netlist with its SPEF, the Liberty model at
+each corner and the SDC of each mode, and failed as it must on its four bad
+copies.
 
 Time
 ----

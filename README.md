@@ -8,7 +8,9 @@ on the layers' coverage at every x. The coverage transitions of the result
 leave on a second 16-bit link, one delimiter word after each line. The core
 runs at 140 MHz, the links at 100 MHz and the register ring at 10 MHz. The
 chip has about 39,000 logic cells, nine 256x32 two-port SRAMs and a 64-pad
-ring on a 2.55 x 2.36 mm die.
+ring on a 2.55 x 2.36 mm die. Release 2.0 adds a derivative at D = 64,
+`lielupe_sbe_d64`, on a 2.68 x 2.36 mm die; it is not yet signed off
+(section Release 2.0).
 
 **Release 1.3, with `ERROR.FIRST_LAYER` made in metal only on the spare
 cells of release 1.2, passes sign-off, and so does release 1.2; every own
@@ -137,7 +139,11 @@ sign-off (`signoff/lielupe_sbe_d64.toml`) and own checks. Releases 1.2 and
 databases are byte for byte those of its build of record.
 
 The first full build (run record "Derivative first full build") passed
-every sign-off check but one: `electrical` fails on one repair buffer,
+every sign-off check but one, and its own checks, the extra-rules DRC deck
+and the stricter antenna deck all pass. Its worst setup slack is +0.117 ns
+and hold +0.050 ns, the core clock reaches its pins in at most 3.022 ns with
+0.403 ns of skew, and the workload draws 69.3 mW (clock network 22.5 mW).
+The one check that fails is `electrical`, on one repair buffer,
 `fanout10689`, which drives 328.6 fF against 300 fF in mode `capture` at
 the slow corner, a mode that the ECO does not repair for capacitance. The
 item stands in `signoff/pending`, so the derivative is not signed off.
@@ -147,6 +153,10 @@ Its first synthesis and the choice of its column are in run record
 Open for this release:
 
 - The capacitance miss above, and with it SIGNOFF PASS.
+- A fourth surviving mutant on the derivative, `core.sorter.array[0].sort.key`
+  never reset (26 of 30 caught, above the 85% bar). The key is read only
+  while its reset `key_valid` is set, so it may be equivalent; that was
+  neither proved nor tested.
 - The build of record from an empty folder on the release commit, its
   `--record` and `--release` runs, and the README's targets column from it.
 - `make signoff` of the release commit, beside `make signoff_d64`. The
