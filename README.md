@@ -286,9 +286,10 @@ chains, the early sign-off of the placed database and the floorplan check
 with its bad-input cases. The second runs the same for the D = 64
 derivative on its own copy: lock, design and bench, the flow through
 placement, the early run and the floorplan check with its bad-input cases.
-Run by `.ci/run` on a clean clone of commit c34cacb with an empty HOME,
-while two full builds shared the machine's 15 cores, the first chain took
-907 s (7 passed) and the second 563 s (6 passed), 15 minutes in all.
+Run by `.ci/run` on a clean clone of commit fed758d with an empty HOME,
+the first chain took 926 s (7 passed) and the second 566 s (6 passed),
+about 15 minutes in all. Later commits change only the README and the
+review notes.
 
 `make signoff` rebuilds every stage of release 1.2 from a clean checkout to
 the GDS and the hand-off views, then runs its sign-off and own checks
