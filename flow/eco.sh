@@ -56,6 +56,18 @@ for ((round = 0; round < rounds; round++)); do
         changes="$changes $file"
     done < <(sed -n 's/^short: //p' $reports/${stage}_summary.rpt)
 
+    # Resize the drivers of slew and capacitance misses one mode and corner a
+    # session, since the next round's repair session times only one mode
+    while read -r short_mode corner; do
+        file=$BUILD/${stage}_electrical_${short_mode}_$corner.tcl
+        MODE=$short_mode CORNER=$corner INPUT=$stage SPEF=$BUILD/${stage}_${short_mode}_$corner.spef \
+            CHANGES=$file HOLD_MARGIN=0.05 REPAIR=electrical \
+            $openroad -log $logs/${stage}_electrical_${short_mode}_$corner.log flow/eco_hold.tcl > /dev/null
+        grep "^eco_hold:" $logs/${stage}_electrical_${short_mode}_$corner.log
+        changes="$changes $file"
+    done < <(awk '$1 ~ /^(func|mbist|shift|capture)$/ && NF == 7 && ($5 > 0 || $6 > 0) {print $1, $2}' \
+        $reports/${stage}_summary.rpt)
+
     # Repair setup next in the functional mode whose slow corner is shortest
     mode=$(awk '$1 ~ /^(func|mbist)$/ && $2 == "slow" {print $3, $1}' $reports/${stage}_summary.rpt \
         | sort -g | head -1 | cut -d' ' -f2)

@@ -1,7 +1,12 @@
-# Hold repair of one mode and corner
+# Hold repair of one mode and corner, or the electrical misses that only
+# one mode and corner sees
 source flow/setup.tcl
 set mode $::env(MODE)
 set corner $::env(CORNER)
+set repair [expr {[info exists ::env(REPAIR)] ? $::env(REPAIR) : "hold"}]
+if {$repair ni {hold electrical}} {
+    error "eco_hold: unknown repair $repair"
+}
 
 # Read the corner's views and the database
 # Each mode and corner has a session of its own, because with several modes
@@ -52,8 +57,74 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Resize the drivers of the capacitance and slew misses of this mode
+# The repair session of each round times one functional mode, in which the
+# scan enable is held by case analysis, so its repair_design does not see a
+# net that is live only in capture. On the D = 64 derivative's first build the
+# buf_1 repair buffer fanout10689 drove 328.6 fF against its 300 fF limit in
+# capture at the slow corner, round after round. Each driver of a miss steps
+# up to the next drive strength of its cell family, at most four times. Pad
+# pins on the chip's ports and antenna diodes are left out, as the reports
+# leave them out. A mode and corner without such a miss gets no session.
+proc electrical_drivers {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators -no_line_splits
+    set text [sta::redirect_string_end]
+    set drivers [dict create]
+    foreach line [split $text "\n"] {
+        if {![string match "*VIOLATED*" $line]} continue
+        if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s} $line -> name]} {
+            error "eco_hold: cannot read the line '$line'"
+        }
+        set pin [sta::find_pin $name]
+        if {$pin eq "" || $pin eq "NULL"} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "" || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[llength [$net getBTerms]] || [$net getSigType] ne "SIGNAL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {[[$inst getMaster] getType] ne "CORE"} continue
+        dict set drivers [$inst getName] $inst
+    }
+    return [dict values $drivers]
+}
+proc next_drive {master} {
+    if {![regexp {^(.*_)([0-9]+)$} $master -> family drive]} {
+        return ""
+    }
+    for {set larger [expr {$drive + 1}]} {$larger <= 32} {incr larger} {
+        set found [[ord::get_db] findMaster $family$larger]
+        if {$found ne "NULL"} {
+            return $found
+        }
+    }
+    return ""
+}
+if {$repair eq "electrical"} {
+    for {set step 0} {$step < 4} {incr step} {
+        set drivers [electrical_drivers]
+        if {![llength $drivers]} break
+        foreach inst $drivers {
+            set from [[$inst getMaster] getName]
+            set larger [next_drive $from]
+            if {$larger eq ""} {
+                puts "eco_hold: $mode $corner [$inst getName] ($from) has no larger drive, left as it is"
+                continue
+            }
+            $inst swapMaster $larger
+            puts "eco_hold: $mode $corner [$inst getName] resized from $from to [$larger getName]"
+        }
+    }
+    set left [llength [electrical_drivers]]
+    puts "eco_hold: $mode $corner $left drivers of capacitance or slew misses left after $step steps"
+}
+
 # Repair hold with setup kept
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+if {$repair eq "hold"} {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+}
 
 # Delay the link outputs that repair leaves short
 # repair_timing adds no buffer on a path from a flop straight into a pad cell
@@ -64,7 +135,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 # delay at the slow corner is taken as 2.5 times its delay here, and the
 # cells must leave 1.05 ns of the output's setup slack in this round's report
 # of the slow corner. MBIST times the same paths and adds none.
-if {$mode eq "func" && $corner eq "fast"} {
+if {$repair eq "hold" && $mode eq "func" && $corner eq "fast"} {
     set report $reports/$::env(INPUT)_func_slow.rpt
     set setup [dict create]
     set file [open $report]
@@ -200,5 +271,5 @@ foreach inst $order {
         [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $loads]
 }
 close $file
-puts [format "eco_hold: %s %s hold %.3f ns before, %.3f ns after %d new buffers and %d resized cells" \
-    $mode $corner $before $after [llength $new] $resized]
+puts [format "eco_hold: %s %s %s repair, hold %.3f ns before, %.3f ns after %d new buffers and %d resized cells" \
+    $mode $corner $repair $before $after [llength $new] $resized]
