@@ -540,6 +540,30 @@ The fourth survivor of the run before this change, bit 2 of the output
 FIFO's port A compare flags stuck at 0, is caught by the stuck cell above,
 which it moves to port B.
 
+The D = 64 derivative's mutant run (run record "Derivative first full
+build") draws its own mutants from its patched sources. It caught 26 of 30
+over all modules, with 2 proved equivalent, and all 20 in control logic. Its
+survivors are the three above and one of its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Why no port or register shows it
+   * - ``sbe_sort_array``: ``key`` of ``core.sorter.array[0]`` never reset
+     - A group's ``key`` is read only where an entry compares it
+       (``greater``) or takes it in, and both happen only in an entry's
+       update while ``key_valid`` of the reading entry's group is set (the
+       first entry of a group reads the compare of the entry below it,
+       whose ``key`` is the lower group's). ``key_valid`` keeps its reset,
+       and every group's ``key_valid`` and ``key`` are loaded by the same
+       ``insert_valid`` in the same cycle, so ``key_valid`` is set only in
+       the cycle after ``key`` was written. The first read after any reset therefore finds the inserted
+       endpoint, not the reset value. The proof of sign-off's mutant check
+       stopped undecided at its time limit, so this is reasoning, not a
+       proof, and no bench run can show the difference.
+
 Known hazards
 -------------
 
