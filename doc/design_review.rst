@@ -622,9 +622,9 @@ for every finding.
        description names that top.
      - ``make d64_source``, and sign-off ``design`` (14 of 14) and
        ``bench`` (17 of 17, ``sort_depth`` 64) on the copy in CI. In the
-       derivative's first full build, ``equiv`` (6 of 6), ``rtl`` and
-       ``gatesim`` passed on its layout (run record "Derivative first full
-       build").
+       derivative's build of record, ``equiv`` (6 of 6), ``rtl`` (6 of 6)
+       and ``gatesim`` (24 of 24) passed on its layout (run record
+       "Derivative build of record").
    * - D3
      - medium
      - ``scripts/signoff.sh`` took any design other than ``lielupe_sbe`` for
@@ -634,10 +634,10 @@ for every finding.
      - Release 1.3's metal-only checks are chosen by ``METAL_ONLY=1``, which
        only ``make signoff`` passes for release 1.3. The derivative's make
        settings reach the own checks through ``MAKE_SETTINGS``.
-     - Release 1.3's eleven own checks passed in ``make signoff`` of
-       03c3f06, and the derivative's own checks ran in its first full
-       build without ``change_paths`` (run record "Derivative first full
-       build").
+     - Release 1.3's eleven own checks and release 1.2's ten passed in
+       ``make signoff`` of ab71c09, and the derivative's ten, without
+       ``change_paths``, in ``make signoff_d64`` of the same commit (run
+       record "Derivative build of record").
    * - D4
      - low
      - The plan scaled cells and area linearly from the D = 32 to 48 step,
@@ -659,7 +659,7 @@ for every finding.
        size.
      - ``d64/rtl.patch`` renames the top module to ``lielupe_sbe_d64``, and
        the copy's file list names it.
-     - The derivative's first full build wrote ``lielupe_sbe_d64.gds``,
+     - The derivative's build of record wrote ``lielupe_sbe_d64.gds``,
        ``.lef`` (macro ``lielupe_sbe_d64``, 2681.28 by 2360 um), ``.v`` and
        the Liberty, SPEF and SDC views, and ``make views_check`` read them
-       back in its own checks (run record "Derivative first full build").
+       back in its own checks (run record "Derivative build of record").

@@ -1043,3 +1043,12 @@ with the clock pins to 24.1 mW. The goals keep release 1.x's margins over its
 own figures (75 mW over 66.5 mW and 28 mW over 21.7 mW): 80 mW for the
 workload and 31 mW for the clock network. The grid is checked at 1.25 times
 the derivative's own peak power by ``make grid_check``.
+
+The build of record (run record "Derivative build of record") drew 69.3 mW
+with the workload and 22.5 mW in the clock network at the typical corner,
+below the estimate and the goals. The same grid, found by query from the
+wider outline, dropped at most 0.49% at the workload (sign-off ``ir``), and
+at 1.25 times the fast corner's workload power, the highest of the three
+corners (84.8 mW), 0.68% on VDD and 0.76% on VSS, with the densest current
+at 39.0% of the DC limit, on a VSS Metal1 follow-pin (``make
+grid_check``).

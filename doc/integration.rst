@@ -1086,9 +1086,11 @@ pads and their order, the links, clocks, modes, registers, macros, port
 budgets and targets are those of release 1.3, and so is everything in the
 sections above unless this section says otherwise. ``ID`` reads
 ``0x5BE0_0040``, and a layer-line may carry up to 64 endpoints before
-``COUNT_OVER`` is set. The derivative is not yet signed off: its first full
-build (run record "Derivative first full build") misses one capacitance
-limit in mode ``capture``, and its figures below come from that build.
+``COUNT_OVER`` is set. The derivative is signed off: its build of record
+(run record "Derivative build of record", commit ab71c09) gave SIGNOFF
+PASS with every own check passed, and the outline, pad places and views
+below are that build's. Its floorplan database is that of the first full
+build, byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -1178,7 +1180,10 @@ Known weaknesses
      - 3 of 30, with 2 more proved equivalent: ``delimiter_written`` stuck
        at 1 in the ``MERGE_CYCLES`` update, ``datapath_rst_n`` stuck at 0
        into MBIST's datapath-in-reset wait, and a first synchronizer stage of
-       ``fifo_link_reset_sync`` never reset
+       ``fifo_link_reset_sync`` never reset. The derivative's own draw
+       leaves a fourth, the sorter key of ``array[0]`` never reset (4 of
+       30, 2 proved equivalent). The specification's section on mutant
+       survivors gives the reasoning for each; none was proved.
 
 The survivors are not a sign-off miss, and ``signoff/pending`` is empty. The
 testbench and sign-off's gate-level runs pass on both netlists.

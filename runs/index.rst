@@ -209,3 +209,12 @@ that gives the figure was not reached.
      - 0
      - 0 router markers, 0 DRC markers
      - 1.048
+   * - `Derivative build of record <21_d64_build_of_record.rst>`_
+     - ab71c09
+     - GDS and views from an empty folder in one command, signed off (SIGNOFF PASS) and released, own checks (10 of 10) pass; releases 1.2 and 1.3 of the same commit rebuilt to their databases and signed off
+     - +0.097 (sign-off)
+     - 0
+     - +0.052 (sign-off)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 1.048

@@ -9,7 +9,7 @@ leave on a second 16-bit link, one delimiter word after each line. The core
 runs at 140 MHz, the links at 100 MHz and the register ring at 10 MHz. The
 chip has about 39,000 logic cells, nine 256x32 two-port SRAMs and a 64-pad
 ring on a 2.55 x 2.36 mm die. Release 2.0 adds a derivative at D = 64,
-`lielupe_sbe_d64`, on a 2.68 x 2.36 mm die; it is not yet signed off
+`lielupe_sbe_d64`, on a 2.68 x 2.36 mm die, which passes sign-off as well
 (section Release 2.0).
 
 **Release 1.3, with `ERROR.FIRST_LAYER` made in metal only on the spare
@@ -23,6 +23,17 @@ pending, and all own checks passed (run record "Release 1.3 build of
 record"). `signoff run --release` passed on both, and the stricter antenna
 deck marks nothing on either GDS.
 
+**Release 2.0, the D = 64 derivative `lielupe_sbe_d64`, passes sign-off,
+and every own check passes on it.** One `make signoff_d64` of commit
+ab71c09, from an empty build folder in a single command, built it from its
+patched sources to a filled and sealed GDS and views and gave SIGNOFF PASS
+with nothing pending and 10 of 10 own checks passed (run record "Derivative
+build of record"). `signoff run --release` passed on it, the extra-rules
+DRC deck passed on its GDS, and the stricter antenna deck marks nothing.
+`make signoff` of the same commit, run beside it, rebuilt releases 1.2 and
+1.3 to the databases and digests of their builds of record and passed both
+configurations again.
+
 <img src="runs/pictures/18_release_1_3_change.png" width="420" alt="Release 1.3: the 38 used spares and the 35 new nets highlighted over the routed chip">
 
 ## Targets and results
@@ -32,43 +43,46 @@ empty build folder (run record "Release 1.3 build of record"), which built
 both releases, and from the sign-off runs and own checks on their final
 databases. Its release 1.2 database and GDS have the digests of the release
 1.2 build of record (commit 79b3762, run record "Release 1.2 build of
-record"), and its release 1.2 figures are that record's. Slack is at the slow corner (1.08 V, 125 C) with 5% OCV and
+record"), and its release 1.2 figures are that record's. The derivative's
+column comes from one `make signoff_d64` of commit ab71c09 from an empty
+build folder (run record "Derivative build of record"), with its targets
+at D = 64. Slack is at the slow corner (1.08 V, 125 C) with 5% OCV and
 extracted parasitics, hold at every corner. Limits marked "project" are the
 project's own, tighter than the specification.
 
-| Target | Limit | Release 1.2 | Release 1.3 | Source |
-|---|---|---|---|---|
-| Core clock setup, func and mbist | slack not negative; 20 ps (project) | +0.085 ns | +0.084 ns | sign-off `slack` |
-| Hold, every mode and corner | not negative; 20 ps (project) | +0.045 ns | +0.045 ns | sign-off `slack` |
-| Input link, output link, ring | budgets of the specification | met in func and mbist; input link setup +2.486 ns at the slow corner | met; input link setup +2.486 ns | sign-off `slack` |
-| Output link hold at the pins, fast corner | 0.3 ns beyond the edge (project) | met, +0.045 ns against `set_output_delay -min -0.3` | met, +0.045 ns | sign-off `slack` |
-| Output link setup at the pins, slow corner | 1.0 ns of slack (project) | 1.664 ns | 1.664 ns | sign-off `slack` |
-| `scan_en` into every SCE pin and clock gate, capture | slack not negative | met, live input | met, live input | sign-off `slack` |
-| Link clock port skew | 0.5 ns | 0.401 ns | 0.401 ns | sign-off `clocks` |
-| Scan clock port skew | 1.5 ns | 0.743 ns | 0.743 ns | sign-off `clocks` |
-| Clock slew | 150 ps | 71.9 ps (typical corner) | 71.9 ps | sign-off `clocks` |
-| Core clock insertion from the pad | 3.5 ns; 3.30 ns (project) | 2.609 ns | 2.611 ns | `make clock_tree` |
-| Core clock skew | 0.6 ns; 0.50 ns (project) | 0.211 ns | 0.213 ns | `make clock_tree` |
-| Routed tree before the ECO | skew 0.55 ns, insertion 3.35 ns (project) | 0.201 ns, 2.599 ns | release 1.2's tree, unchanged (`frozen`) | route stage timing report |
-| ECO balance buffers | at most 16 (project) | 0 | 0; the change adds no cell | ECO log |
-| Clock network power, typical corner | at most 28 mW (project) | 21.7 mW | 21.7 mW | sign-off `power` (goal) |
-| Workload power, typical corner | at most 75 mW (project) | 66.9 mW | 66.9 mW | sign-off `power` (goal) |
-| Static IR drop at 1.25 x peak power | at most 2% per rail | VDD 0.62%, VSS 0.67% at 1.25 x the fast corner's power (the highest) | VDD 0.62%, VSS 0.67% | `make grid_check` |
-| Static IR drop at the workload, typical corner | 1.6% per rail | 0.44% at worst | 0.44% | sign-off `ir` |
-| Current density at 1.25 x peak power | at most 70% of the LEF DC limit | 39.2% at worst (a VSS Metal1 cell pin) | 39.2% | `make grid_check` |
-| Slew, capacitance, fanout | Liberty limits | no miss | no miss | sign-off `electrical` |
-| Scan chains | 8, balanced within 10% | 8 chains of 926 to 927 flops, the 50 spare flops among them, 13 lockup latches; shift passes on the final netlist | release 1.2's chains; shift passes | `make check_floorplan_final`, `make scan_shift_test` |
-| MBIST on the final netlist | every macro | 9 of 9 pass; injected faults reported where put | 9 of 9 pass; faults reported | `make mbist_sim_test` |
-| Input link stalls, sustained workload | 0 | 0 | 0 | bench, `+test=workload` |
-| Merge cycles per line | at most 8D + 24 = 280 | 269 | 269 | bench, `+test=workload` |
-| DRC, LVS | no marker | 0, clean | 0, clean | sign-off `drc`, `lvs` |
-| Routing, antennas | no marker | 0 router markers, 0 antenna violations | 0, 0 | sign-off `routing`, `antenna` |
-| Diodes on nets without a gate | none | 0 of 3,703 | 0 of 3,703 | `make antennas` |
-| Stricter antenna deck | no marker (project) | 0 markers | 0 markers | `make strict_antenna` |
-| Core utilization | 53% at RTL freeze | 53.6% at floorplan, 58.9% routed | 58.9% routed | floorplan log, `make check_floorplan_final` |
-| Spare cells | 0.8 to 1.5% of the logic cells; a group within about 250 um of every logic cell outside the pin channels; 4 groups within 100 um of the register block (project) | 444 spares in 35 groups, 1.13% of 39,158 logic cells; 216.6 um; 4 groups within 79.0 um | 38 used, 406 free; `equiv` and `frozen` pass | `make check_floorplan_final` |
-| Mutants caught | 85% of 30, 70% of 20 | 90% (27 of 30 caught, 2 equivalent), 100% (20 of 20) | 90%, 100% (patched copy) | sign-off `mutants` |
-| Coverage | 90% of lines and branches | pass | pass (patched copy) | sign-off `coverage` |
+| Target | Limit | Release 1.2 | Release 1.3 | Release 2.0, D = 64 | Source |
+|---|---|---|---|---|---|
+| Core clock setup, func and mbist | slack not negative; 20 ps (project) | +0.085 ns | +0.084 ns | +0.097 ns (a reset recovery path; register setup +0.117 ns) | sign-off `slack` |
+| Hold, every mode and corner | not negative; 20 ps (project) | +0.045 ns | +0.045 ns | +0.052 ns (`shift`, fast corner) | sign-off `slack` |
+| Input link, output link, ring | budgets of the specification | met in func and mbist; input link setup +2.486 ns at the slow corner | met; input link setup +2.486 ns | met; input link setup +2.622 ns | sign-off `slack` |
+| Output link hold at the pins, fast corner | 0.3 ns beyond the edge (project) | met, +0.045 ns against `set_output_delay -min -0.3` | met, +0.045 ns | met, +0.062 ns | sign-off `slack` |
+| Output link setup at the pins, slow corner | 1.0 ns of slack (project) | 1.664 ns | 1.664 ns | 1.518 ns | sign-off `slack` |
+| `scan_en` into every SCE pin and clock gate, capture | slack not negative | met, live input | met, live input | met, live input | sign-off `slack` |
+| Link clock port skew | 0.5 ns | 0.401 ns | 0.401 ns | 0.361 ns | sign-off `clocks` |
+| Scan clock port skew | 1.5 ns | 0.743 ns | 0.743 ns | 0.535 ns | sign-off `clocks` |
+| Clock slew | 150 ps | 71.9 ps (typical corner) | 71.9 ps | 74.8 ps | sign-off `clocks` |
+| Core clock insertion from the pad | 3.5 ns; 3.30 ns (project) | 2.609 ns | 2.611 ns | 3.022 ns | `make clock_tree` |
+| Core clock skew | 0.6 ns; 0.50 ns (project) | 0.211 ns | 0.213 ns | 0.406 ns | `make clock_tree` |
+| Routed tree before the ECO | skew 0.55 ns, insertion 3.35 ns (project) | 0.201 ns, 2.599 ns | release 1.2's tree, unchanged (`frozen`) | 0.396 ns, 3.019 ns | route stage timing report |
+| ECO balance buffers | at most 16 (project) | 0 | 0; the change adds no cell | 0 | ECO log |
+| Clock network power, typical corner | at most 28 mW (project) | 21.7 mW | 21.7 mW | 22.5 mW (goal 31 mW) | sign-off `power` (goal) |
+| Workload power, typical corner | at most 75 mW (project) | 66.9 mW | 66.9 mW | 69.3 mW (goal 80 mW) | sign-off `power` (goal) |
+| Static IR drop at 1.25 x peak power | at most 2% per rail | VDD 0.62%, VSS 0.67% at 1.25 x the fast corner's power (the highest) | VDD 0.62%, VSS 0.67% | VDD 0.68%, VSS 0.76% at 1.25 x the fast corner's power | `make grid_check` |
+| Static IR drop at the workload, typical corner | 1.6% per rail | 0.44% at worst | 0.44% | 0.49% at worst | sign-off `ir` |
+| Current density at 1.25 x peak power | at most 70% of the LEF DC limit | 39.2% at worst (a VSS Metal1 cell pin) | 39.2% | 39.0% at worst (a VSS Metal1 follow-pin) | `make grid_check` |
+| Slew, capacitance, fanout | Liberty limits | no miss | no miss | no miss | sign-off `electrical` |
+| Scan chains | 8, balanced within 10% | 8 chains of 926 to 927 flops, the 50 spare flops among them, 13 lockup latches; shift passes on the final netlist | release 1.2's chains; shift passes | 8 chains of 1,021 to 1,022 flops, 13 lockup latches; shift passes | `make check_floorplan_final`, `make scan_shift_test` |
+| MBIST on the final netlist | every macro | 9 of 9 pass; injected faults reported where put | 9 of 9 pass; faults reported | 9 of 9 pass; faults reported | `make mbist_sim_test` |
+| Input link stalls, sustained workload | 0 | 0 | 0 | 0 | bench, `+test=workload` |
+| Merge cycles per line | at most 8D + 24 = 280 | 269 | 269 | at most 8D + 24 = 536: 525 | bench, `+test=workload` |
+| DRC, LVS | no marker | 0, clean | 0, clean | 0, clean | sign-off `drc`, `lvs` |
+| Routing, antennas | no marker | 0 router markers, 0 antenna violations | 0, 0 | 0, 0 | sign-off `routing`, `antenna` |
+| Diodes on nets without a gate | none | 0 of 3,703 | 0 of 3,703 | 0 of 3,914 | `make antennas` |
+| Stricter antenna deck | no marker (project) | 0 markers | 0 markers | 0 markers | `make strict_antenna` |
+| Core utilization | 53% at RTL freeze | 53.6% at floorplan, 58.9% routed | 58.9% routed | 53.5% at floorplan, 58.9% routed | floorplan log, `make check_floorplan_final` |
+| Spare cells | 0.8 to 1.5% of the logic cells; a group within about 250 um of every logic cell outside the pin channels; 4 groups within 100 um of the register block (project) | 444 spares in 35 groups, 1.13% of 39,158 logic cells; 216.6 um; 4 groups within 79.0 um | 38 used, 406 free; `equiv` and `frozen` pass | 556 spares in 42 groups, 1.17% of 47,585 logic cells; 213.0 um; 4 groups within 79.5 um | `make check_floorplan_final` |
+| Mutants caught | 85% of 30, 70% of 20 | 90% (27 of 30 caught, 2 equivalent), 100% (20 of 20) | 90%, 100% (patched copy) | 86.7% (26 of 30 caught, 2 equivalent), 100% (20 of 20) | sign-off `mutants` |
+| Coverage | 90% of lines and branches | pass | pass (patched copy) | pass (98.1% of lines, 97.9% of branches) | sign-off `coverage` |
 
 ## RTL freeze
 
@@ -99,11 +113,18 @@ release 1.3 the slack of the new paths. The stricter antenna deck
 (`make strict_antenna`) marks nothing on either GDS. The rebuild of release
 1.2 in that command repeated the digests of its build of record.
 
+Closed, for release 2.0: every target of the specification at D = 64 and
+the project's release 1.1 targets at SIGNOFF PASS of
+`signoff/lielupe_sbe_d64.toml` in one `make signoff_d64` of commit ab71c09
+from an empty build folder, with an empty `signoff/pending`, its release
+run on the same build, and the same own checks as release 1.2 on its final
+database. The extra-rules DRC deck passes on its GDS and the stricter
+antenna deck marks nothing. `make signoff` of the same commit rebuilt
+releases 1.2 and 1.3 to the databases of their builds of record and
+passed both configurations with 10 and 11 own checks.
+
 Open, or not run:
 
-- Release 2.0, the D = 64 derivative, is not signed off: its first full
-  build misses one capacitance limit in `capture` (section Release 2.0),
-  and its build of record has not been made.
 - The bench of release 1.3's patched copy took 50 s in its release run, over
   the 40 s that the sign-off command's note asks for (a note, not a
   failure).
@@ -116,7 +137,12 @@ Open, or not run:
   `sg13g2_buf_8` on the placed tree of release 1.1 they saved 2.6 mW but
   widened the skew from 0.17 to 0.29 ns, so they stay.
 - Three mutant survivors change nothing at any port or register; the
-  reasoning is in the specification's section on them.
+  reasoning is in the specification's section on them. The derivative's
+  own draw leaves a fourth, the sorter key of `array[0]` never reset
+  (26 of 30 caught). The key is read only after a load that also sets its
+  reset `key_valid`, so no bench run can show it; the reasoning is in the
+  same section, and it was not proved (the sign-off proof stopped
+  undecided).
 - IR drop is static only; no dynamic drop, AC or signal electromigration
   analysis was run. ATPG and a capture-mode simulation were not run.
 
@@ -139,32 +165,35 @@ sign-off (`signoff/lielupe_sbe_d64.toml`) and own checks. Releases 1.2 and
 databases are byte for byte those of its build of record.
 
 The first full build (run record "Derivative first full build") passed
-every sign-off check but one, and its own checks, the extra-rules DRC deck
-and the stricter antenna deck all pass. Its worst setup slack is +0.117 ns
-and hold +0.050 ns, the core clock reaches its pins in at most 3.022 ns with
-0.403 ns of skew, and the workload draws 69.3 mW (clock network 22.5 mW).
-The one check that fails is `electrical`, on one repair buffer,
-`fanout10689`, which drives 328.6 fF against 300 fF in mode `capture` at
-the slow corner, a mode that the ECO does not repair for capacitance. The
-item stands in `signoff/pending`, so the derivative is not signed off.
-Its first synthesis and the choice of its column are in run record
-"Derivative first synthesis and placement".
+every sign-off check but one: a repair buffer, `fanout10689`, drove 328.6
+fF against 300 fF in mode `capture`, a mode that no ECO round repaired for
+capacitance. The ECO now resizes such drivers in a session for each mode
+and corner that shows a slew or capacitance miss (`flow/eco_hold.tcl`,
+`REPAIR=electrical`); release 1.2 shows none, so its ECO is unchanged.
+
+The build of record, one `make signoff_d64 THREADS=4` of commit ab71c09
+from an empty folder (run record "Derivative build of record"), gave
+SIGNOFF PASS, 28 passed, with `signoff/pending` empty, and its 10 own
+checks passed. Its worst setup slack is +0.097 ns and hold +0.052 ns, the
+output link keeps +0.062 ns of hold beyond the 0.3 ns and 1.518 ns of
+setup, the core clock reaches its pins in at most 3.022 ns with 0.406 ns
+of skew and no balance buffer, and the workload draws 69.3 mW (clock
+network 22.5 mW) against goals of 80 and 31 mW. The bench at D = 64 runs
+the sustained workload with 0 stalls and at most 525 merge cycles a line
+(limit 536). `signoff run signoff/lielupe_sbe_d64.toml --release` then
+passed on the same build. The cost against release 1.3 is 8,363 more logic
+cells (47,284), 14% more cell area, a die 5.3% larger and 2.4 mW more
+workload power. The first synthesis and the choice of the column are in run
+record "Derivative first synthesis and placement".
 
 Open for this release:
 
-- The capacitance miss above, and with it SIGNOFF PASS.
-- A fourth surviving mutant on the derivative, `core.sorter.array[0].sort.key`
-  never reset (26 of 30 caught, above the 85% bar). The key is read only
-  while its reset `key_valid` is set, so it may be equivalent; that was
-  neither proved nor tested.
-- The build of record from an empty folder on the release commit, its
-  `--record` and `--release` runs, and the README's targets column from it.
-- `make signoff` of the release commit, beside `make signoff_d64`. The
-  build of commit 03c3f06 rebuilt release 1.2 to its recorded digests and
-  passed both 1.x configurations with 10 and 11 own checks; the later flow
-  changes (spare grid, ECO delay cell places) were checked to leave release
-  1.2's spares database and delay cell places unchanged, not by a full
-  build.
+- The fourth surviving mutant, above (Status).
+- The bench of the derivative's copy took 51 s in its release run, over
+  the 40 s that the sign-off command's note asks for (a note, not a
+  failure).
+- ATPG, dynamic IR drop and a capture-mode simulation were not run on the
+  derivative, as on release 1.x.
 
 ## Release 1.3
 
@@ -306,6 +335,16 @@ kit's extra DRC rules (`signoff run signoff/lielupe_sbe_extra_rules.toml
 --only drc --out build/signoff_extra_rules`, 31 minutes with `-j 4`; add
 `-D build=build/lielupe_sbe_eco` for release 1.3)
 and `make strict_antenna` (17 minutes on the release 1.1 build of record).
+
+`make signoff_d64` builds the derivative the same way in
+`build/lielupe_sbe_d64/`. On commit ab71c09, with `THREADS=4` and
+`SIGNOFF_JOBS=6` (`SIGNOFF_JOBS` from the environment), it took 4 h 10 min
+from an empty build folder to the last own check, beside `make signoff` of
+the same commit with the same settings, which took 3 h 10 min (run record
+"Derivative build of record"). For its extra DRC rules use
+`signoff/lielupe_sbe_d64_extra_rules.toml` (46 minutes with `-j 3`), and
+give `make strict_antenna` the settings of `make d64_settings` (25
+minutes).
 
 | Target | Result in `build/lielupe_sbe/` |
 |---|---|
