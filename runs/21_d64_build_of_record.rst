@@ -55,9 +55,10 @@ the resize with the hold changes. Release 1.2 has no such miss in any of its
 ECO rounds, so it gets no such session, and its rebuilt base has its
 recorded digests (below).
 
-Before this build, the new ECO stage ran on a copy of the first full
-build's routed database, whose ``6_route.odb`` has the same MD5 as this
-build's (769c507d...). Round 0 was the first build's round 0, and the
+From the start of this build, the new ECO stage also ran by itself on a
+copy of the first full build's routed database, whose ``6_route.odb`` has
+the same MD5 as this build's (769c507d...), to see its result before this
+build reached it. Round 0 was the first build's round 0, and the
 electrical sessions of ``capture`` at the slow and typical corners each
 resized ``fanout10689`` to ``sg13g2_buf_2``:
 
