@@ -607,9 +607,9 @@ for every finding.
        them, against the 20 that CI aims at.
      - ``scripts/ci.sh`` runs the derivative's chain beside release 1.2's,
        since the two share no files, and prints the time of each chain.
-     - ``.ci/run`` on a clean clone of fed758d: 926 s for release 1.2's
-       chain (7 passed) and 566 s for the derivative's (6 passed), about 15
-       minutes in all.
+     - ``.ci/run`` on a clean clone of a453b20, the derivative's release
+       commit: 877 s for release 1.2's chain (7 passed) and 553 s for the
+       derivative's (6 passed), about 15 minutes in all.
    * - D2
      - medium
      - The bench does not override parameters, and ``design``, ``bench``,

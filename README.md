@@ -315,10 +315,10 @@ chains, the early sign-off of the placed database and the floorplan check
 with its bad-input cases. The second runs the same for the D = 64
 derivative on its own copy: lock, design and bench, the flow through
 placement, the early run and the floorplan check with its bad-input cases.
-Run by `.ci/run` on a clean clone of commit fed758d with an empty HOME,
-the first chain took 926 s (7 passed) and the second 566 s (6 passed),
-about 15 minutes in all. Later commits change only the README and the
-review notes.
+Run by `.ci/run` on a clean clone of commit a453b20 with an empty HOME,
+the first chain took 877 s (7 passed) and the second 553 s (6 passed),
+about 15 minutes in all. Later commits change only the README, run record
+21 and the review notes.
 
 `make signoff` rebuilds every stage of release 1.2 from a clean checkout to
 the GDS and the hand-off views, then runs its sign-off and own checks
