@@ -86,6 +86,7 @@ module sbe_core #(
     logic [7:0]  bank_space;
     logic [7:0]  bank_mismatch;
     logic        line_mismatch;
+    logic [2:0]  mismatch_layer;
 
     // Banks to merge
     logic [7:0]       bank_line_stored;
@@ -261,6 +262,11 @@ module sbe_core #(
     // Only one bank stores in a cycle, so the pulses never overlap
     assign line_mismatch = |bank_mismatch;
 
+    // Encode the bank that flagged
+    assign mismatch_layer[0] = bank_mismatch[1] | bank_mismatch[3] | bank_mismatch[5] | bank_mismatch[7];
+    assign mismatch_layer[1] = bank_mismatch[2] | bank_mismatch[3] | bank_mismatch[6] | bank_mismatch[7];
+    assign mismatch_layer[2] = bank_mismatch[4] | bank_mismatch[5] | bank_mismatch[6] | bank_mismatch[7];
+
     sbe_merge merge (
         .clk                (core_clock),
         .rst_n              (datapath_rst_n),
@@ -378,7 +384,9 @@ module sbe_core #(
         .line_active        (line_active),
         .sent_line_next     (sent_line_next),
         .line_mismatch      (line_mismatch),
+        .mismatch_layer     (mismatch_layer),
         .count_over         (count_over),
+        .token_layer        (token_layer),
         .word_taken         (word_taken),
         .delimiter_written  (delimiter_written),
         .line_cycles        (line_cycles),

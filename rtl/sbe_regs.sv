@@ -27,7 +27,9 @@ module sbe_regs #(
     input  logic         line_active,
     input  logic [5:0]   sent_line_next,
     input  logic         line_mismatch,
+    input  logic [2:0]   mismatch_layer,
     input  logic         count_over,
+    input  logic [2:0]   token_layer,
     input  logic         word_taken,
     input  logic         delimiter_written,
     input  logic [15:0]  line_cycles,
@@ -83,6 +85,8 @@ module sbe_regs #(
     logic [7:0]   fail_addresses [9];
 
     logic [1:0]   error_bits;
+    logic [1:0]   error_kept;
+    logic [2:0]   first_layer;
     logic [15:0]  lines_out;
     logic [15:0]  words_in;
     logic [15:0]  merge_cycles;
@@ -138,7 +142,7 @@ module sbe_regs #(
             ADDRESS_ID:        read_value = {24'h5be000, 8'(SORT_DEPTH)};
             ADDRESS_CONTROL:   read_value = {26'd0, !resume, hold_bit, 1'b0, commit_pending, 2'b00};
             ADDRESS_STATUS:    read_value = {29'd0, line_active, mbist_busy, link_ready};
-            ADDRESS_ERROR:     read_value = {30'd0, error_bits};
+            ADDRESS_ERROR:     read_value = {25'd0, first_layer, 2'b00, error_bits};
             ADDRESS_RESTART:   read_value = {26'd0, restart_line};
             ADDRESS_LINES_OUT: read_value = {16'd0, lines_out};
             ADDRESS_WORDS_IN:  read_value = {16'd0, words_in};
@@ -310,6 +314,28 @@ module sbe_regs #(
             words_in  <= words_in + {15'd0, word_taken};
             if (delimiter_written && line_cycles > merge_cycles) begin
                 merge_cycles <= line_cycles;
+            end
+        end
+    end
+
+    // Layer of the first error
+    // A line mismatch wins over a count error on the same edge, because the
+    // bank checks its layer-line at the store, after the parser has read
+    // later headers.
+    assign error_kept = write_error ? (error_bits & ~access_data[1:0]) : error_bits;
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            first_layer <= '0;
+        end else if (status_clear) begin
+            first_layer <= '0;
+        end else if (error_kept == 2'b00) begin
+            if (line_mismatch) begin
+                first_layer <= mismatch_layer;
+            end else if (count_over) begin
+                first_layer <= token_layer;
+            end else begin
+                first_layer <= '0;
             end
         end
     end
