@@ -43,12 +43,16 @@ module sbe_clock_reset (
     } switch_state_t;
 
     localparam int CORE_RESET_DELAY = 32;
+    localparam logic [5:0] READ_RESET_WAIT = 6'd63;
 
     logic          chip_rst_early_n;
     logic [CORE_RESET_DELAY-1:0] core_reset_delay;
     logic          core_reset_due;
     logic          link_switch_rst_n;
     logic          read_reset_synced;
+    logic          read_reset_lagging;
+    logic [5:0]    read_reset_wait;
+    logic          read_reset_force;
     logic          datapath_request;
     logic          handshake_request;
     logic          read_reset_sync_q;
@@ -127,13 +131,17 @@ module sbe_clock_reset (
 
     // Register the soft reset requests
     // Every soft reset empties the whole datapath and both FIFOs, so that
-    // the line numbers can restart after the last delimiter sent.
+    // the line numbers can restart after the last delimiter sent. The
+    // datapath stays in reset until the FIFO read side has followed, so that
+    // the write side never starts again against stale read pointers.
+    assign read_reset_lagging = !datapath_rst_n && !fifo_read_in_reset;
+
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             datapath_request  <= 1'b0;
             handshake_request <= 1'b0;
         end else begin
-            datapath_request  <= core_soft_reset | link_soft_reset | hold;
+            datapath_request  <= core_soft_reset | link_soft_reset | hold | read_reset_lagging;
             handshake_request <= core_soft_reset;
         end
     end
@@ -170,6 +178,28 @@ module sbe_clock_reset (
         .rst_n_out  (fifo_link_rst_n)
     );
 
+    // Force the read side into reset when rx_clk has stopped
+    // A running link clock takes the read side into reset within three link
+    // cycles. One that has not done so after 63 core cycles is stopped, so
+    // the read side is reset at once, with no edge that could cut a word on
+    // the pins. The force ends with the datapath reset, and the read side
+    // then leaves reset on its second read clock edge.
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            read_reset_wait  <= '0;
+            read_reset_force <= 1'b0;
+        end else if (datapath_rst_n) begin
+            read_reset_wait  <= '0;
+            read_reset_force <= 1'b0;
+        end else if (!fifo_read_in_reset) begin
+            if (read_reset_wait == READ_RESET_WAIT) begin
+                read_reset_force <= 1'b1;
+            end else begin
+                read_reset_wait <= read_reset_wait + 6'd1;
+            end
+        end
+    end
+
     // The read side takes the soft reset at one read clock edge, both ways,
     // so that the queue, the pins and the transmitter's kept state agree on
     // the last word sent. While the read clock is switched away from the
@@ -177,7 +207,7 @@ module sbe_clock_reset (
     // are stopped then.
     sbe_sync fifo_read_reset_sync (
         .clk   (fifo_rd_clk),
-        .rst_n (fifo_rd_chip_rst_n),
+        .rst_n (fifo_rd_chip_rst_n & (test_mode | ~read_reset_force)),
         .d     (datapath_rst_n),
         .q     (read_reset_synced)
     );
@@ -195,9 +225,9 @@ module sbe_clock_reset (
     assign fifo_read_in_reset = !read_reset_sync_q;
 
     // Switch the read clock while the read side is in reset
-    // A stopped rx_clk never takes the read side into reset or returns the
-    // acknowledgement, so each wait gives up after 255 cycles. A stopped
-    // clock leaves its gate output still and cannot glitch the mux.
+    // A stopped rx_clk never returns the acknowledgement, so each wait gives
+    // up after 255 cycles. A stopped clock leaves its gate output still and
+    // cannot glitch the mux.
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             switch_state        <= READ_ON_LINK;
