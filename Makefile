@@ -54,7 +54,7 @@ export SORT_DEPTH
 # Stage inputs
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SETUP := flow/setup.tcl
-SYNTH_INPUTS := $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl
+SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl
 FLOORPLAN_INPUTS := $(SETUP) flow/floorplan.tcl
 PDN_INPUTS := $(SETUP) flow/pdn.tcl
 GPLACE_INPUTS := $(SETUP) flow/gplace.tcl $(CONSTRAINTS)
@@ -66,9 +66,11 @@ GROUTE_INPUTS := $(SETUP) flow/groute.tcl
 PICTURE_INPUTS := scripts/layout_picture.tcl
 
 # Content stamps: a stage reruns when the hash of its inputs, and of every
-# stage before it, changes, whatever the files' dates are.
+# stage before it, changes, whatever the files' dates are. Synthesis hashes
+# the top, the sources and their list, not the bench part of the design
+# description, so that a new test does not rebuild the layout.
 digest = $(firstword $(shell (cat $(1); echo '$(2)') | sha256sum))
-SYNTH_HASH := $(call digest,$(SYNTH_INPUTS),$(DONT_USE) $(ABC_PERIOD_PS))
+SYNTH_HASH := $(call digest,$(SYNTH_INPUTS),$(TOP) $(RTL_FILES) $(DONT_USE) $(ABC_PERIOD_PS))
 FLOORPLAN_HASH := $(call digest,$(FLOORPLAN_INPUTS),$(SYNTH_HASH) $(THREADS) $(CORE_WIDTH) $(COLUMN_PLACE))
 PDN_HASH := $(call digest,$(PDN_INPUTS),$(FLOORPLAN_HASH))
 GPLACE_HASH := $(call digest,$(GPLACE_INPUTS),$(PDN_HASH))
@@ -302,19 +304,6 @@ ECO_INPUTS := $(SETUP) flow/eco.sh flow/eco.tcl flow/eco_groute.tcl flow/eco_hol
 	flow/report_tree_timing.tcl $(CONSTRAINTS)
 ECO_HASH := $(call digest,$(ECO_INPUTS),$(ROUTE_HASH) $(ROUTE_THREADS))
 
-# Release 1.3 is made on release 1.2's final database, so its hash follows
-# that of the base's final stage. With ECO=1, make runs in the change's build
-# folder, whose routed database 6_eco.odb is the change's, and the later
-# stages follow the change's hash.
-CHANGE_GUIDE_LENGTH := 100
-CHANGE_INPUTS := $(SETUP) eco/change.tcl eco/first_layer.tcl eco/base_check.sh eco/base_digest.txt
-CHANGE_HASH := $(call digest,$(CHANGE_INPUTS),$(call digest,$(FINISH_INPUTS),$(ECO_HASH)) \
-	$(ROUTE_THREADS) $(CHANGE_GUIDE_LENGTH))
-ECO ?= 0
-export ECO
-ifeq ($(ECO),1)
-ECO_HASH := $(CHANGE_HASH)
-endif
 ECO_TIMING_HASH := $(call digest,$(TREE_TIMING_INPUTS),$(ECO_HASH))
 FINISH_HASH := $(call digest,$(FINISH_INPUTS),$(ECO_HASH))
 GDS_HASH := $(call digest,$(FINISH_INPUTS) flow/fill.py,$(FINISH_HASH) $(KIT_GDS) $(EMPTY_CELLS))
@@ -556,20 +545,10 @@ strict_antenna: $(BUILD)/6_final.gds
 strict_antenna_test:
 	PYTHON_EXE=$(PYTHON_EXE) scripts/strict_antenna/test.sh $(BUILD)/strict_antenna_test
 
-# Build both releases to the layout and run the whole sign-off of each. It
-# takes hours. Release 1.2's sign-off runs while the change is made on its
-# database, and a failure of either goes on to the end and fails the target.
-signoff: $(BUILD)/6_final.gds eco views
-	@mkdir -p $(LOGS)
-	BUILD=$(BUILD) THREADS=$(THREADS) scripts/signoff.sh > $(LOGS)/signoff_sh.log 2>&1 & base=$$!; \
-	status=0; \
-	$(MAKE) change || status=1; \
-	if [ $$status -eq 0 ]; then \
-		DESIGN=lielupe_sbe_eco BUILD=$(CHANGE_BUILD) THREADS=$(THREADS) METAL_ONLY=1 scripts/signoff.sh || status=1; \
-	fi; \
-	wait $$base || status=1; \
-	echo "make: release 1.2 sign-off and own checks"; cat $(LOGS)/signoff_sh.log; \
-	exit $$status
+# Build the chip to its layout and views, and run its whole sign-off and
+# own checks. It takes hours.
+signoff: source $(BUILD)/6_final.gds eco views
+	BUILD=$(BUILD) THREADS=$(THREADS) scripts/signoff.sh
 
 # The floorplan and scan targets held on the final database, which must
 # have its wires traced
@@ -655,136 +634,48 @@ xcheck_test: xcheck
 	grep -q "^xcheck: FAIL" $(LOGS)/xcheck_no_reset.log
 	@echo "xcheck_test: the check fails without reset, as it must"
 
-# Release 1.3: ERROR.FIRST_LAYER as a metal-only change on release 1.2
-# The RTL, testbench, model and vectors stay as release 1.2 has them. The
-# change lives in eco/ as patches, which are applied to a copy of the sources
-# in the change's own build folder. Its sign-off configuration names that
-# folder, so it is not a make variable.
-CHANGE_BUILD := build/lielupe_sbe_eco
-CHANGE_SOURCE := $(CHANGE_BUILD)/source
-CHANGE_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
-CHANGE_SCRIPTS := eco/relocate_design.py
-CHANGE_SOURCE_FILES := design.json $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*.hex))
-CHANGE_SOURCE_HASH := $(call digest,$(CHANGE_PATCHES) $(CHANGE_SCRIPTS) $(CHANGE_SOURCE_FILES),)
+# Bench copy
+# The testbench, its vectors and the model stay as release 1.2 has them. The
+# patches that later releases made to them are applied to a copy in the
+# build folder, whose design description the sign-off configuration names.
+BENCH_BUILD := build/lielupe_sbe
+BENCH_SOURCE := $(BENCH_BUILD)/source
+BENCH_PATCHES := eco/model.patch eco/tb.patch
+COPY_SCRIPT := scripts/relocate_design.py
+COPY_FILES := design.json $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*.hex))
+BENCH_SOURCE_HASH := $(call digest,$(BENCH_PATCHES) $(COPY_SCRIPT) $(COPY_FILES),)
 
-.PHONY: eco_source
-eco_source: $(CHANGE_SOURCE)/design.json
+.PHONY: source
+source: $(BENCH_SOURCE)/design.json
 
-$(CHANGE_BUILD)/source.sha: FORCE $(CHANGE_PATCHES) $(CHANGE_SCRIPTS)
-	@mkdir -p $(CHANGE_BUILD)
-	@echo $(CHANGE_SOURCE_HASH) | cmp -s - $@ || echo $(CHANGE_SOURCE_HASH) > $@
+$(BENCH_BUILD)/source.sha: FORCE $(BENCH_PATCHES) $(COPY_SCRIPT)
+	@mkdir -p $(BENCH_BUILD)
+	@echo $(BENCH_SOURCE_HASH) | cmp -s - $@ || echo $(BENCH_SOURCE_HASH) > $@
 
-$(CHANGE_SOURCE)/design.json: $(CHANGE_BUILD)/source.sha
-	@echo "make: patched copy of the sources for release 1.3"
-	rm -rf $(CHANGE_SOURCE)
-	mkdir -p $(CHANGE_SOURCE)/tests
-	cp -r rtl tb model $(CHANGE_SOURCE)/
-	cp -r tests/cases $(CHANGE_SOURCE)/tests/
-	cp design.json $(CHANGE_SOURCE)/
-	for patch in $(CHANGE_PATCHES); do \
+$(BENCH_SOURCE)/design.json: $(BENCH_BUILD)/source.sha
+	@echo "make: copy of the sources with the bench and model patches"
+	rm -rf $(BENCH_SOURCE)
+	mkdir -p $(BENCH_SOURCE)/tests
+	cp -r rtl tb model $(BENCH_SOURCE)/
+	cp -r tests/cases $(BENCH_SOURCE)/tests/
+	cp design.json $(BENCH_SOURCE)/
+	for patch in $(BENCH_PATCHES); do \
 		echo "make: applying $$patch"; \
-		patch -p1 --no-backup-if-mismatch --forward -s -d $(CHANGE_SOURCE) < $$patch; \
+		patch -p1 --no-backup-if-mismatch --forward -s -d $(BENCH_SOURCE) < $$patch; \
 	done
-	python3 eco/relocate_design.py $(CHANGE_SOURCE)
+	python3 $(COPY_SCRIPT) $(BENCH_SOURCE)
 
-# Compare the rebuilt release 1.2 base with the digests recorded at its
-# build of record, before the change is made on it
-.PHONY: eco_base_check eco_base_check_test
-eco_base_check: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
-	@mkdir -p $(CHANGE_BUILD)
-	eco/base_check.sh eco/base_digest.txt $(BUILD)/6_final.odb $(BUILD)/6_final.gds | tee $(CHANGE_BUILD)/base_check.rpt
-
-# The check must fail on the base with one cell moved by a site
-eco_base_check_test: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
-	@mkdir -p $(CHANGE_BUILD)
-	DATABASE=$(BUILD)/6_final.odb BAD_DATABASE=$(CHANGE_BUILD)/base_cell_moved.odb \
-		$(OPENROAD) -log $(LOGS)/base_cell_moved.log tests/cases/base_cell_moved.tcl
-	if eco/base_check.sh eco/base_digest.txt $(CHANGE_BUILD)/base_cell_moved.odb $(BUILD)/6_final.gds \
-		> $(LOGS)/base_check_cell_moved.log; then \
-		echo "eco_base_check_test: the check passed a base with a moved cell"; exit 1; fi
-	grep -q "base_check: FAIL, the rebuilt base differs" $(LOGS)/base_check_cell_moved.log
-	@echo "eco_base_check_test: the check fails on a base with a moved cell, as it must"
-
-# Synthesis of the patched copy, the reference that proves the change
-# equivalent
-.PHONY: eco_synth
-eco_synth: $(CHANGE_SOURCE)/design.json
-	$(MAKE) synth BUILD=$(CHANGE_BUILD) DESIGN_JSON=$(CHANGE_SOURCE)/design.json
-
-# The change: check the base against its recorded digests, map the new logic
-# onto the spares, and route the changed nets incrementally. The chains are
-# release 1.2's, since the change moves no flop. These rules belong to the
-# base's folder; in the change's own folder 6_eco.odb is the change's result.
-ifneq ($(BUILD),$(CHANGE_BUILD))
-CHANGE_STAMP := $(CHANGE_BUILD)/stamps/change.sha
-$(CHANGE_STAMP): FORCE $(CHANGE_INPUTS)
-	@mkdir -p $(CHANGE_BUILD)/stamps $(CHANGE_BUILD)/logs $(CHANGE_BUILD)/reports
-	@echo $(CHANGE_HASH) | cmp -s - $@ || echo $(CHANGE_HASH) > $@
-
-$(CHANGE_BUILD)/6_eco.odb: $(CHANGE_STAMP) $(BUILD)/6_final.odb $(BUILD)/6_final.gds
-	@echo "make: release 1.3, check of the base"
-	eco/base_check.sh eco/base_digest.txt $(BUILD)/6_final.odb $(BUILD)/6_final.gds \
-		| tee $(CHANGE_BUILD)/reports/base_check.rpt
-	cp $(REPORTS)/scan_chains.txt $(CHANGE_BUILD)/reports/scan_chains.txt
-	@echo "make: release 1.3, the change on the spares and its routes"
-	BUILD=$(CHANGE_BUILD) BASE=$(BUILD)/6_final.odb OUTPUT=$@ ROUTE_THREADS=$(ROUTE_THREADS) \
-		CHANGE_GUIDE_LENGTH=$(CHANGE_GUIDE_LENGTH) \
-		$(ROUTE_OPENROAD) -log $(CHANGE_BUILD)/logs/6_change.log eco/change.tcl
-
-# Release 1.3's final database, layout, timing in every mode and corner, and
-# hand-off views, made by the stages of release 1.2 in the change's folder,
-# and the patched copy's synthesis that its sign-off proves the change against
-.PHONY: change
-CHANGE_MAKE := $(MAKE) -j 3 BUILD=$(CHANGE_BUILD) DESIGN=lielupe_sbe_eco ECO=1 -o $(CHANGE_BUILD)/6_eco.odb
-change: $(CHANGE_BUILD)/6_eco.odb eco_synth
-	$(CHANGE_MAKE) $(CHANGE_BUILD)/6_final.gds eco_timing change_paths views
-endif
-
-# Slack of the paths through the spares that the change uses, in every mode
-# and corner, one a session, on the routed timing report's extracted wires
-CHANGE_PATHS_HASH := $(call digest,$(SETUP) eco/change_paths.tcl,$(ECO_TIMING_HASH))
-$(eval $(call stamp_rule,change_paths,$(CHANGE_PATHS_HASH),$(SETUP) eco/change_paths.tcl))
-$(REPORTS)/change_paths_%.rpt: $(STAMPS)/change_paths.sha $(REPORTS)/6_eco_%.rpt
-	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
-		$(OPENROAD) -log $(LOGS)/change_paths_$*.log eco/change_paths.tcl
-
-.PHONY: change_paths
-change_paths: $(ECO_REPORTS:%=$(REPORTS)/change_paths_%.rpt)
-	grep -H "^figure: change" $^ | sed 's|^$(REPORTS)/change_paths_||; s|\.rpt:figure: change| |' \
-		| tee $(REPORTS)/change_paths.rpt
-
-# The report must stop on a database whose spares are all unused, as release
-# 1.2's are
-.PHONY: change_paths_test
-change_paths_test:
-	@mkdir -p $(LOGS)
-	if BUILD=build/lielupe_sbe MODE=func CORNER=slow $(OPENROAD) -log $(LOGS)/change_paths_base.log \
-		eco/change_paths.tcl > $(LOGS)/change_paths_base.out 2>&1; then \
-		echo "change_paths_test: the report passed a base without a used spare"; exit 1; fi
-	grep -q "change_paths: no used spare in build/lielupe_sbe/6_eco.odb" $(LOGS)/change_paths_base.out
-	@echo "change_paths_test: the report stops on a base without a used spare, as it must"
-
-# The GDS layers that the change altered against release 1.2, with the area
-# that differs on each. It reads both final layouts and takes about ten
-# minutes; sign-off's frozen check judges the base layers.
-.PHONY: change_layers
-change_layers:
-	@mkdir -p $(CHANGE_BUILD)/reports
-	klayout -b -r eco/layers_changed.py -rd base=build/lielupe_sbe/6_final.gds \
-		-rd change=$(CHANGE_BUILD)/6_final.gds -rd top=$(TOP) | tee $(CHANGE_BUILD)/reports/change_layers.rpt
-	@grep -q "^layers_changed: [0-9]* of [0-9]* layers differ" $(CHANGE_BUILD)/reports/change_layers.rpt
-
-# Release 2.0: the D = 64 derivative lielupe_sbe_d64
-# Its sources are release 1.3's patched copy with the derivative's own
-# patches after it, and every run's vectors made again at D = 64 by the
-# copy's model. Its flow is release 1.2's, with the settings below. The
+# The D = 64 derivative lielupe_sbe_d64
+# Its sources are the bench copy with the derivative's own patches after
+# it, and every run's vectors made again at D = 64 by the copy's model. Its
+# flow is the chip's, with the settings below. The
 # core width was derived by the floorplan with CORE_WIDTH=derive from the
 # derivative's first synthesis, and is frozen here. The router runs on 6
 # threads, so that the derivative can be built beside make signoff.
 D64_BUILD := build/lielupe_sbe_d64
 D64_SOURCE := $(D64_BUILD)/source
-D64_PATCHES := d64/rtl.patch d64/tb.patch
-D64_SOURCE_HASH := $(call digest,$(CHANGE_PATCHES) $(D64_PATCHES) $(CHANGE_SCRIPTS) $(CHANGE_SOURCE_FILES),64)
+D64_PATCHES := eco/model.patch eco/tb.patch d64/rtl.patch d64/tb.patch
+D64_SOURCE_HASH := $(call digest,$(D64_PATCHES) $(COPY_SCRIPT) $(COPY_FILES),64)
 D64_SETTINGS := BUILD=$(D64_BUILD) DESIGN=lielupe_sbe_d64 DESIGN_JSON=$(D64_SOURCE)/design.json \
 	CORE_WIDTH=1970.88 COLUMN_PLACE=balanced ROUTE_THREADS=6 SORT_DEPTH=64
 D64_MAKE := $(MAKE) $(D64_SETTINGS)
@@ -792,7 +683,7 @@ D64_MAKE := $(MAKE) $(D64_SETTINGS)
 .PHONY: d64_source d64_synth d64_place d64_settings signoff_d64
 d64_source: $(D64_SOURCE)/design.json
 
-$(D64_BUILD)/source.sha: FORCE $(CHANGE_PATCHES) $(D64_PATCHES) $(CHANGE_SCRIPTS)
+$(D64_BUILD)/source.sha: FORCE $(D64_PATCHES) $(COPY_SCRIPT)
 	@mkdir -p $(D64_BUILD)
 	@echo $(D64_SOURCE_HASH) | cmp -s - $@ || echo $(D64_SOURCE_HASH) > $@
 
@@ -803,14 +694,14 @@ $(D64_SOURCE)/design.json: $(D64_BUILD)/source.sha
 	cp -r rtl tb model $(D64_SOURCE)/
 	cp -r tests/cases $(D64_SOURCE)/tests/
 	cp design.json $(D64_SOURCE)/
-	for patch in $(CHANGE_PATCHES) $(D64_PATCHES); do \
+	for patch in $(D64_PATCHES); do \
 		echo "make: applying $$patch"; \
 		patch -p1 --no-backup-if-mismatch --forward -s -d $(D64_SOURCE) < $$patch; \
 	done
 	@echo "make: vectors of every run at D = 64"
 	rm -f $(D64_SOURCE)/tests/cases/*.hex
 	python3 $(D64_SOURCE)/model/make_cases.py --depth 64 --out $(D64_SOURCE)/tests/cases
-	python3 eco/relocate_design.py $(D64_SOURCE)
+	python3 $(COPY_SCRIPT) $(D64_SOURCE)
 
 # Print the settings for a make run on the derivative
 d64_settings:

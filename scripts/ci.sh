@@ -27,7 +27,7 @@ step() {
     exit 1
 }
 
-# Releases 1.2 and 1.3
+# The chip at D = 32
 release_chain() {
     logs=$build/logs
     mkdir -p "$logs"
@@ -35,14 +35,11 @@ release_chain() {
     failed=0
     local chain_start=$SECONDS
 
-    # Check the function with the sign-off command
+    # Check the function with the sign-off command, on the copy with the
+    # bench patches
+    step source make source BUILD="$build"
     step function signoff run signoff/lielupe_sbe.toml -j "$threads" \
         --only lock,design,bench,coverage,mutants --out "$signoff_out/ci-function"
-
-    # Check the function of release 1.3 on the patched copy of the sources
-    step eco_source make eco_source BUILD="$build"
-    step eco_function signoff run signoff/lielupe_sbe_eco.toml -j "$threads" \
-        --only lock,design,bench --out "$signoff_out/ci-eco-function"
 
     # Build through placement with the scan chains, with the constraint checks of
     # global placement in func and mbist
@@ -90,7 +87,7 @@ d64=$!
 status=0
 wait $release || status=1
 wait $d64 || status=1
-echo "ci: releases 1.2 and 1.3"
+echo "ci: the chip at D = 32"
 cat "$build/ci_chain.log"
 echo "ci: the D = 64 derivative"
 cat "$d64_build/ci_chain.log"

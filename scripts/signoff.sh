@@ -16,13 +16,6 @@ settings=(BUILD="$build" THREADS="$threads" DESIGN="$design")
 read -r -a part_settings <<<"${MAKE_SETTINGS:-}"
 settings+=("${part_settings[@]}")
 
-# A metal-only change has no stages of its own before its routed database,
-# so make must not try to rebuild those from the base's rules. Only release
-# 1.3's call sets METAL_ONLY.
-metal_only=${METAL_ONLY:-0}
-if [ "$metal_only" = 1 ]; then
-    settings+=(-o "$build/6_eco.odb" -o "$build/6_final.odb" -o "$build/6_final.gds" ECO=1)
-fi
 passed=()
 failed=()
 
@@ -57,9 +50,6 @@ check floorplan make check_floorplan_final check_floorplan_final_test "${setting
 check views make views_check views_check_test "${settings[@]}" VIEWS_CHECK_SIGNOFF="build/signoff/$design"
 check antennas make antennas pad_list "${settings[@]}"
 check base_digest make base_digest "${settings[@]}"
-if [ "$metal_only" = 1 ]; then
-    check change_paths make change_paths change_paths_test "${settings[@]}"
-fi
 grep "^base_digest:" "$logs/signoff_base_digest.log" || true
 
 echo "signoff.sh: ${#passed[@]} passed (${passed[*]:-none}), ${#failed[@]} failed (${failed[*]:-none})"

@@ -93,9 +93,9 @@ reason = "handshake toggles, enable levels and Gray pointers, each into a two-st
 
 [[crossing]]
 scheme = "reset"
-from = ["core.clock_reset.core_reset_sync.stage2_reg", "core.clock_reset.datapath_reset_sync.stage2_reg", "core.clock_reset.fifo_read_reset_sync.q_reg", "core.clock_reset.handshake_request_reg", "rst_n"]
+from = ["core.clock_reset.core_reset_sync.stage2_reg", "core.clock_reset.datapath_reset_sync.stage2_reg", "core.clock_reset.fifo_read_reset_sync.q_reg", "core.clock_reset.handshake_request_reg", "core.clock_reset.read_reset_force_reg", "rst_n"]
 modes = ["func", "mbist"]
-reason = "chip and soft resets, each released into another domain through that domain's reset synchronizer"
+reason = "chip and soft resets, each released into another domain through that domain's reset synchronizer; the force of the read side's reset, set only while rx_clk is stopped, is released through the read side's two-stage synchronizer"
 
 [[crossing]]
 scheme = "static"
@@ -145,4 +145,4 @@ scheme = "static"
 modes = ["func"]
 from = ["core.link_tx.sent_line_next[*]_reg"]
 to = ["core.boolean.restart_line[*]_reg"]
-reason = "the core loads the restart line in every cycle of a datapath reset, and the transmitter's read side follows that reset within three link cycles, so the value stands still for at least 11 core cycles before the last load"
+reason = "the core loads the restart line in every cycle of a datapath reset; while rx_clk runs the transmitter's read side follows that reset within three link cycles, so the value stands still for at least 11 core cycles before the last load, and a read side whose clock stops during the reset has sent every line and sends nothing until the reset ends"

@@ -7,11 +7,11 @@
 #
 #   signoff run signoff/lielupe_sbe_extra_rules.toml --only drc --out build/signoff_extra_rules
 #
-# Add -D build=build/lielupe_sbe_eco for release 1.3. The derivative has a
-# configuration of its own, lielupe_sbe_d64_extra_rules.toml.
+# The derivative has a configuration of its own,
+# lielupe_sbe_d64_extra_rules.toml.
 
 include = "signoff/lielupe_sbe.limits.toml"
-design = "design.json"
+design = "build/lielupe_sbe/source/design.json"
 
 [vars]
 build = "build/lielupe_sbe"
