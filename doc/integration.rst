@@ -166,7 +166,9 @@ Pin           Frequency   Source
                           mode the tester's scan clock at 20 MHz.
 ``rx_clk``    100 MHz     The link sender, forwarded with ``rx_data``.
 ``tx_clk``    100 MHz     ``rx_clk`` forwarded back out with ``tx_data``.
-``ring_clk``  10 MHz      The register ring master.
+``ring_clk``  10 MHz      The register ring master. It must run at 10 MHz,
+                          because the core soft reset timing in Interface,
+                          section Resets, relies on it.
 ============  ==========  ===================================================
 
 The three input clocks are mutually asynchronous, and no phase relation
@@ -389,7 +391,8 @@ Interface, section Resets, gives the rules.
 MBIST
 -----
 
-MBIST tests all nine SRAMs at the core clock and takes about 43 us. It clears
+MBIST tests all nine SRAMs at the core clock and takes about 37 us (5,200
+core cycles). It clears
 the banks and both FIFOs, so run it with the stream stopped, at power-up or
 between jobs.
 
@@ -404,8 +407,8 @@ between jobs.
    Recovery, from step 2. The truth table is kept.
 
 MBIST does not need ``rx_clk``, so it can run before the sender starts its
-clock. The read-clock switch then waits twice 255 core cycles for the stopped
-link clock before it goes ahead.
+clock. The read-clock switch then waits up to twice 255 core cycles for the
+stopped link clock before it goes ahead.
 
 ``rst_n`` may be asserted during a test. The controller then leaves through
 the states of a normal end, ``MEN`` and ``BIST_MEN`` fall before ``BIST_EN``

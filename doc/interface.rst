@@ -68,7 +68,8 @@ and outputs ``sg13g2_IOPadOut16mA``.
    * - ``ring_clk``
      - in
      - (clock)
-     - Register ring clock, 10 MHz, asynchronous.
+     - Register ring clock, asynchronous. It must run at 10 MHz, because the
+       core soft reset timing in Resets relies on it.
    * - ``ring_in``
      - in
      - ``ring_clk``
@@ -105,7 +106,8 @@ next line. The endpoints of a layer-line may come in any order.
 The count may be 0 to D, where D is ``SORT_DEPTH`` (32, read from the ``ID``
 register). A header with a count above D sets ``ERROR.COUNT_OVER``. Its
 endpoints are read and discarded, and the layer-line is stored as an empty
-one, so the stream stays in step.
+one as soon as its header is read, so its line can come out before the
+dropped endpoints arrive. The stream stays in step.
 
 Each bank counts the lines that it has stored. A header whose line field
 differs from that bank's count (modulo 64) sets ``ERROR.LINE_MISMATCH``, and
@@ -182,7 +184,8 @@ The ring carries one request at a time. ``ring_in`` and ``ring_out`` idle at
    * - Request (42 bits)
      - start (1), write (1 = write), address (8), data (32, ignored for a read)
    * - Response (35 bits)
-     - start (1), status (2), data (32: the register for a read, 0 for a write)
+     - start (1), status (2), data (32: the register for a read, 0 for a write
+       and for a busy answer)
 
 .. list-table::
    :header-rows: 1
@@ -209,7 +212,8 @@ Addresses are word addresses. Registers are 32 bits wide, and unlisted bits
 read 0. A write to a read-only register is answered done and has no effect. Reset values are those read once ``rst_n`` has been released and the chip is
 idle. Registers marked *config* keep their
 value through core and link soft resets and MBIST. All others are cleared by a
-core soft reset as well.
+core soft reset as well, except ``RESTART_LINE``, which every reset loads (see
+Resets).
 
 .. list-table::
    :header-rows: 1
@@ -494,7 +498,8 @@ any other.
 
 A line that a reset cut on ``tx_data`` is closed first by an abort delimiter
 (``0xC000``: abort set, start level 0, line 0), sent as the transmitter's
-first word after the reset. A soft reset reaches the output side through a
+first word after the reset. A soft reset that cuts no line sends no abort
+delimiter. A soft reset reaches the output side through a
 synchronizer on the link clock, so the word on ``tx_data`` when it begins is
 held for its whole ``tx_clk`` cycle and the line after it is sent whole or not
 at all. ``rst_n`` clears ``tx_data`` and ``tx_valid`` at once and can cut the
@@ -523,10 +528,12 @@ input:
 
 A RESUME written while a reset is still active is ignored, and ``CONTROL``
 then still reads RESUME as 1. So is a RESUME written together with CORE_RESET,
-LINK_RESET or MBIST_START, or with ``HOLD`` set to 1, and one written in the
-128 cycles between a CORE_RESET write and the start of its reset. After ``rst_n`` the
-sequence is the same, with ``RESTART_LINE`` at 0, and a table can be written
-and committed before RESUME.
+LINK_RESET or MBIST_START, or while ``HOLD`` is 1, also in the write that
+clears it, and one written in the 128 cycles between a CORE_RESET write and
+the start of its reset. After ``rst_n`` the sequence is the same, with
+``RESTART_LINE`` at 0, and a table can be written and committed before
+RESUME. After ``rst_n``, a RESUME written before ``rx_clk`` runs is taken,
+and ``rx_ready`` rises within a few link cycles once it runs.
 
 ``WORDS_IN`` and ``LINES_OUT`` count every word
 and delimiter again when a line is resent after a link soft reset, because a
@@ -556,14 +563,14 @@ change. When it ends, it switches the read clock back to the link clock, sets
 ``MBIST_RESULT`` done and clears busy. ``HOLD`` stays 1 until the ring writes
 0, so the banks and FIFOs start empty and no test pattern reaches
 ``tx_data``. The input then waits for RESUME, as after any reset. The test
-takes about 6,000 core cycles.
+takes about 5,200 core cycles (37 us).
 
 MBIST does not need ``rx_clk``. The switch of the read clock waits for the
 read side to enter reset and then for the link clock to acknowledge. If
 either takes more than 255 core cycles, because ``rx_clk`` is stopped, it goes
 ahead, and the read side is held in reset while the read clock is switched
-away. With ``rx_clk`` stopped the test therefore takes about 520 core cycles
-more, and its result is the same.
+away. With ``rx_clk`` stopped the test therefore takes up to about 520 core
+cycles more, and its result is the same.
 
 When ``rst_n`` asserts during a test, the controller leaves through the states
 of a normal end: ``MEN`` and ``BIST_MEN`` fall first, ``BIST_EN`` falls six
