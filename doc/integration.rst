@@ -304,8 +304,11 @@ domains enter reset at once, so ``rx_ready``, ``tx_valid`` and ``ring_out``
 fall at once. The core domain enters reset 31 to 32 core cycles later, which
 lets a running MBIST stop in order. Each clock domain leaves reset on the
 second edge of its own clock after ``rst_n`` rises, the core domain four core
-cycles after it. A domain whose clock is stopped stays in reset. ``rx_ready``
-and ``tx_valid`` stay low until every domain is out of reset.
+cycles after it. Every reset also reaches a domain whose clock is stopped:
+it enters reset at once, the output FIFO's read side within about 64 core
+cycles of a soft reset, and leaves reset on the second edge of its clock once
+that clock runs. ``rx_ready`` and ``tx_valid`` stay low until every domain is out
+of reset.
 
 ``rst_n`` clears ``tx_data`` at once and can cut a word on the pins, so the
 first word that the chip sends after every ``rst_n``, at power-up too, is the

@@ -304,7 +304,8 @@ Resets).
        and lasts 1,024 core cycles (7.3 us). Reads 0.
    * - 1
      - LINK_RESET
-     - Write 1: a link soft reset of 16 core cycles. Reads 0.
+     - Write 1: a link soft reset of 16 core cycles, longer while ``rx_clk``
+       is stopped (see Resets). Reads 0.
    * - 2
      - COMMIT
      - Write 1: copy the shadow table into the active table at the next line
@@ -495,6 +496,15 @@ A soft reset takes the output side two to three link clock cycles after
 ``rx_ready`` falls, because it passes a two-stage synchronizer on the link
 clock. Words that leave in those cycles are counted in ``RESTART_LINE`` like
 any other.
+
+While ``rx_clk`` is stopped the output side cannot take a soft reset on an
+edge. The chip then resets it at once, about 64 core cycles after the reset
+began, and keeps the core datapath in reset until it has done so, so a soft
+reset or ``HOLD`` made with ``rx_clk`` stopped lasts up to about 70 core
+cycles longer. The sender may stop ``rx_clk`` only after every line has left
+(Integration, section Clocks), so nothing is cut. When ``rx_clk`` runs again,
+the output side leaves reset on its second edge with the FIFO empty, and no
+word leaves until the resent input has passed the datapath.
 
 A line that a reset cut on ``tx_data`` is closed first by an abort delimiter
 (``0xC000``: abort set, start level 0, line 0), sent as the transmitter's

@@ -175,9 +175,9 @@ link clock in functional use, registers ``tx_data`` and ``tx_valid`` on it and
 forwards it on ``tx_clk``. It keeps the line field of the last delimiter that
 it sent, plus 1, in a register that only ``rst_n`` clears, and ``sbe_regs``
 loads that value into ``RESTART_LINE`` in every cycle in which the core
-datapath is in reset. The transmitter's read side follows the datapath reset
-within three core cycles, so the value stands still for the rest of the reset,
-and the last load is the one that counts. The boolean stage adds
+datapath is in reset. While ``rx_clk`` runs, the transmitter's read side
+follows the datapath reset within three link cycles, so the value stands
+still for the rest of the reset, and the last load is the one that counts. The boolean stage adds
 ``RESTART_LINE`` to its own line count in every delimiter. The transmitter
 closes a part-sent line with an abort delimiter, and sends one after every
 ``rst_n`` too, because ``rst_n`` clears the pins at once and can cut a word.
@@ -185,6 +185,20 @@ A soft reset reaches the read side through a two-stage synchronizer on the
 read clock, so the FIFO's read pointer, the pins and the kept line state all
 take it at the same edge, and a word already on the pins keeps its whole
 cycle.
+
+A stopped ``rx_clk`` cannot take the read side into reset. The datapath
+reset therefore lasts until ``sbe_clock_reset`` sees the read side in reset,
+and when the read side has not followed about 64 core cycles after the
+reset began, the core resets the read side's synchronizer at once. The clock is
+stopped then, so no edge can cut a word, and since the sender stops
+``rx_clk`` only after every line has left, the read side holds no word and
+no open line. The force ends with the datapath reset. When ``rx_clk`` runs
+again, the read side is still in reset on its first edge, which clears the
+kept line state as a synchronous reset would, and it leaves reset on the
+second edge with both pointers at 0, so the FIFO is empty on both sides.
+A soft reset made while ``rx_clk`` is stopped lasts up to about 70 core
+cycles longer than its stated length, and ``RESTART_LINE`` stands still
+through it, since a stopped read side sends nothing.
 
 The receiver's ``rx_ready`` is also gated by a level from ``sbe_regs`` that is
 low from the start of every reset until the ring writes RESUME, synchronized
@@ -383,6 +397,7 @@ Output FIFO pointers       core and FIFO read   Gray code through ``sbe_sync``
 Ring access                ring and core        Toggles through ``sbe_sync``, held fields
 Resets and soft resets     every domain         ``sbe_reset_sync`` in the receiving domain
 Soft reset of FIFO read    core and FIFO read   Level through ``sbe_sync``, both edges
+Forced reset of FIFO read  core and FIFO read   Resets that ``sbe_sync`` at once, released through it
 Chip reset into the core   pad and core         ``sbe_reset_sync``, then a 32-cycle delay
 RESUME level               core and link        Level through ``sbe_sync``
 Restart line               FIFO read and core   Static, sampled only during a reset
@@ -413,12 +428,15 @@ Net                        Domain       Asserted by
 =========================  ===========  =============================================
 ``core_rst_n``             core         ``rst_n``, 31 to 32 core cycles late
 ``datapath_rst_n``         core         ``core_rst_n``, core soft reset, link soft
-                                        reset, ``HOLD``
+                                        reset, ``HOLD``, each held until the FIFO
+                                        read side is in reset
 ``fifo_link_rst_n``        link         ``rst_n`` at once, or ``datapath_rst_n``,
                                         released through the link clock
 ``fifo_rd_rst_n``          FIFO read    ``datapath_rst_n``, asserted and released on
-                                        the read clock, and at once while the read
-                                        clock is switched to ``core_clk``
+                                        the read clock, at once when the read clock
+                                        has not taken it after about 64 core
+                                        cycles, and at once while the read clock
+                                        is switched to ``core_clk``
 ``fifo_rd_chip_rst_n``     FIFO read    ``rst_n``
 ``ring_rst_n``             ring         ``rst_n``
 ``ring_core_rst_n``        ring         core soft reset, synchronized to the ring
@@ -472,9 +490,10 @@ The controller starts only when the core datapath is in reset through
 ``HOLD``. It switches the output FIFO's read clock to ``core_clk`` once the
 read side is in reset, through two ``sbe_clock_gate`` and one
 ``sbe_clock_mux``, so that no ``B_CLK`` pulse is cut below its 0.4 ns minimum.
-With ``rx_clk`` stopped the read side cannot take its synchronous reset, so the
-switch waits at most 255 core cycles for it, and holds the read side in reset
-directly once both gated clocks are stopped. When ``rst_n`` asserts during a
+With ``rx_clk`` stopped the read side is forced into reset about 64 core
+cycles after ``HOLD`` (see Output link), the switch waits at most 255 core
+cycles for the link clock's acknowledgement, and it holds the read side in
+reset directly once both gated clocks are stopped. When ``rst_n`` asserts during a
 test, the controller leaves through the states of a normal end and the switch
 returns the read clock to the link clock before the delayed core reset
 arrives.
