@@ -640,7 +640,7 @@ xcheck_test: xcheck
 # build folder, whose design description the sign-off configuration names.
 BENCH_BUILD := build/lielupe_sbe
 BENCH_SOURCE := $(BENCH_BUILD)/source
-BENCH_PATCHES := eco/model.patch eco/tb.patch
+BENCH_PATCHES := eco/model.patch eco/tb.patch stopped_clock/tb.patch
 COPY_SCRIPT := scripts/relocate_design.py
 COPY_FILES := design.json $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*.hex))
 BENCH_SOURCE_HASH := $(call digest,$(BENCH_PATCHES) $(COPY_SCRIPT) $(COPY_FILES),)
@@ -674,7 +674,7 @@ $(BENCH_SOURCE)/design.json: $(BENCH_BUILD)/source.sha
 # threads, so that the derivative can be built beside make signoff.
 D64_BUILD := build/lielupe_sbe_d64
 D64_SOURCE := $(D64_BUILD)/source
-D64_PATCHES := eco/model.patch eco/tb.patch d64/rtl.patch d64/tb.patch
+D64_PATCHES := eco/model.patch eco/tb.patch d64/rtl.patch d64/tb.patch stopped_clock/tb.patch
 D64_SOURCE_HASH := $(call digest,$(D64_PATCHES) $(COPY_SCRIPT) $(COPY_FILES),64)
 D64_SETTINGS := BUILD=$(D64_BUILD) DESIGN=lielupe_sbe_d64 DESIGN_JSON=$(D64_SOURCE)/design.json \
 	CORE_WIDTH=1970.88 COLUMN_PLACE=balanced ROUTE_THREADS=6 SORT_DEPTH=64

@@ -68,7 +68,7 @@
       "+test=mbist",
       "+test=table,reset_mbist +stuck_macro=out_fifo +stuck_address=165 +stuck_bit=18",
       "+test=registers",
-      "+test=flow_control",
+      "+test=flow_control,stopped_clock",
       "+test=review_depth,review_commit,review_mbist_stopped",
       "+test=review_resume,review_restart"
     ],
