@@ -130,11 +130,36 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [cell_state $inst]
 }
 
+# Check the placement, which also sets up the legalizer
+# insert_buffer legalizes each new cell at once while global routes are
+# loaded, and it stopped with a floating point exception when the legalizer
+# had not been set up.
+remove_fillers
+check_placement
+
+# Make the resizes of the change files before the parasitics are loaded
+# Resized once the extracted parasitics are loaded, and with no hold buffer
+# inserted before it, a cell leaves its nets pending outside the resizer, and
+# repair_design then stopped with EST-0104 (inconsistent parasitics state).
+# The buffers follow below, once the global routes are loaded.
+proc eco_buffer {args} {}
+proc eco_resize {name master} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: no cell $name to resize"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr ::hold_resized
+}
+set hold_resized 0
+foreach change_file $::env(CHANGES) {
+    source $change_file
+}
+
 # Load a global route of every net and the fresh extraction
 # The routes come from the ECO's own global route of this database. Nets
 # that repair changes are estimated from them, the rest keep the extracted
 # wires.
-remove_fillers
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.4
 set_global_routing_layer_adjustment Metal3 0.3
@@ -144,12 +169,6 @@ read_global_route_segments $::env(SEGMENTS)
 global_route -start_incremental
 estimate_parasitics -global_routing
 read_spef $::env(SPEF)
-
-# Check the placement, which also sets up the legalizer
-# insert_buffer legalizes each new cell at once while global routes are
-# loaded, and it stopped with a floating point exception when the legalizer
-# had not been set up.
-check_placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
@@ -347,17 +366,9 @@ proc eco_buffer {name master x y loads} {
     }
     dict lappend ::made $key $input
 }
-proc eco_resize {name master} {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} {
-        error "eco: no cell $name to resize"
-    }
-    $inst swapMaster [[ord::get_db] findMaster $master]
-    incr ::hold_resized
-}
+proc eco_resize {args} {}
 set hold_buffers 0
 set hold_copies 0
-set hold_resized 0
 foreach change_file $::env(CHANGES) {
     source $change_file
 }
