@@ -482,7 +482,9 @@ The plan for releases 1.2 and 1.3 (spare cells in the base, and
 requirements' rule for changes made as an ECO, the sign-off command's
 ``frozen`` and ``equiv`` checks and its notes on ECOs, and the release 1.1
 RTL, flow and checks. Nothing was run for the review. The plan was changed
-for every finding. Release 1.2 is covered by its build of record (run record
+for every finding. The make targets named in these rows are those of commit
+ab71c09, where releases 1.2 and 1.3 still build; release 1.4 builds
+``lielupe_sbe`` from its RTL without them. Release 1.2 is covered by its build of record (run record
 "Release 1.2 build of record"), and release 1.3 by the build that made both
 releases in one command (run record "Release 1.3 build of record").
 
@@ -587,7 +589,8 @@ The plan for release 2.0 (the derivative ``lielupe_sbe_d64``, release 1.3's
 function at ``SORT_DEPTH`` = 64) was read against the requirements, the
 sign-off command's function notes, and the release 1.3 RTL, flow, own-checks
 script and Makefile. Nothing was run for the review. The plan was changed
-for every finding.
+for every finding. The rows name the commands of commit ab71c09, release
+2.0's commit.
 
 .. list-table::
    :header-rows: 1
@@ -663,3 +666,81 @@ for every finding.
        ``.lef`` (macro ``lielupe_sbe_d64``, 2681.28 by 2360 um), ``.v`` and
        the Liberty, SPEF and SDC views, and ``make views_check`` read them
        back in its own checks (run record "Derivative build of record").
+
+Review of the read-side reset fix
+---------------------------------
+
+The fix for a soft reset made while ``rx_clk`` is stopped (commit 2eff323:
+the datapath reset lasts until the output FIFO's read side has followed,
+and a read side that has not followed after about 64 core cycles has its
+reset synchronizer reset by the core) was read after it was made, against
+the requirements, the plan, the earlier review rows T1 to T5, the RTL, the
+constraints, the crossing list and the specification, interface and
+integration notes. The bench was run with probes on a copy, with ``rx_clk``
+at 1 MHz, 4 MHz and 2.5 MHz and with MBIST started while it was stopped.
+The fix itself was not changed after the review, since both parts had been
+laid out with it. The findings are answered in the documents or listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - medium
+     - A running ``rx_clk`` slower than about 4.5 MHz lets the force fire
+       during traffic. With ``rx_clk`` at 1 MHz and a LINK_RESET written,
+       ``read_reset_force`` fell 457 ns after ``datapath_rst_n`` with the
+       clock still running. Landing in the setup window of a link edge
+       while a delimiter heads the queue, it can let the pins send the
+       delimiter while the kept line state takes the reset, so the line is
+       sent twice, or lose the delimiter.
+     - The interface and the integration notes allow ``rx_clk`` to run at
+       100 MHz or to stop, and nothing in between, and the specification
+       says why. A design that detects a stopped clock from a toggle on
+       ``link_clk`` instead of a wait would remove the limit; it needs a
+       new layout and is not made.
+     - The review's bench run at 1 MHz. No run of the project's bench
+       covers a slow clock, since the documents exclude it.
+   * - F2
+     - low
+     - ``rx_clk`` started again right at the force meets it as in F1. It
+       does no harm only because the sender stops ``rx_clk`` once every line
+       has left, so the read side is empty.
+     - The specification states that condition.
+     - The ``stopped_clock`` test, with ``rx_clk`` started after the reset.
+   * - F3
+     - low
+     - Older than the fix, found by reading and not shown in simulation:
+       ``rst_n`` during an MBIST started with ``rx_clk`` stopped, while the
+       read-clock switch waits in its link-stopping state, may let the
+       switch select the core clock after MBIST has dropped its request and
+       give the FIFO one gated core clock pulse that the delayed core reset
+       cuts, the case of row T5.
+     - Not fixed. The switch would return to the link clock from that state
+       when the request falls or ``rst_n`` is seen.
+     - None; listed as a weakness.
+   * - F4
+     - low
+     - The MBIST length with ``rx_clk`` stopped is now about 320 core cycles
+       more, within the stated "up to about 520". ``tx_valid`` keeps its
+       last level while ``rx_clk`` is stopped, which is 0 under the sender's
+       rule. "Within three link cycles" holds at 100 MHz only.
+     - The documents give upper bounds and the 100 MHz rule (F1).
+     - Reading only.
+
+Cases that held, as read or run on the copy: T1 at 100 MHz, where the read
+side is seen in reset about 6 core cycles after the reset; T2 and T3; T4,
+with the last load of ``RESTART_LINE`` at least three core cycles after
+``sent_line_next`` stops; T5 for ``rst_n`` during the March passes;
+``rx_clk`` stopped before the reset, after the first synchronizer edge,
+during the wait, while the force is held and after it is released;
+back-to-back soft resets; MBIST with ``rx_clk`` stopped; RESUME and
+``rx_ready``; power-up, where an unknown force is masked while ``rst_n`` is
+low; the test modes, where ``test_mode`` blocks the force; and the
+constraints and crossing list. No path was found by which an old word left
+in the FIFO reaches ``tx_data``.

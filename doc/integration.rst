@@ -7,19 +7,19 @@ the board, a link sender that forwards its own 100 MHz clock, a link receiver,
 and a register ring master at 10 MHz. The ports and registers are specified in
 Interface, and the floorplan and the power grid in Floorplan and power grid.
 
-Unless a section names another source, the figures in these notes come from
-the release 1.2 build of record, the build of commit 79b3762 (run record
-"Release 1.2 build of record"), from its sign-off run and from the project's
-own checks on the same final database. That sign-off run gives SIGNOFF PASS,
-and all ten steps of ``scripts/signoff.sh`` pass on the same database.
-Release 1.3 (run record "Release 1.3 build of record", commit b8fc02e) has
-the same cells, places and clock tree, and its figures in those records
-match release 1.2's within 2 ps of slack and skew and 0.01 mW of power.
-Release 1.2 is release 1.1 (commit 100480c, run record "Release 1.1 build
-of record") with spare cells in its base layers. Release 1.3, which adds
-``ERROR.FIRST_LAYER`` in metal only, is described in section Spare cells. Release 1.0 was the build of commit e6f91dd and its rebuild from an empty
-folder at commit 95d5395 (run records "Build of record" and "Single-command
-build from an empty folder"). What remains is listed under Known weaknesses.
+These notes describe release 1.4. Unless a section names another source,
+the figures come from the release 1.4 build of record, one ``make signoff`` of
+commit 5eb7ad5 (run record "Read-side reset fix: builds of record"), from its
+sign-off run and from the project's own checks on the same final database.
+That sign-off run passes every check but ``gatesim``, which stays open
+(section Known weaknesses), and the nine own checks of
+``scripts/signoff.sh`` pass on the same database. Release 1.4 keeps the
+floorplan, pads, power grid and clock structure of releases 1.1 to 1.3, has
+``ERROR.FIRST_LAYER`` in its RTL, and resets the output FIFO's read side also
+while ``rx_clk`` is stopped. The earlier releases, which send stale words
+after a soft reset made with ``rx_clk`` stopped, are listed in the README
+with their commits and run records. What remains is listed under Known
+weaknesses.
 
 Pad ring and supplies
 ---------------------
@@ -142,13 +142,13 @@ activity comes from a simulation without cell delays.
 ==================  ============  ============  ===================
 Corner              Total (mW)    Pad cells     Core, without pads
 ==================  ============  ============  ===================
-slow_1p08V_125C     53.44         7.68          45.75
-typ_1p20V_25C       66.60         9.42          57.18
-fast_1p32V_m40C     81.45         11.43         70.02
+slow_1p08V_125C     53.99         7.69          46.31
+typ_1p20V_25C       67.30         9.42          57.88
+fast_1p32V_m40C     82.30         11.44         70.86
 ==================  ============  ============  ===================
 
 The sign-off power check, which runs at the typical corner only, gave
-66.53 mW, 0.1% less, of which 21.69 mW is drawn by the clock network. The
+67.24 mW, 0.1% less, of which 22.02 mW is drawn by the clock network. The
 project's session leaves 1,728 pins without the recorded activity, all of
 them SRAM outputs and the capture flops behind them.
 
@@ -164,7 +164,11 @@ Pin           Frequency   Source
 ============  ==========  ===================================================
 ``core_clk``  140 MHz     Board oscillator at the southwest corner. In test
                           mode the tester's scan clock at 20 MHz.
-``rx_clk``    100 MHz     The link sender, forwarded with ``rx_data``.
+``rx_clk``    100 MHz     The link sender, forwarded with ``rx_data``. It
+                          must run at 100 MHz or stop: a running clock
+                          below about 10 MHz can meet the core's reset of
+                          the output side, which assumes a stopped clock
+                          after 460 ns (Interface, section Resets).
 ``tx_clk``    100 MHz     ``rx_clk`` forwarded back out with ``tx_data``.
 ``ring_clk``  10 MHz      The register ring master. It must run at 10 MHz,
                           because the core soft reset timing in Interface,
@@ -192,16 +196,19 @@ against the mean of its clock's registers.
 ===========================================  ===============  ==============
 Figure                                       Limit            Measured
 ===========================================  ===============  ==============
-Core clock insertion from the pin, latest    3.5 ns           2.614 ns
-Core clock skew over 6,799 clock pins        0.6 ns           0.240 ns
-Link clock port registers from their mean    0.5 ns           0.404 ns
-Ring clock port registers from their mean    3 ns             0.013 ns
-Scan clock port registers from their mean    1.5 ns           0.739 ns
-Clock pin slew, typical corner               150 ps           69.7 ps
+Core clock insertion from the pin, latest    3.5 ns           2.802 ns
+Core clock skew over 6,863 clock pins        0.6 ns           0.400 ns
+Link clock port registers from their mean    0.5 ns           0.419 ns
+Ring clock port registers from their mean    3 ns             0.034 ns
+Scan clock port registers from their mean    1.5 ns           1.362 ns
+Clock pin slew, typical corner               150 ps           67.3 ps
 ===========================================  ===============  ==============
 
-At the typical and fast corners the link clock's port registers stand 0.252
-and 0.165 ns from their mean.
+At the typical and fast corners the link clock's port registers stand 0.260
+and 0.169 ns from their mean. The scan clock's latest port register is the
+first stage of the FIFO read side's reset synchronizer, 1.362 ns after the
+mean, since the read side's tree hangs below the link clock mux and the
+read-clock mux in the test modes too.
 
 What the board must provide
 ---------------------------
@@ -245,26 +252,27 @@ views check read them back.
      - Hold slack, slow / typ / fast (ns)
    * - ``rx_data[15:0]``, ``rx_valid``
      - Valid from 4.0 ns after a rising ``rx_clk`` edge until the next edge
-     - 2.511 / 3.832 / 4.535
-     - 0.872 / 0.470 / 0.269
+     - 1.040 / 2.916 / 3.941
+     - 1.669 / 1.030 / 0.709
    * - ``tx_data[15:0]``, ``tx_valid``
      - Change between 0.3 and 5.0 ns after a rising ``tx_clk`` edge
-     - 1.668 / 2.860 / 3.517
-     - 1.165 / 0.432 / 0.051
+     - 1.670 / 2.862 / 3.517
+     - 1.183 / 0.423 / 0.037
    * - ``ring_in``
      - Valid from 40 ns after a rising ``ring_clk`` edge until the next edge
-     - 55.193 / 56.964 / 57.941
-     - 1.869 / 1.119 / 0.735
+     - 54.995 / 56.883 / 57.912
+     - 2.455 / 1.457 / 0.927
    * - ``ring_out``
      - Change within 40 ns after a rising ``ring_clk`` edge
-     - 54.105 / 56.314 / 57.409
-     - 4.686 / 2.670 / 1.734
+     - 54.224 / 56.419 / 57.490
+     - 4.761 / 2.682 / 1.724
 
 The worst input setup at the slow corner is ``rx_valid`` into the flow
-control's flop (``core.link_rx.ready_sync.d_reg``), and the worst input hold
-is ``rx_data[0]`` at the fast corner. The worst output setup at the
-slow corner is ``tx_data[15]``, and the worst output hold at the fast corner
-is ``tx_data[0]``.
+control's flop (``core.link_rx.ready_sync.d_reg``), behind the delay cells
+that hold repair put on it for the fast corner, and the worst input hold is
+``rx_data[12]`` at the fast corner. The worst output setup at the slow corner
+is ``tx_data[8]``, and the worst output hold at the fast corner is
+``tx_data[2]``.
 
 The output link's data window follows from these slacks. The minimum output
 delay is -0.3 ns and the hold uncertainty 0.05 ns, so a word changes at the
@@ -277,15 +285,15 @@ launched it.
 Corner             Earliest change after the   Latest change after the
                    edge (ns)                   launching edge (ns)
 =================  ==========================  ========================
-slow_1p08V_125C    1.515                       3.132
-typ_1p20V_25C      0.782                       1.940
-fast_1p32V_m40C    0.401                       1.283
+slow_1p08V_125C    1.533                       3.130
+typ_1p20V_25C      0.773                       1.938
+fast_1p32V_m40C    0.387                       1.283
 =================  ==========================  ========================
 
 The receiver samples each word on the rising edge of ``tx_clk`` that follows
 the one that launched it. Over all three corners, a word is therefore stable
-at the pins from 3.132 ns after its launching edge until 0.401 ns after the
-sampling edge. Of those 0.401 ns, the constraints set 0.3 ns aside for the
+at the pins from 3.130 ns after its launching edge until 0.387 ns after the
+sampling edge. Of those 0.387 ns, the constraints set 0.3 ns aside for the
 receiver's own hold time and the board's clock-to-data skew together. Route
 ``tx_clk`` and ``tx_data`` with matched delay, and keep the receiver's hold
 time and that skew within 0.3 ns.
@@ -482,14 +490,14 @@ same budget that every other input has in the test modes.
 =====  ===================  ===================  =====  ==============
 Chain  Scan in              Scan out             Flops  Lockup latches
 =====  ===================  ===================  =====  ==============
-0      ``rx_data[0]``       ``tx_data[0]``       927    2
-1      ``rx_data[1]``       ``tx_data[1]``       927    5
-2      ``rx_data[2]``       ``tx_data[2]``       927    1
-3      ``rx_data[3]``       ``tx_data[3]``       927    1
-4      ``rx_data[4]``       ``tx_data[4]``       926    1
-5      ``rx_data[5]``       ``tx_data[5]``       926    1
-6      ``rx_data[6]``       ``tx_data[6]``       926    1
-7      ``rx_data[7]``       ``tx_data[7]``       926    1
+0      ``rx_data[0]``       ``tx_data[0]``       929    2
+1      ``rx_data[1]``       ``tx_data[1]``       929    5
+2      ``rx_data[2]``       ``tx_data[2]``       928    1
+3      ``rx_data[3]``       ``tx_data[3]``       928    1
+4      ``rx_data[4]``       ``tx_data[4]``       928    1
+5      ``rx_data[5]``       ``tx_data[5]``       928    1
+6      ``rx_data[6]``       ``tx_data[6]``       928    1
+7      ``rx_data[7]``       ``tx_data[7]``       928    1
 =====  ===================  ===================  =====  ==============
 
 Every domain has its own clock tree, also in test mode, so a chain changes
@@ -499,7 +507,7 @@ low and adds no shift cycle. The order of every chain is in
 ``reports/scan_chains.txt`` of the build. ``make scan_shift_test`` shifts 600
 bits through every chain of the final netlist with no mismatch.
 
-Every flop is on a chain, the 50 spare flops too. The scan stage leaves off only a flop whose reset a
+Every flop is on a chain, the 54 spare flops too. The scan stage leaves off only a flop whose reset a
 register can reach in shift mode, and in this netlist there is none (Floorplan
 and power grid, section Flops left off the chains). No ATPG patterns were made
 for the chip.
@@ -507,16 +515,18 @@ for the chip.
 Spare cells
 -----------
 
-From release 1.2 the chip carries 444 spare cells in 35 groups, with 161
-tie cells, so that a change of function can be made in the metal and via
-layers alone, on the same base masks. Floorplan and power grid, section Spare cells, gives their
-cells, names and places. In short:
+From release 1.2 the chip carries spare cells, so that a change of function
+can be made in the metal and via layers alone, on the same base masks.
+Release 1.4 has 476 spare cells in 37 groups, with 173 tie cells.
+Floorplan and power grid, section Spare cells, gives their cells, names and
+places. In short:
 
-- 25 logic groups of 16 cells: two scan flops, two each of ``mux2``,
+- 27 logic groups of 16 cells: two scan flops, two each of ``mux2``,
   ``nand2``, ``nor2``, ``a21oi`` and ``o21ai``, and one each of ``xnor2``,
-  ``inv_2``, ``buf_4`` and ``dlygate4sd3``. Twenty stand on a grid over both
-  sides of the bank column, one over its north end, and four around the
-  register block, one of them with four ``mux2`` and four ``nor2``.
+  ``inv_2``, ``buf_4`` and ``dlygate4sd3``. They stand on a grid over both
+  sides of the bank column and over its north end, with two more where the
+  grid left logic cells beyond reach, and four of them stand around the
+  register block, one of those with four ``mux2`` and four ``nor2``.
 - 10 groups of two ``buf_4`` and two ``dlygate4sd3`` beside both ends of
   every pin channel, for changes on an SRAM path, whose capture flops stand
   in the channels.
@@ -536,47 +546,26 @@ stream a new GDS. No cell is added, moved, resized or removed, so every base
 layer stays as it is. A spare flop needs its ``RESET_B`` moved from its tie
 cell to the reset net of the register it joins. A pin that the change leaves
 unused stays on its tie net. ``make base_digest`` gives the digests that
-identify the release 1.2 base: the cells by name, master, place and
-orientation, and the GDS.
+identify the base: the cells by name, master, place and orientation, and
+the GDS.
 
-Release 1.3 uses 38 of them for ``ERROR.FIRST_LAYER`` (Interface, section
-``ERROR.FIRST_LAYER``): 21 in the four groups beside the register block, 3
-in the group over the column's north end and 14 in three west groups beside
-the bank flags and the parser. By cell they are 13 ``mux2_1``, 7
-``nand2_1``, 6 ``nor2_1``, 4 ``a21oi_1``, 3 ``buf_4``, 2 ``inv_2`` and 3
-spare flops, which hold FIRST_LAYER and take the core reset of the register
-block. Releases 1.0 to 1.2 read 0 in ``ERROR[6:4]``. The change is made by
-``make change`` on release 1.2's final database, in four steps:
-
-- ``eco/base_check.sh`` compares the database and GDS with the digests of
-  release 1.2 in ``eco/base_digest.txt`` and stops on a difference.
-- ``eco/first_layer.tcl`` finds the register pins and nets that the new
-  logic reads by query, clears dont_touch on each spare that it uses, and
-  connects it; the unused pins of a used spare stay on their tie nets.
-- ``eco/change.tcl`` stops on any cell that was added, removed, moved,
-  flipped or resized, and routes the 84 changed nets again incrementally. No
-  diode can be added in metal, so the nets over 100 um are guided to run
-  their horizontal stretches on Metal5 and their vertical ones on Metal4 in
-  one column joined to the driver, which keeps every gate off a long island
-  of lower metal. A net that still breaks the antenna rule is routed once
-  more on the global router's own guides.
-- The release 1.2 stages then write the final database, the GDS with its
-  seal ring and a new metal fill, the timing of every mode and corner and
-  the hand-off views in ``build/lielupe_sbe_eco``.
-
-A later change can follow the same scripts: map the new logic in a script
-like ``eco/first_layer.tcl``, and keep the base check and the routing
-script. After release 1.3, 406 of the 444 spares are free. The groups that
-it used most, ``spare_regs_0``, ``spare_regs_2`` and ``spare_west_7``, keep
-half of their cells, though ``spare_regs_0`` has no multiplexer left.
+Release 1.4 uses no spare. Release 1.3 made ``ERROR.FIRST_LAYER`` on 38 of
+release 1.2's spares in metal only, with the scripts in ``eco/``: a base
+check against recorded digests, the mapping of the new logic from register
+pins found by query (``eco/first_layer.tcl``), and the routing of the
+changed nets, with the long ones guided onto Metal5 and Metal4 so that no
+gate sits on a long island of lower metal (``eco/change.tcl``). Those
+scripts run at commit ab71c09. Release 1.4 has the field in its RTL. A later
+metal-only change on release 1.4 can follow the same scripts, with the base
+digests of its build of record.
 
 Power grid
 ----------
 
 The sign-off ir check solved each core rail at the typical corner's workload
-power without the pad cells (57.18 mW), fed at the twelve supply pads. Its
-currents are scaled here to 1.25 times the fast corner's power of 70.02 mW,
-that is by 1.25 x 70.02 / 57.18 = 1.531. The scaling assumes the same share
+power without the pad cells (57.88 mW), fed at the twelve supply pads. Its
+currents are scaled here to 1.25 times the fast corner's power of 70.86 mW,
+that is by 1.25 x 70.86 / 57.88 = 1.530. The scaling assumes the same share
 of current among the cells at every corner and the grid resistance of the
 typical run. The power is taken as drawn at 1.2 V, so the currents are about
 10% higher than the fast corner's own 1.32 V supply would give. The figures
@@ -585,8 +574,8 @@ come from ``make grid_check`` on the sign-off run of the build of record.
 ======  ==========  ==================  =============================
 Rail    Limit       Drop                Place
 ======  ==========  ==================  =============================
-VDD     2% (24 mV)  0.62% (7.5 mV)      (1644.7, 1266.6) um
-VSS     2% (24 mV)  0.69% (8.3 mV)      (1636.6, 1269.7) um
+VDD     2% (24 mV)  0.66% (7.9 mV)      (1634.9, 1530.9) um
+VSS     2% (24 mV)  0.72% (8.6 mV)      (1731.6, 1201.7) um
 ======  ==========  ==================  =============================
 
 The table gives the worst current density of every class of strap and via,
@@ -595,12 +584,11 @@ as a share of the technology LEF's DC limit, against the specification's
 via array on one cut layer. The Via1 to Via4 arrays of 10, 14 and 24 cuts join
 the follow-pins to the 4 um and 6 um TopMetal1 straps and to the 10 um
 TopMetal1 ring, and the 10 um straps are the pad straps (VDD on TopMetal2, VSS
-on TopMetal1). Both worst drops lie just east of the bank column, beside
-``bank[5]`` and about 90 um north of the die's centre, among the buffers of
-the east tree. The sign-off ir check finds its worst drops at the same two
-places, at the hold buffer ``hold10761`` (VDD, 0.41% at the typical
-corner's power) and the tree buffer ``clkbuf_7_64__f_core_east_tap_regs``
-(VSS, 0.45%).
+on TopMetal1). Both worst drops lie just east of the bank column, among
+the cells of the east tree and the bank wrappers' read side. The sign-off ir
+check finds its worst drops at the same places, at the hold buffer
+``hold10699`` (VDD, 0.43% at the typical corner's power) and the tree buffer
+``core_east_19881`` (VSS, 0.47%).
 
 .. list-table::
    :header-rows: 1
@@ -611,44 +599,44 @@ corner's power) and the tree buffer ``clkbuf_7_64__f_core_east_tap_regs``
      - VSS
    * - Metal1 follow-pin 0.44 um
      - 1 mA/um
+     - 40.5%
      - 28.4%
-     - 29.0%
    * - Via1, 10 cuts, 3.98 x 0.44 um
      - 0.4 mA/cut
-     - 2.9%
-     - 3.2%
+     - 4.0%
+     - 2.5%
    * - Via1, 14 cuts, 5.62 x 0.44 um
      - 0.4 mA/cut
+     - 5.8%
      - 4.8%
-     - 4.2%
    * - Via1, 24 cuts, 9.72 x 0.44 um
      - 0.4 mA/cut
+     - 0.8%
      - 0.9%
-     - 1.1%
    * - Via2, 10 cuts, 3.98 x 0.29 um
      - 0.4 mA/cut
-     - 2.9%
-     - 3.2%
+     - 4.0%
+     - 2.5%
    * - Via2, 14 cuts, 5.62 x 0.29 um
      - 0.4 mA/cut
-     - 3.0%
-     - 2.6%
+     - 3.5%
+     - 3.2%
    * - Via2, 24 cuts, 9.72 x 0.29 um
      - 0.4 mA/cut
+     - 0.9%
      - 1.0%
-     - 1.1%
    * - Via3, 10 cuts, 3.98 x 0.29 um
      - 0.4 mA/cut
-     - 2.9%
-     - 3.2%
+     - 4.0%
+     - 2.5%
    * - Via3, 14 cuts, 5.62 x 0.29 um
      - 0.4 mA/cut
-     - 3.0%
-     - 2.6%
+     - 3.5%
+     - 3.2%
    * - Via3, 24 cuts, 9.72 x 0.29 um
      - 0.4 mA/cut
      - 0.9%
-     - 1.0%
+     - 0.9%
    * - Metal4 macro pins 2.81 um
      - 2 mA/um
      - 4.0%
@@ -656,19 +644,19 @@ corner's power) and the tree buffer ``clkbuf_7_64__f_core_east_tap_regs``
    * - Metal4 macro pins 4.42 um
      - 2 mA/um
      - 1.7%
-     - 3.0%
+     - 2.9%
    * - Via4, 10 cuts, 3.98 x 0.29 um
      - 0.4 mA/cut
-     - 2.9%
-     - 3.2%
+     - 4.0%
+     - 2.5%
    * - Via4, 14 cuts, 5.62 x 0.29 um
      - 0.4 mA/cut
-     - 3.9%
-     - 3.5%
+     - 4.6%
+     - 4.2%
    * - Via4, 24 cuts, 9.72 x 0.29 um
      - 0.4 mA/cut
-     - 1.1%
-     - 1.2%
+     - 1.0%
+     - 1.0%
    * - Via4, 24 cuts, 2.81 x 2 um (macro pins)
      - 0.4 mA/cut
      - 1.2%
@@ -679,16 +667,16 @@ corner's power) and the tree buffer ``clkbuf_7_64__f_core_east_tap_regs``
      - 2.5%
    * - Metal5 strap 2 um
      - 2 mA/um
-     - 8.4%
+     - 8.3%
      - 8.4%
    * - TopVia1, 4 cuts, 4 x 1.26 um
      - 1.4 mA/cut
-     - 2.1%
-     - 2.3%
+     - 2.9%
+     - 1.8%
    * - TopVia1, 6 cuts, 6 x 1.26 um
      - 1.4 mA/cut
-     - 2.3%
-     - 2.0%
+     - 2.7%
+     - 2.4%
    * - TopVia1, 11 cuts, 10 x 1.26 um
      - 1.4 mA/cut
      - 0.4%
@@ -696,63 +684,63 @@ corner's power) and the tree buffer ``clkbuf_7_64__f_core_east_tap_regs``
    * - TopVia1, 4 cuts, 4 x 2 um
      - 1.4 mA/cut
      - 6.0%
-     - 8.6%
+     - 8.9%
    * - TopVia1, 6 cuts, 6 x 2 um
      - 1.4 mA/cut
      - 5.2%
-     - 9.7%
+     - 9.6%
    * - TopMetal1 strap 4 um
      - 15 mA/um
      - 4.2%
      - 4.8%
    * - TopMetal1 strap 6 um
      - 15 mA/um
-     - 4.5%
-     - 3.9%
+     - 4.8%
+     - 4.0%
    * - TopMetal1 strap 10 um (pad straps)
      - 15 mA/um
      -
-     - 9.8%
+     - 10.2%
    * - TopMetal1 ring 10 um
      - 15 mA/um
      - 2.2%
-     - 2.6%
+     - 2.5%
    * - TopVia2, 4 cuts, 4 x 4 um
      - 10 mA/cut
      - 1.1%
-     - 1.1%
+     - 1.4%
    * - TopVia2, 6 cuts, 6 x 4 um
      - 10 mA/cut
-     - 0.9%
+     - 1.0%
      - 0.8%
    * - TopVia2, 10 cuts, 4 x 10 um
      - 10 mA/cut
-     - 3.0%
-     - 3.4%
+     - 2.9%
+     - 3.3%
    * - TopVia2, 10 cuts, 10 x 4 um
      - 10 mA/cut
      - 0.6%
      - 1.1%
    * - TopVia2, 15 cuts, 6 x 10 um
      - 10 mA/cut
-     - 3.3%
-     - 2.9%
+     - 3.5%
+     - 3.1%
    * - TopVia2, 25 cuts, 10 x 10 um
      - 10 mA/cut
      - 1.9%
-     - 12.1%
+     - 12.7%
    * - TopMetal2 strap 4 um
      - 16 mA/um
-     - 1.8%
-     - 2.0%
+     - 1.6%
+     - 1.9%
    * - TopMetal2 strap 10 um (pad straps)
      - 16 mA/um
-     - 9.5%
+     - 10.1%
      -
    * - TopMetal2 ring 10 um
      - 16 mA/um
-     - 5.8%
-     - 5.5%
+     - 6.1%
+     - 5.4%
 
 The LEF's limits are the kit's own. The kit's "SG13G2 Process
 Specification", section 2.15 "Maximum Current Densities", gives the same
@@ -785,22 +773,17 @@ LEF gives each metal layer's limit per um of width only, and the check
 applies it at every width. For the narrow lines, where the process
 specification gives a fixed current instead, this is the stricter reading.
 
-The metal of the via stacks stays under 1.8% of its layer's limit, the bond
+The metal of the via stacks stays under 1.7% of its layer's limit, the bond
 pads and the port pins under 0.9%, and the pad cells' supply pins under 4%.
-The standard cells' own Metal1 rails carry up to 0.127 mA on 0.26 um, which
-is 49% of 1 mA/um and 35% of the 0.36 mA that the process specification
+The standard cells' own Metal1 rails carry up to 0.099 mA on 0.26 um, which
+is 38% of 1 mA/um and 27% of the 0.36 mA that the process specification
 gives a line of that width. They belong to the cell library and carry one
 cell's current, so they are reported but not judged.
 
 The via figures are estimates. The solver merges nearby nodes, and the check
 shares a merged row's current equally among the cuts of its via, so one cut of
 a large array can carry more than its share. ``scripts/grid_check/README.rst``
-describes the method. The 4.8% of the 14-cut Via1 arrays is such a row. It
-is one of the nine rows that the solver gives the VDD array at
-(983.2, 1538.5) um, under a 6 um TopMetal1 strap in the pin channel between
-``bank[6]`` and ``bank[7]``, and carries 0.0296 mA on 1.56 of the 14 cuts.
-The nine rows together carry 0.083 mA, so with the current shared evenly a
-cut carries 0.0059 mA (1.5%). Floorplan and power grid, section Power grid,
+describes the method, and Floorplan and power grid, section Power grid,
 compares the via arrays with the hand estimate.
 
 Antenna protection
@@ -838,58 +821,56 @@ the final database.
      - To the nearest gate, median and worst (um)
    * - ``core_clk``, pad to the first branch of the trunk (at the link clock
        mux)
+     - 7
      - 5
-     - 4
-     - 5
+     - 7
      - 0
-     - 4.5, 8.8
+     - 4.5, 6.9
    * - ``rx_clk`` and ``ring_clk``, pad to the first branch
      - 3
      - 3
      - 3
      - 0
-     - 3.9 to 7.2
+     - 9.2 to 13.8
    * - Pad-to-core nets
      - 29
      - 21
      - 29
      - 0
-     - 4.5, 9.6
+     - 4.5, 11.8
    * - SRAM pins
-     - 3,286
-     - 2,782
-     - 3,286
+     - 3,285
+     - 2,781
+     - 3,285
      - 0
-     - 16.5, 39.8
+     - 16.4, 34.7
    * - Other clock nets (the rest of the core clock trunk and its two
-       branches, the link clock trunk, one leaf net)
-     - 11
-     - 10
-     - 10
+       branches, the link clock trunk)
+     - 8
+     - 8
+     - 7
      - 1
-     - 4.5, 11.6
+     - 5.9, 17.7
    * - Other nets
-     - 387
-     - 167
-     - 22
-     - 365
-     - 15.2, 1,170.0
+     - 268
+     - 157
+     - 26
+     - 242
+     - 8.5, 382.1
 
-In all the chip holds 3,721 diodes. No net carries a jumper. The repair
-reported diodes only (351, then 8, in the route stage, and 6 and 1 in the
-ECO stage's two rounds), and no net of the final database has the router's
-jumper flag. Every diode stands on a net that reaches a gate. The route stage
-took out one buffer that drove only diodes, with its 4 diodes, and the ECO
-stage four more, whose 18 diodes it moved onto the nets that fed them. The
-sign-off antenna check found no net over the rule. It cannot check the
+In all the chip holds 3,600 diodes. No net carries a jumper, and every diode
+stands on a net that reaches a gate. The route stage and the ECO stage take
+out a buffer that drives nothing but diodes, and the ECO stage moves its
+diodes onto the net that fed it. The sign-off antenna check found no net
+over the rule. It cannot check the
 inputs of ``sg13g2_IOPadOut16mA`` and of the bond pad, whose LEF gives no gate
 area, and it sees the SRAMs only through their abstract.
 
 The stricter copy of the kit's antenna deck that the sign-off notes give
 (``make strict_antenna``) judges every net by the limit without a diode and
 drops a layer's ratio only once a diffusion has joined the net at that layer
-or below. On the final GDS of the release 1.1 build of record it marked
-no marker.
+or below. On the final GDS of the release 1.4 build of record it ran for 21
+minutes and marked nothing.
 
 Hand-off views
 --------------
@@ -963,8 +944,7 @@ loads.
 that holds the final database and writes it back with ``write_sdc``, so the
 view names every bounded pin.
 
-The views of the release 1.1 build of record hold these exceptions, as the
-views check counts them:
+The views hold these exceptions, as the views check counts them:
 
 .. list-table::
    :header-rows: 1
@@ -975,13 +955,13 @@ views check counts them:
      - False paths
      - Case analyses
    * - ``func``
-     - 24
-     - 3, on 7,412 scan data pins
-     - 13
+     - 25
+     - 3, on 7,426 scan data pins
+     - 14
      - 3
    * - ``mbist``
      - 16
-     - 3, on 7,412 scan data pins
+     - 3, on 7,426 scan data pins
      - 8
      - 3
    * - ``shift``
@@ -1047,25 +1027,24 @@ record drops one at each corner.
    * - Netlist with SPEF and SDC in OpenSTA against sign-off's slack of every
        port endpoint, at each corner
      - 5 ps
-     - 0.1 ps at most
+     - 0.0 ps at most
    * - Liberty model against the netlist without derates, setup, and hold of
        the inputs
      - 10 ps
-     - 3.9 ps at most
+     - 4.1 ps at most
    * - Liberty model against the netlist without derates, output hold
      - 100 ps
-     - 84 ps at most, the model's latest-delay optimism
+     - 61.4 ps at most, the model's latest-delay optimism
 
 Design rules beyond the sign-off run
 ------------------------------------
 
 The sign-off run checks the kit's main DRC deck and leaves out its extra
 rules, as it does for any design of over 10,000 cells. On the final GDS of
-releases 1.2 and 1.3 from their build of record (run record "Release 1.3
-build of record"), as on those of releases 1.1 and 1.0, ``signoff run
-signoff/lielupe_sbe_extra_rules.toml --only drc`` ran the same deck with the
-extra rules and passed, with no marker counted. For release 1.3 the run
-takes ``-D build=build/lielupe_sbe_eco``. It noted 822 markers where the
+the release 1.4 build of record, as on those of every earlier release,
+``signoff run signoff/lielupe_sbe_extra_rules.toml --only drc`` ran the same
+deck with the extra rules in 34 minutes and passed, with no marker counted.
+It noted 822 markers where the
 kit's bond pad meets its own I/O cell (Pad.fR on Metal2 to TopMetal2), which
 the sign-off command does not count on any run, and it does not look inside
 the kit's pad cells, bond pads and SRAM.
@@ -1085,25 +1064,26 @@ What was not run
 The D = 64 derivative
 ---------------------
 
-Release 2.0 adds a second part, ``lielupe_sbe_d64``, for writers whose
-patterns carry up to 64 endpoints per layer-line in a stripe. It is release
-1.3's function, ``ERROR.FIRST_LAYER`` included, at ``SORT_DEPTH`` = 64. The
-pads and their order, the links, clocks, modes, registers, macros, port
-budgets and targets are those of release 1.3, and so is everything in the
-sections above unless this section says otherwise. ``ID`` reads
-``0x5BE0_0040``, and a layer-line may carry up to 64 endpoints before
-``COUNT_OVER`` is set. The derivative is signed off: its build of record
-(run record "Derivative build of record", commit ab71c09) gave SIGNOFF
-PASS with every own check passed, and the outline, pad places and views
-below are that build's. Its floorplan database is that of the first full
-build, byte for byte.
+The second part, ``lielupe_sbe_d64``, serves writers whose patterns carry up
+to 64 endpoints per layer-line in a stripe. It is release 1.4's function at
+``SORT_DEPTH`` = 64. The pads and their order, the links, clocks, modes,
+registers, macros, port budgets and targets are those of release 1.4, and
+so is everything in the sections above unless this section says otherwise.
+``ID`` reads ``0x5BE0_0040``, and a layer-line may carry up to 64 endpoints
+before ``COUNT_OVER`` is set. Its current release is 2.0.1, built from
+commit 5eb7ad5 (run record "Read-side reset fix: builds of record"). Its sign-off run passed every check but ``antenna``, which found one net
+over the rule (``net13197``, listed in ``signoff/pending``), so it is not
+signed off. Its gate-level runs passed from every start.
+The outline and pad places below are those of every build of the
+derivative, since its floorplan script takes them from the frozen core
+width.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.3
-     - Derivative
+     - Release 1.4
+     - Release 2.0.1
    * - Top cell, LEF macro, Liberty cell, view files
      - ``lielupe_sbe``
      - ``lielupe_sbe_d64``, in ``build/lielupe_sbe_d64/views/``
@@ -1190,6 +1170,29 @@ Known weaknesses
        leaves a fourth, the sorter key of ``array[0]`` never reset (4 of
        30, 2 proved equivalent). The specification's section on mutant
        survivors gives the reasoning for each; none was proved.
+   * - Read clock of the output FIFO before the core reset
+     - At power-up the read-clock switch runs from an unknown state until
+       ``rst_n`` reaches the core domain, 31 to 32 core cycles late, and can
+       move its select under an open clock gate. Sign-off's gate-level runs
+       of the final netlist from random starts 1 and 2 stop at the first
+       core clock edge (4.47 ns) on a zero-width ``B_CLK`` pulse, which the
+       SRAM model's pulse check rejects. Starts 3 and all ones pass, and
+       starts 1 and 2 end in BENCH PASS once that error does not stop them.
+       The output FIFO's contents and pointers carry nothing across
+       ``rst_n``, and its read side is held in reset by ``rst_n`` at once,
+       so no word is sent from it; MBIST tests the macro after power-up.
+   * - ``rst_n`` during an MBIST started with ``rx_clk`` stopped
+     - Found by reading and not shown in simulation (review row F3): if
+       ``rst_n`` meets the read-clock switch while it waits for the stopped
+       link clock, the switch may still select the core clock and give the
+       FIFO one clock pulse that the delayed core reset cuts. Stop MBIST
+       through ``MBIST_RESULT`` before asserting ``rst_n``, or keep
+       ``rx_clk`` running while MBIST starts.
+   * - ``rx_clk`` between stopped and 100 MHz
+     - A running ``rx_clk`` below about 10 MHz can meet the core's reset of
+       the output side (review row F1). Run it at 100 MHz or stop it.
 
-The survivors are not a sign-off miss, and ``signoff/pending`` is empty. The
-testbench and sign-off's gate-level runs pass on both netlists.
+The survivors are not a sign-off miss. The read clock item is the one open
+row of ``signoff/pending``, so release 1.4's sign-off is OPEN, not PASS.
+The testbench passes on both netlists, and sign-off's gate-level runs pass
+on the synthesized netlist from every start.

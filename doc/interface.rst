@@ -41,6 +41,8 @@ and outputs ``sg13g2_IOPadOut16mA``.
      - in
      - (clock)
      - Forwarded input link clock, 100 MHz, asynchronous to ``core_clk``.
+       While it runs it must run at 100 MHz; it may stop only as Resets
+       describes.
    * - ``rx_valid``
      - in
      - ``rx_clk``
@@ -498,8 +500,9 @@ clock. Words that leave in those cycles are counted in ``RESTART_LINE`` like
 any other.
 
 While ``rx_clk`` is stopped the output side cannot take a soft reset on an
-edge. The chip then resets it at once, about 64 core cycles after the reset
-began, and keeps the core datapath in reset until it has done so, so a soft
+edge. The chip then resets it at once, about 64 core cycles (460 ns) after
+the reset began, and keeps the core datapath in reset until it has done so,
+so a soft
 reset or ``HOLD`` made with ``rx_clk`` stopped lasts up to about 70 core
 cycles longer. The sender may stop ``rx_clk`` only after every line has left
 (Integration, section Clocks), so nothing is cut. When ``rx_clk`` runs again,

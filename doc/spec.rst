@@ -192,7 +192,13 @@ and when the read side has not followed about 64 core cycles after the
 reset began, the core resets the read side's synchronizer at once. The clock is
 stopped then, so no edge can cut a word, and since the sender stops
 ``rx_clk`` only after every line has left, the read side holds no word and
-no open line. The force ends with the datapath reset. When ``rx_clk`` runs
+no open line. Both hold only for a clock that runs at 100 MHz or stops: a
+running clock whose second edge comes more than about 440 ns after the
+reset, below about 4.5 MHz, lets the force meet a live edge. A clock
+started again right at the force meets it too, which is harmless only
+because the read side is then empty. The integration notes
+therefore allow ``rx_clk`` to run at 100 MHz or to stop, and nothing in
+between. The force ends with the datapath reset. When ``rx_clk`` runs
 again, the read side is still in reset on its first edge, which clears the
 kept line state as a synchronous reset would, and it leaves reset on the
 second edge with both pointers at 0, so the FIFO is empty on both sides.

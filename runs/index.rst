@@ -218,3 +218,21 @@ that gives the figure was not reached.
      - 0
      - 0 router markers, 0 DRC markers
      - 1.048
+   * - `Read-side reset fix: builds of record <22_read_side_reset_fix.rst>`_, release 1.4
+     - 5eb7ad5
+     - GDS and views, sign-off OPEN (27 passed, ``gatesim`` of the final netlist pending), own checks (9 of 9) pass
+     - +0.132 (sign-off)
+     - 0
+     - +0.021 (sign-off)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 0.920
+   * - `Read-side reset fix: builds of record <22_read_side_reset_fix.rst>`_, release 2.0.1
+     - 5eb7ad5
+     - GDS and views, SIGNOFF FAIL (27 passed, ``antenna`` failed on one net, pending after the run), own checks (9 of 9) pass
+     - +0.147 (sign-off)
+     - 0
+     - +0.036 (sign-off)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 1.053

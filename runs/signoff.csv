@@ -2,37 +2,37 @@ name,figure,value
 lielupe_sbe,bench_merge_cycles,269
 lielupe_sbe,bench_rx_stall_cycles,0
 lielupe_sbe,bench_sort_depth,32
-lielupe_sbe,cell_area_um2,916100
+lielupe_sbe,cell_area_um2,920416
 lielupe_sbe,core_area_um2,3.02746e+06
 lielupe_sbe,die_area_um2,6.01177e+06
-lielupe_sbe,excepted_endpoints,31853
-lielupe_sbe,exceptions,54
-lielupe_sbe,hold_slack_ns,0.045315
+lielupe_sbe,excepted_endpoints,31909
+lielupe_sbe,exceptions,56
+lielupe_sbe,hold_slack_ns,0.020898
 lielupe_sbe,max_delays_ns,7.14
 lielupe_sbe,merge_fill_cycles,13
 lielupe_sbe,period_ns,7.14
-lielupe_sbe,power_mw,66.8894
-lielupe_sbe,setup_slack_ns,0.085283
-lielupe_sbe,synth_cells,51047
-lielupe_sbe,timed_endpoints,82196
-lielupe_sbe,wire_length_um,3.1837e+06
+lielupe_sbe,power_mw,67.2355
+lielupe_sbe,setup_slack_ns,0.131623
+lielupe_sbe,synth_cells,51375
+lielupe_sbe,timed_endpoints,82322
+lielupe_sbe,wire_length_um,3.11107e+06
 lielupe_sbe_d64,bench_merge_cycles,525
 lielupe_sbe_d64,bench_rx_stall_cycles,0
 lielupe_sbe_d64,bench_sort_depth,64
-lielupe_sbe_d64,cell_area_um2,1.04762e+06
+lielupe_sbe_d64,cell_area_um2,1.05295e+06
 lielupe_sbe_d64,core_area_um2,3.24817e+06
 lielupe_sbe_d64,die_area_um2,6.32782e+06
-lielupe_sbe_d64,excepted_endpoints,34883
-lielupe_sbe_d64,exceptions,54
-lielupe_sbe_d64,hold_slack_ns,0.05187
+lielupe_sbe_d64,excepted_endpoints,34915
+lielupe_sbe_d64,exceptions,56
+lielupe_sbe_d64,hold_slack_ns,0.03581
 lielupe_sbe_d64,max_delays_ns,7.14
 lielupe_sbe_d64,merge_fill_cycles,13
 lielupe_sbe_d64,period_ns,7.14
-lielupe_sbe_d64,power_mw,69.2923
-lielupe_sbe_d64,setup_slack_ns,0.09685
-lielupe_sbe_d64,synth_cells,101503
-lielupe_sbe_d64,timed_endpoints,90469
-lielupe_sbe_d64,wire_length_um,3.6258e+06
+lielupe_sbe_d64,power_mw,69.7808
+lielupe_sbe_d64,setup_slack_ns,0.147466
+lielupe_sbe_d64,synth_cells,102312
+lielupe_sbe_d64,timed_endpoints,90546
+lielupe_sbe_d64,wire_length_um,3.70564e+06
 lielupe_sbe_eco,bench_merge_cycles,269
 lielupe_sbe_eco,bench_rx_stall_cycles,0
 lielupe_sbe_eco,bench_sort_depth,32
