@@ -300,7 +300,7 @@ CTS_HASH := $(call digest,$(CTS_INPUTS),$(PLACE_HASH) $(LIB_FAST))
 CTS_TIMING_HASH := $(call digest,$(TREE_TIMING_INPUTS),$(CTS_HASH))
 ROUTE_HASH := $(call digest,$(ROUTE_INPUTS),$(CTS_HASH) $(ROUTE_THREADS))
 ROUTE_TIMING_HASH := $(call digest,$(TREE_TIMING_INPUTS),$(ROUTE_HASH))
-ECO_INPUTS := $(SETUP) flow/eco.sh flow/eco.tcl flow/eco_groute.tcl flow/eco_hold.tcl flow/eco_summary.tcl \
+ECO_INPUTS := $(SETUP) flow/eco.sh flow/eco.tcl flow/antenna_resize.tcl flow/eco_groute.tcl flow/eco_hold.tcl flow/eco_summary.tcl \
 	flow/report_tree_timing.tcl $(CONSTRAINTS)
 ECO_HASH := $(call digest,$(ECO_INPUTS),$(ROUTE_HASH) $(ROUTE_THREADS))
 

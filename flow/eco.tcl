@@ -589,6 +589,18 @@ for {set pass 0} {$pass < 3 && [ant::antenna_violation_count] > 0} {incr pass} {
     detailed_route -output_drc $reports/$::env(OUTPUT)_drc.rpt -save_guide_updates -verbose 1
     check_antennas -report_file $reports/$::env(OUTPUT)_antenna.rpt
 }
+
+# Resize the gates that the repair passes leave over the rule
+# In a full region the passes' diodes land far from the gate and join the
+# net above the gate's own piece of metal, so they do not protect it.
+source flow/antenna_resize.tcl
+if {[ant::antenna_violation_count] > 0} {
+    set resized [resize_antenna_gates $reports/$::env(OUTPUT)_antenna.rpt]
+    if {[llength $resized]} {
+        route_resized_cells $resized $reports/$::env(OUTPUT)_drc.rpt
+        check_antennas -report_file $reports/$::env(OUTPUT)_antenna.rpt
+    }
+}
 dict for {rule limit} $cumulative_limits {
     $rule setCAR $limit
 }
