@@ -56,9 +56,6 @@ module sbe_clock_reset (
     logic          datapath_request;
     logic          handshake_request;
     logic          read_reset_sync_q;
-    // Kept in binary, so that every power-up state is one of the states
-    // below; a one-hot recoding could start with several states at once.
-    (* fsm_encoding = "none" *)
     switch_state_t switch_state;
     logic [7:0]    stop_wait;
     logic          link_enable_request;
@@ -230,10 +227,7 @@ module sbe_clock_reset (
     // Switch the read clock while the read side is in reset
     // A stopped rx_clk never returns the acknowledgement, so each wait gives
     // up after 255 cycles. A stopped clock leaves its gate output still and
-    // cannot glitch the mux. The core domain takes rst_n 32 cycles late, so
-    // until then the switch runs from its power-up state; the select leaves
-    // the core clock only at an edge that the core gate, shut for the whole
-    // cycle before, does not pass.
+    // cannot glitch the mux.
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             switch_state        <= READ_ON_LINK;
@@ -276,11 +270,8 @@ module sbe_clock_reset (
                 end
 
                 CORE_STOPPING: begin
-                    core_enable <= 1'b0;
-                    if (!core_enable) begin
-                        read_clock_select <= 1'b0;
-                        switch_state      <= SELECTING_LINK;
-                    end
+                    read_clock_select <= 1'b0;
+                    switch_state      <= SELECTING_LINK;
                 end
 
                 SELECTING_LINK: begin
