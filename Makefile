@@ -634,6 +634,27 @@ xcheck_test: xcheck
 	grep -q "^xcheck: FAIL" $(LOGS)/xcheck_no_reset.log
 	@echo "xcheck_test: the check fails without reset, as it must"
 
+# Read-clock switch from every power-up state, on the RTL with the kit's cell
+# models: no FIFO read clock pulse under 0.40 ns before the delayed core reset
+# has acted
+.PHONY: powerup powerup_test
+powerup:
+	@mkdir -p $(LOGS)
+	tests/powerup/run.sh rtl $(BUILD)/powerup > $(LOGS)/powerup.log 2>&1 || { tail -n 25 $(LOGS)/powerup.log; exit 1; }
+	tail -n 2 $(LOGS)/powerup.log
+
+# The bench must fail on a select that the delayed core reset drops at once
+powerup_test: powerup
+	rm -rf $(BUILD)/powerup_bad
+	mkdir -p $(BUILD)/powerup_bad
+	cp -r rtl $(BUILD)/powerup_bad/
+	patch -p1 --no-backup-if-mismatch -s -d $(BUILD)/powerup_bad < tests/powerup/select_reset.patch
+	if tests/powerup/run.sh $(BUILD)/powerup_bad/rtl $(BUILD)/powerup_bad > $(LOGS)/powerup_bad.log 2>&1; then \
+		echo "powerup_test: the bench passed a select that the delayed reset drops at once"; exit 1; fi
+	grep -q "^POWERUP FAIL$$" $(LOGS)/powerup_bad.log
+	grep "starts pass" $(LOGS)/powerup_bad.log
+	@echo "powerup_test: the bench fails on a select that the delayed reset drops at once, as it must"
+
 # Bench copy
 # The testbench, its vectors and the model stay as release 1.2 has them. The
 # patches that later releases made to them are applied to a copy in the

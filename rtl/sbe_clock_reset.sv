@@ -62,6 +62,7 @@ module sbe_clock_reset (
     logic          link_enable;
     logic          link_enable_seen;
     logic          core_enable;
+    logic          select_request;
     logic          read_clock_select;
     logic          link_gated_clk;
     logic          core_gated_clk;
@@ -234,7 +235,7 @@ module sbe_clock_reset (
             stop_wait           <= '0;
             link_enable_request <= 1'b1;
             core_enable         <= 1'b0;
-            read_clock_select   <= 1'b0;
+            select_request      <= 1'b0;
         end else begin
             case (switch_state)
                 READ_ON_LINK: begin
@@ -252,8 +253,8 @@ module sbe_clock_reset (
                 LINK_STOPPING: begin
                     stop_wait <= stop_wait + 8'd1;
                     if (!link_enable_seen || stop_wait == 8'hff) begin
-                        read_clock_select <= 1'b1;
-                        switch_state      <= SELECTING_CORE;
+                        select_request <= 1'b1;
+                        switch_state   <= SELECTING_CORE;
                     end
                 end
 
@@ -270,8 +271,8 @@ module sbe_clock_reset (
                 end
 
                 CORE_STOPPING: begin
-                    read_clock_select <= 1'b0;
-                    switch_state      <= SELECTING_LINK;
+                    select_request <= 1'b0;
+                    switch_state   <= SELECTING_LINK;
                 end
 
                 SELECTING_LINK: begin
@@ -296,23 +297,40 @@ module sbe_clock_reset (
         end
     end
 
+    // Move the select only at an edge that neither gate passes
+    // The core gate has then been shut for the whole cycle before, and the
+    // link gate is shut by the handshake or, while the chip reset is low, by
+    // its own reset. The select has no reset of its own: the core domain
+    // takes rst_n 32 cycles late, so that a running MBIST can stop first,
+    // and until then the switch runs from its power-up state. A select that
+    // the delayed reset dropped at once could cut a core gate pulse, so the
+    // reset of select_request takes effect at the next such edge.
+    always_ff @(posedge core_clk) begin
+        if (!core_enable) begin
+            read_clock_select <= select_request;
+        end
+    end
+
     assign fifo_clock_switched = (switch_state == READ_ON_CORE) && fifo_read_in_reset;
     assign fifo_clock_on_link  = (switch_state == READ_ON_LINK);
 
     // Hand the link gate enable to the link domain and back
-    // The link side of the enable resets with the delayed core reset, after
-    // the switch has stopped. Set at once by rst_n, it could start the link
-    // gate while the switch still selects the core clock.
+    // The link side of the enable is cleared at once by rst_n and held clear
+    // until the delayed core reset has ended, so that the link gate is shut
+    // whenever the select may move under reset. A gate that shuts cannot
+    // glitch the mux, and in a running MBIST the link gate is shut already.
+    // After the reset the enable follows the switch's request, which the
+    // switch raises only once the select is back on the link.
     sbe_reset_sync link_switch_reset_sync (
         .clk        (link_clk),
-        .rst_n      (core_rst_n),
+        .rst_n      (core_rst_n & rst_n_in),
         .test_mode  (test_mode),
         .test_rst_n (rst_n_in),
         .rst_n_out  (link_switch_rst_n)
     );
 
     sbe_sync #(
-        .RESET_VALUE (1'b1)
+        .RESET_VALUE (1'b0)
     ) link_enable_to_link (
         .clk   (link_clk),
         .rst_n (link_switch_rst_n),

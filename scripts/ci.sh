@@ -41,6 +41,10 @@ release_chain() {
     step function signoff run signoff/lielupe_sbe.toml -j "$threads" \
         --only lock,design,bench,coverage,mutants --out "$signoff_out/ci-function"
 
+    # Start the read-clock switch from every power-up state, and see the
+    # bench fail on a select that the delayed reset drops at once
+    step powerup make powerup_test BUILD="$build"
+
     # Build through placement with the scan chains, with the constraint checks of
     # global placement in func and mbist
     step place make gplace place BUILD="$build" THREADS="$threads"

@@ -1,0 +1,194 @@
+// Read-clock switch from power-up states
+//
+// The core domain takes rst_n 32 core cycles late, so that a running MBIST
+// and the read-clock switch stop through their own states. Until then the
+// switch runs from whatever state power-up gave its registers. This bench
+// starts sbe_clock_reset, with rst_n low, from every combination of the
+// switch's state, its select and gate enables, the link gate's enable and
+// its synchronizers, and the inputs that move the switch, each at several
+// phases of rx_clk against core_clk. Registers whose asynchronous reset
+// rst_n asserts take their reset value, as they do from power-up. It runs each start until the delayed
+// core reset has acted and checks that the FIFO read clock has no high or
+// low phase shorter than the macro's 0.40 ns pulse limit. The kit's cell
+// models run without delays, so a cut pulse shows as two edges at one time.
+//
+// Output: one line for each failing start (at most 20, or +report=N), then
+// "powerup: N of M starts pass" and POWERUP PASS or POWERUP FAIL.
+
+`timescale 1ns / 1ps
+
+module powerup_tb;
+
+    localparam real CORE_PERIOD = 1000.0 / 140.0;
+    localparam real LINK_PERIOD = 10.0;
+    localparam real RING_PERIOD = 100.0;
+    localparam real MIN_PULSE   = 0.40;
+    localparam int  PHASES      = 4;
+    localparam int  RUN_CYCLES  = 48;
+
+    logic core_clk = 1'b0;
+    logic rx_clk   = 1'b0;
+    logic ring_clk = 1'b0;
+    logic rst_n    = 1'b0;
+    logic fifo_clock_select = 1'b0;
+    real  link_offset = 0.0;
+
+    logic core_clk_out, link_clk, ring_clk_out, fifo_rd_clk;
+    logic core_rst_n, datapath_rst_n, fifo_link_rst_n, fifo_rd_rst_n;
+    logic fifo_rd_chip_rst_n, ring_rst_n, ring_core_rst_n;
+    logic chip_reset_pending, fifo_read_in_reset, fifo_clock_switched, fifo_clock_on_link;
+
+    sbe_clock_reset dut (
+        .core_clk_in         (core_clk),
+        .rx_clk_in           (rx_clk),
+        .ring_clk_in         (ring_clk),
+        .rst_n_in            (rst_n),
+        .test_mode           (1'b0),
+        .scan_en             (1'b0),
+        .core_soft_reset     (1'b0),
+        .link_soft_reset     (1'b0),
+        .hold                (1'b0),
+        .fifo_clock_select   (fifo_clock_select),
+        .core_clk            (core_clk_out),
+        .link_clk            (link_clk),
+        .ring_clk            (ring_clk_out),
+        .fifo_rd_clk         (fifo_rd_clk),
+        .core_rst_n          (core_rst_n),
+        .datapath_rst_n      (datapath_rst_n),
+        .fifo_link_rst_n     (fifo_link_rst_n),
+        .fifo_rd_rst_n       (fifo_rd_rst_n),
+        .fifo_rd_chip_rst_n  (fifo_rd_chip_rst_n),
+        .ring_rst_n          (ring_rst_n),
+        .ring_core_rst_n     (ring_core_rst_n),
+        .chip_reset_pending  (chip_reset_pending),
+        .fifo_read_in_reset  (fifo_read_in_reset),
+        .fifo_clock_switched (fifo_clock_switched),
+        .fifo_clock_on_link  (fifo_clock_on_link)
+    );
+
+    always #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
+    always #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
+    initial begin
+        forever begin
+            #(LINK_PERIOD / 2.0 + link_offset) rx_clk = ~rx_clk;
+            link_offset = 0.0;
+        end
+    end
+
+    // Pulse widths of the FIFO read clock, counted while a start runs
+    logic checking = 1'b0;
+    real  last_edge = 0.0;
+    int   short_pulses = 0;
+    real  first_short_at = 0.0;
+    real  first_short_width = 0.0;
+
+    always @(fifo_rd_clk) begin
+        if (checking && $realtime - last_edge < MIN_PULSE) begin
+            if (short_pulses == 0) begin
+                first_short_at    = $realtime;
+                first_short_width = $realtime - last_edge;
+            end
+            short_pulses = short_pulses + 1;
+        end
+        last_edge = $realtime;
+    end
+
+    int starts = 0;
+    int passed = 0;
+    int reported = 0;
+    int report_limit = 20;
+    logic [10:0] code;
+
+    initial begin
+        void'($value$plusargs("report=%d", report_limit));
+        // rst_n stays low throughout: every start is a power-up under reset
+        for (int phase = 0; phase < PHASES; phase++) begin
+            for (int value = 0; value < 2048; value++) begin
+                code = value[10:0];
+                // Shift rx_clk against core_clk for this group of starts
+                if (value == 0) begin
+                    link_offset = phase * LINK_PERIOD / (2.0 * PHASES) + 0.37;
+                end
+                // Load the start while core_clk is low, so that the core
+                // gate's latch, which is open then, follows its enable
+                @(negedge core_clk);
+                #(CORE_PERIOD / 8.0);
+                force dut.core_reset_delay                  = '0;
+                force dut.core_reset_sync.stage1            = 1'b1;
+                force dut.core_reset_sync.stage2            = 1'b1;
+                force dut.link_switch_reset_sync.stage1     = 1'b1;
+                force dut.link_switch_reset_sync.stage2     = 1'b1;
+                force dut.switch_state                      = code[2:0];
+                force dut.core_enable                       = code[3];
+                force dut.read_clock_select                 = code[4];
+                force dut.link_enable_request               = code[5];
+                force dut.link_enable_to_link.stage1        = code[6];
+                force dut.link_enable_to_link.q             = code[6];
+                force dut.link_enable_to_core.stage1        = code[7];
+                force dut.link_enable_to_core.q             = code[7];
+                force dut.read_reset_to_core.stage1         = code[8];
+                force dut.read_reset_to_core.q              = code[8];
+                force dut.stop_wait                         = code[9] ? 8'hff : 8'h00;
+                fifo_clock_select = code[10];
+                #0.001;
+                release dut.core_reset_delay;
+                release dut.core_reset_sync.stage1;
+                release dut.core_reset_sync.stage2;
+                release dut.link_switch_reset_sync.stage1;
+                release dut.link_switch_reset_sync.stage2;
+                release dut.switch_state;
+                release dut.core_enable;
+                release dut.read_clock_select;
+                release dut.link_enable_request;
+                release dut.link_enable_to_link.stage1;
+                release dut.link_enable_to_link.q;
+                release dut.link_enable_to_core.stage1;
+                release dut.link_enable_to_core.q;
+                release dut.read_reset_to_core.stage1;
+                release dut.read_reset_to_core.q;
+                release dut.stop_wait;
+                // A register whose asynchronous reset is asserted holds its
+                // reset value from power-up on
+                if (dut.link_switch_reset_sync.stage_rst_n === 1'b0) begin
+                    dut.link_switch_reset_sync.stage1 = 1'b0;
+                    dut.link_switch_reset_sync.stage2 = 1'b0;
+                end
+                #0.001;
+                if (dut.link_switch_rst_n === 1'b0) begin
+                    dut.link_enable_to_link.stage1 = dut.link_enable_to_link.RESET_VALUE;
+                    dut.link_enable_to_link.q      = dut.link_enable_to_link.RESET_VALUE;
+                end
+                // Edges from the load itself are not counted
+                #0.001;
+                short_pulses = 0;
+                last_edge    = -1.0e6;
+                checking     = 1'b1;
+                repeat (RUN_CYCLES) @(posedge core_clk);
+                checking = 1'b0;
+                // The delayed core reset must have acted
+                if (core_rst_n !== 1'b0 || dut.read_clock_select !== 1'b0) begin
+                    $display("powerup: ERROR phase %0d start %03x: core reset not acted after %0d cycles", phase, code,
+                             RUN_CYCLES);
+                    short_pulses = short_pulses + 1;
+                end
+                starts = starts + 1;
+                if (short_pulses == 0) begin
+                    passed = passed + 1;
+                end else if (reported < report_limit) begin
+                    reported = reported + 1;
+                    $display("powerup: FAIL phase %0d start %03x (state %0d, core_enable %0d, select %0d, link request %0d, link enable %0d, seen %0d, read reset seen %0d, wait %0s, select input %0d): %0d short pulses, first %.3f ns wide at %.3f ns",
+                             phase, code, code[2:0], code[3], code[4], code[5], code[6], code[7], code[8],
+                             code[9] ? "ff" : "00", code[10], short_pulses, first_short_width, first_short_at);
+                end
+            end
+        end
+        $display("powerup: %0d of %0d starts pass", passed, starts);
+        if (passed == starts && starts == PHASES * 2048) begin
+            $display("POWERUP PASS");
+        end else begin
+            $display("POWERUP FAIL");
+        end
+        $finish(0);
+    end
+
+endmodule
