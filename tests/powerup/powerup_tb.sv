@@ -1,19 +1,4 @@
 // Read-clock switch from power-up states
-//
-// The core domain takes rst_n 32 core cycles late, so that a running MBIST
-// and the read-clock switch stop through their own states. Until then the
-// switch runs from whatever state power-up gave its registers. This bench
-// starts sbe_clock_reset, with rst_n low, from every combination of the
-// switch's state, its select and gate enables, the link gate's enable and
-// its synchronizers, and the inputs that move the switch, each at several
-// phases of rx_clk against core_clk. Registers whose asynchronous reset
-// rst_n asserts take their reset value, as they do from power-up. It runs each start until the delayed
-// core reset has acted and checks that the FIFO read clock has no high or
-// low phase shorter than the macro's 0.40 ns pulse limit. The kit's cell
-// models run without delays, so a cut pulse shows as two edges at one time.
-//
-// Output: one line for each failing start (at most 20, or +report=N), then
-// "powerup: N of M starts pass" and POWERUP PASS or POWERUP FAIL.
 
 `timescale 1ns / 1ps
 
@@ -99,9 +84,13 @@ module powerup_tb;
     int report_limit = 20;
     logic [10:0] code;
 
+    // Start the switch from every combination of its registers and inputs
+    // rst_n stays low throughout, as at power-up. The core domain takes it
+    // 32 cycles late, so each start runs from its loaded state until the
+    // delayed reset has acted. The kit's cell models have no delays, so a
+    // cut pulse shows as two edges at one time.
     initial begin
         void'($value$plusargs("report=%d", report_limit));
-        // rst_n stays low throughout: every start is a power-up under reset
         for (int phase = 0; phase < PHASES; phase++) begin
             for (int value = 0; value < 2048; value++) begin
                 code = value[10:0];
@@ -181,6 +170,7 @@ module powerup_tb;
                              code[9] ? "ff" : "00", code[10], short_pulses, first_short_width, first_short_at);
                 end
             end
+            $display("powerup: rx_clk phase %0d of %0d done, %0d of %0d starts pass so far", phase + 1, PHASES, passed, starts);
         end
         $display("powerup: %0d of %0d starts pass", passed, starts);
         if (passed == starts && starts == PHASES * 2048) begin

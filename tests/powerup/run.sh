@@ -1,8 +1,6 @@
 #!/usr/bin/env bash
-# Run the power-up bench of the read-clock switch
+# Power-up bench of the read-clock switch
 # usage: tests/powerup/run.sh RTL_DIR WORK_DIR
-# Compiles the clock and reset RTL of RTL_DIR with the kit's cell models and
-# prints the bench's verdict. Exit 0 only on POWERUP PASS.
 set -euo pipefail
 rtl=${1:?usage: run.sh RTL_DIR WORK_DIR}
 work=${2:?usage: run.sh RTL_DIR WORK_DIR}
@@ -12,6 +10,7 @@ for file in "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v"; do
     test -f "$file" || { echo "powerup: no kit model $file"; exit 1; }
 done
 mkdir -p "$work"
+echo "powerup: building the switch of $rtl in $work"
 
 # Icarus forces no enum variable, so the bench compiles a copy of
 # sbe_clock_reset whose state register is declared as a plain 3-bit vector;
@@ -22,6 +21,8 @@ if [ "$(diff "$rtl/sbe_clock_reset.sv" "$work/sbe_clock_reset.sv" | grep -c '^>'
     echo "powerup: the state register's declaration was not found once in $rtl/sbe_clock_reset.sv"
     exit 1
 fi
+
+# Build the clock and reset RTL with the kit's cell models
 iverilog -g2012 -o "$work/powerup.vvp" -s powerup_tb \
     "$(dirname "$0")/powerup_tb.sv" \
     "$work/sbe_clock_reset.sv" "$rtl/sbe_sync.sv" "$rtl/sbe_reset_sync.sv" \
@@ -31,5 +32,7 @@ iverilog -g2012 -o "$work/powerup.vvp" -s powerup_tb \
     echo "powerup: the bench did not compile"
     exit 1
 }
+
+# Run every start and take the verdict from the last verdict line
 vvp -n "$work/powerup.vvp" | tee "$work/powerup.log"
 test "$(grep -E "^POWERUP (PASS|FAIL)$" "$work/powerup.log" | tail -n 1)" = "POWERUP PASS"
