@@ -640,7 +640,7 @@ xcheck_test: xcheck
 .PHONY: powerup powerup_test
 powerup:
 	@mkdir -p $(LOGS)
-	tests/powerup/run.sh rtl $(BUILD)/powerup > $(LOGS)/powerup.log 2>&1 || { tail -n 25 $(LOGS)/powerup.log; exit 1; }
+	scripts/powerup/run.sh rtl $(BUILD)/powerup > $(LOGS)/powerup.log 2>&1 || { tail -n 25 $(LOGS)/powerup.log; exit 1; }
 	tail -n 2 $(LOGS)/powerup.log
 
 # The bench must fail on a select that the delayed core reset drops at once
@@ -648,8 +648,8 @@ powerup_test: powerup
 	rm -rf $(BUILD)/powerup_bad
 	mkdir -p $(BUILD)/powerup_bad
 	cp -r rtl $(BUILD)/powerup_bad/
-	patch -p1 --no-backup-if-mismatch -s -d $(BUILD)/powerup_bad < tests/powerup/select_reset.patch
-	if tests/powerup/run.sh $(BUILD)/powerup_bad/rtl $(BUILD)/powerup_bad > $(LOGS)/powerup_bad.log 2>&1; then \
+	patch -p1 --no-backup-if-mismatch -s -d $(BUILD)/powerup_bad < scripts/powerup/select_reset.patch
+	if scripts/powerup/run.sh $(BUILD)/powerup_bad/rtl $(BUILD)/powerup_bad > $(LOGS)/powerup_bad.log 2>&1; then \
 		echo "powerup_test: the bench passed a select that the delayed reset drops at once"; exit 1; fi
 	grep -q "^POWERUP FAIL$$" $(LOGS)/powerup_bad.log
 	grep "starts pass" $(LOGS)/powerup_bad.log

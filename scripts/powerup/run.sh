@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Power-up bench of the read-clock switch
-# usage: tests/powerup/run.sh RTL_DIR WORK_DIR
+# usage: scripts/powerup/run.sh RTL_DIR WORK_DIR
 set -euo pipefail
 rtl=${1:?usage: run.sh RTL_DIR WORK_DIR}
 work=${2:?usage: run.sh RTL_DIR WORK_DIR}
