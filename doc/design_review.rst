@@ -325,10 +325,12 @@ RTL of the fix (commits 4721a5b to 815fcaa) with the testbench of commit
        pulse to about 0.2 ns against its 0.4 ns minimum.
      - Fixed. The core domain takes ``rst_n`` through its reset
        synchronizer and a 32-cycle delay. In that time the MBIST controller
-       leaves through the states of a normal end and the switch returns the
-       read clock to the link clock, and the link side of the gate enable
-       resets only with the delayed core reset. ``rst_n`` must stay low for
-       64 core cycles with the clock running.
+       leaves through the states of a normal end and the switch moves the
+       read clock's select back to the link clock. ``rst_n`` must stay low
+       for 64 core cycles with the clock running. Since release 1.4 the
+       select has no reset of its own and moves only after a cycle with the
+       core gate shut, and ``rst_n`` shuts the link gate at once (section
+       "Review of the read-clock switch change").
      - ``reset_mbist`` in the bench run ``+test=table,reset_mbist`` asserts
        ``rst_n`` in the port A and the port B pass with the macro assertions
        on, and a stuck cell planted in the output FIFO's model. On the old
@@ -721,9 +723,12 @@ laid out with it. The findings are answered in the documents or listed.
        switch select the core clock after MBIST has dropped its request and
        give the FIFO one gated core clock pulse that the delayed core reset
        cuts, the case of row T5.
-     - Not fixed. The switch would return to the link clock from that state
-       when the request falls or ``rst_n`` is seen.
-     - None; listed as a weakness.
+     - Fixed by the read-clock switch change of release 1.4: ``rst_n``
+       clears the link gate's enable at once, so the switch leaves its wait,
+       and the delayed core reset no longer moves the select under an open
+       core gate.
+     - Simulated outside the project's bench only (row G4 of the switch
+       change's review).
    * - F4
      - low
      - The MBIST length with ``rx_clk`` stopped is now about 320 core cycles
@@ -744,3 +749,123 @@ back-to-back soft resets; MBIST with ``rx_clk`` stopped; RESUME and
 low; the test modes, where ``test_mode`` blocks the force; and the
 constraints and crossing list. No path was found by which an old word left
 in the FIFO reaches ``tx_data``.
+
+Review of the read-clock switch change
+--------------------------------------
+
+The change that keeps the output FIFO's read clock whole from any power-up
+state (commit 30cf545) was read after it was made, against the
+requirements, the plan, rows T1 to T5 and F1 to F4, the RTL of the switch,
+the MBIST controller, the transmitter and the output FIFO, the constraints
+and the crossing list. Before it, the switch ran from its power-up state for
+the 31 to 32 core cycles until the delayed core reset, and that reset
+dropped the select asynchronously at a core clock edge that an open core
+gate passed, a zero-width ``B_CLK`` pulse in sign-off's gate-level runs from
+random starts. After it, the select has no reset and follows a select
+request only at an edge after a whole cycle with the core gate shut, and
+``rst_n`` clears the link gate's enable at once and holds it clear until the
+core domain has left reset. The review ran the bench, the power-up bench,
+the four-state check on the RTL, a synthesis, the gate-level runs of the
+synthesized netlist, and benches of its own on a copy: ``rst_n`` at 200
+points of functional use and at 72 points of MBIST with ``rx_clk`` running,
+stopped low and stopped high, the read side's release, and 2 x 30,000
+random power-up starts. The change was not altered after the review, since
+both parts were being laid out with it. The findings are answered in the
+documents or listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Finding
+     - Answer
+     - Covered by
+   * - G1
+     - medium
+     - The documents still described the old switch: row T5's link-side
+       reset, row F3 as open, every domain leaving reset on its second
+       edge, and MBIST leaving through its normal end after ``rst_n``.
+     - The specification, interface, integration notes and rows T5 and F3
+       now describe the change.
+     - Reading only.
+   * - G2
+     - low
+     - ``rst_n`` now clears the link gate's enable at a time unrelated to
+       ``rx_clk``. In a sweep of 200 functional resets it changed as close
+       as 0.061 ns before a rising edge. Inside the gate latch's window this
+       could pass a runt to ``B_CLK`` and the read side, which ``rst_n``
+       holds in reset at the same time. No short pulse was seen in the
+       zero-delay models, which cannot show one.
+     - Accepted. The clear is what keeps the power-up window safe, and the
+       read side's data is discarded. A synchronized shut needs the core
+       side to hold the select until it has seen the link gate shut, which
+       is a further change.
+     - Listed in the integration notes.
+   * - G3
+     - low
+     - After ``rst_n`` with ``rx_clk`` stopped and RESUME written before it
+       runs, ``rx_ready`` rose three link cycles before the output FIFO's
+       read side left reset (simulated). Before the change the read side
+       left first. No word can reach the output FIFO in that time.
+     - The interface states the case.
+     - The review's bench only.
+   * - G4
+     - low
+     - The first version of the power-up bench set no select request, held
+       the reset delay and MBIST's select input still, and never stopped
+       ``rx_clk``. No project bench asserts ``rst_n`` during MBIST with
+       ``rx_clk`` stopped.
+     - The power-up bench now covers the select request, the delay bits,
+       a stopped ``rx_clk`` at either level and a select input that changes
+       every cycle. The ``rst_n``-during-MBIST case with ``rx_clk`` stopped
+       ran only in the review's bench.
+     - ``make powerup_test``.
+   * - G5
+     - low
+     - The core-gate condition on the select matters only from power-up
+       states, so a mutant that drops it behaves the same in every run of
+       the sign-off bench.
+     - None in the RTL. The sign-off draw did not pick the line. With the
+       condition dropped by hand, the power-up bench fails (32,835 of
+       36,384 starts pass).
+     - ``make powerup`` on that copy, run once.
+   * - G6
+     - low
+     - With ``rx_clk`` stopped high the link gate's latch is closed and its
+       output stays high, so ``rst_n`` does not shut it, and the select moves
+       under a high link clock. This gives one long pulse, and a runt only
+       if ``rx_clk`` starts again within 0.4 ns. It is older than the
+       change, and the RTL comments that say the gate is shut hold for a
+       clock stopped low.
+     - The integration notes ask the sender to stop ``rx_clk`` low.
+     - The review's bench (stopped high).
+   * - G7
+     - low
+     - The crossing reasons and the ``func`` constraint comment said the
+       select moves only in MBIST. It now also moves under ``rst_n``, with
+       the read side held in reset.
+     - The crossing reasons of the three sign-off configurations are
+       restated. The constraint comment is left as built, with the
+       exception unchanged.
+     - Reading only.
+   * - G8
+     - low
+     - The new RTL comments run to seven and eight lines, and the first
+       bench files opened with summaries.
+     - The bench files were cut to titles and moved to ``scripts/powerup``.
+       The RTL is left as laid out.
+     - Reading only.
+
+Cases that held, as read or run on the copy: power-up under ``rst_n``
+(16,384 and 20,000 starts of the project's bench, 2 x 30,000 of the
+review's); normal MBIST start and end with ``rx_clk`` running or stopped,
+where the select now moves one core edge later in each direction and the
+link gate opens at least two link edges after it; ``rst_n`` during MBIST at
+every point tried, with ``bist_en``, every ``MEN``, the select and the core
+enable low at the core reset; the soft resets, ``HOLD``, the read-side reset
+force and T1, whose paths the change does not touch; the release of the read
+side after ``rst_n`` with ``rx_clk`` running; the test modes, where the
+select is masked, the core gate shut and the link gate open; and four-state
+reset, where the select is unknown until the core reset and known after it.

@@ -165,10 +165,12 @@ Pin           Frequency   Source
 ``core_clk``  140 MHz     Board oscillator at the southwest corner. In test
                           mode the tester's scan clock at 20 MHz.
 ``rx_clk``    100 MHz     The link sender, forwarded with ``rx_data``. It
-                          must run at 100 MHz or stop: a running clock
+                          must run at 100 MHz or stop low: a running clock
                           below about 10 MHz can meet the core's reset of
                           the output side, which assumes a stopped clock
-                          after 460 ns (Interface, section Resets).
+                          after 460 ns (Interface, section Resets), and a
+                          clock stopped high keeps the read clock's link
+                          gate open.
 ``tx_clk``    100 MHz     ``rx_clk`` forwarded back out with ``tx_data``.
 ``ring_clk``  10 MHz      The register ring master. It must run at 10 MHz,
                           because the core soft reset timing in Interface,
@@ -312,7 +314,9 @@ domains enter reset at once, so ``rx_ready``, ``tx_valid`` and ``ring_out``
 fall at once. The core domain enters reset 31 to 32 core cycles later, which
 lets a running MBIST stop in order. Each clock domain leaves reset on the
 second edge of its own clock after ``rst_n`` rises, the core domain four core
-cycles after it. Every reset also reaches a domain whose clock is stopped:
+cycles after it. The output FIFO's read side leaves last, a few link cycles
+after the core domain, because ``rst_n`` keeps its clock gate shut until the
+core domain is out of reset. Every reset also reaches a domain whose clock is stopped:
 it enters reset at once, the output FIFO's read side within about 64 core
 cycles of a soft reset, and leaves reset on the second edge of its clock once
 that clock runs. ``rx_ready`` and ``tx_valid`` stay low until every domain is out
@@ -423,8 +427,8 @@ stopped link clock before it goes ahead.
 
 ``rst_n`` may be asserted during a test. The controller then leaves through
 the states of a normal end, ``MEN`` and ``BIST_MEN`` fall before ``BIST_EN``
-and the read clock returns to the link clock, all before the core domain
-enters reset. Run MBIST again after such a reset, because it clears the
+and the read clock's select returns to the link clock, all before the core
+domain enters reset. Run MBIST again after such a reset, because it clears the
 results.
 
 A line that was cut on the output ends with an abort delimiter before any new
@@ -1170,24 +1174,22 @@ Known weaknesses
        leaves a fourth, the sorter key of ``array[0]`` never reset (4 of
        30, 2 proved equivalent). The specification's section on mutant
        survivors gives the reasoning for each; none was proved.
-   * - Read clock of the output FIFO before the core reset
-     - At power-up the read-clock switch runs from an unknown state until
-       ``rst_n`` reaches the core domain, 31 to 32 core cycles late, and can
-       move its select under an open clock gate. Sign-off's gate-level runs
-       of the final netlist from random starts 1 and 2 stop at the first
-       core clock edge (4.47 ns) on a zero-width ``B_CLK`` pulse, which the
-       SRAM model's pulse check rejects. Starts 3 and all ones pass, and
-       starts 1 and 2 end in BENCH PASS once that error does not stop them.
-       The output FIFO's contents and pointers carry nothing across
-       ``rst_n``, and its read side is held in reset by ``rst_n`` at once,
-       so no word is sent from it; MBIST tests the macro after power-up.
-   * - ``rst_n`` during an MBIST started with ``rx_clk`` stopped
-     - Found by reading and not shown in simulation (review row F3): if
-       ``rst_n`` meets the read-clock switch while it waits for the stopped
-       link clock, the switch may still select the core clock and give the
-       FIFO one clock pulse that the delayed core reset cuts. Stop MBIST
-       through ``MBIST_RESULT`` before asserting ``rst_n``, or keep
-       ``rx_clk`` running while MBIST starts.
+   * - ``rst_n`` while ``rx_clk`` runs
+     - ``rst_n`` clears the enable of the read clock's link gate at a time
+       unrelated to ``rx_clk`` (review row G2), so that the gate is shut
+       from power-up on. If the enable falls inside the gate latch's window
+       at a rising ``rx_clk`` edge, the latch can pass a runt to the output
+       FIFO's ``B_CLK`` and read side. ``rst_n`` holds the read side in reset
+       at the same time, and the FIFO carries nothing across ``rst_n``.
+   * - ``rx_ready`` after a RESUME written before ``rx_clk`` runs
+     - ``rx_ready`` can rise up to three link cycles before the output
+       FIFO's read side leaves reset (review row G3). No word can reach the
+       output FIFO in that time.
+   * - ``rx_clk`` stopped high
+     - The read clock's link gate stays open, and the switch moves its
+       select under the high clock (review row G6). That gives one long
+       pulse, and a runt only if ``rx_clk`` starts again within 0.4 ns.
+       Stop ``rx_clk`` low.
    * - ``rx_clk`` between stopped and 100 MHz
      - A running ``rx_clk`` below about 10 MHz can meet the core's reset of
        the output side (review row F1). Run it at 100 MHz or stop it.

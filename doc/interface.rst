@@ -482,8 +482,9 @@ and then released through a reset synchronizer in each clock domain.
 Every reset empties the whole datapath, so no part of a line survives it. A
 FIFO that crosses two domains is reset whole: a reset of either side clears
 both pointers, and the other side sees the FIFO empty. No port accepts a
-transfer while the logic behind it is in reset. ``rx_ready`` is low and
-``tx_valid`` is low until every domain and both FIFOs are out of reset.
+transfer while the logic behind it is in reset. ``tx_valid`` is low until
+every domain and both FIFOs are out of reset, and so is ``rx_ready``, except
+after a RESUME written before ``rx_clk`` runs (below).
 
 At every reset, ``rst_n`` included, ``RESTART_LINE`` is loaded with the line
 after the last delimiter that left on ``tx_data``: that delimiter's line field
@@ -546,7 +547,9 @@ clears it, and one written in the 128 cycles between a CORE_RESET write and
 the start of its reset. After ``rst_n`` the sequence is the same, with
 ``RESTART_LINE`` at 0, and a table can be written and committed before
 RESUME. After ``rst_n``, a RESUME written before ``rx_clk`` runs is taken,
-and ``rx_ready`` rises within a few link cycles once it runs.
+and ``rx_ready`` rises within a few link cycles once it runs. The output
+FIFO's read side then leaves reset up to three link cycles after
+``rx_ready`` rises, long before a word taken then can reach it.
 
 ``WORDS_IN`` and ``LINES_OUT`` count every word
 and delimiter again when a line is resent after a link soft reset, because a
@@ -587,8 +590,10 @@ cycles more, and its result is the same.
 
 When ``rst_n`` asserts during a test, the controller leaves through the states
 of a normal end: ``MEN`` and ``BIST_MEN`` fall first, ``BIST_EN`` falls six
-cycles later, and the read clock returns to the link clock, all before the core
-domain enters reset. No ``B_CLK`` pulse is cut. ``MBIST_RESULT`` and the
+cycles later, and the read clock's select returns to the link clock, all
+before the core domain enters reset. ``rst_n`` keeps the link clock's gate
+shut until the core domain has left reset, so the controller waits in its
+last state until the core reset clears it. No ``B_CLK`` pulse is cut. ``MBIST_RESULT`` and the
 ``MBIST_FAIL`` registers read 0 after the reset.
 
 Test mode

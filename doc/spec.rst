@@ -425,7 +425,10 @@ MBIST and the read-clock switch stop through their own states first, and
 enters reset 31 to 32 core cycles after ``rst_n`` falls. ``rst_n`` must
 therefore stay low for at least 64 core cycles with ``core_clk`` running.
 Each domain leaves reset through its own ``sbe_reset_sync`` on the second
-edge of its clock. The ring sets a
+edge of its clock. ``rst_n`` also clears the enable of the FIFO read clock's
+link gate at once and holds it clear until the core domain has left reset,
+so the FIFO read side leaves reset last, a few link cycles after the core
+domain. The ring sets a
 core soft reset, a link soft reset and ``HOLD`` through ``CONTROL``.
 ``sbe_clock_reset`` combines the sources into these nets:
 
@@ -495,14 +498,19 @@ fail flag and the first failing address and port of each macro.
 The controller starts only when the core datapath is in reset through
 ``HOLD``. It switches the output FIFO's read clock to ``core_clk`` once the
 read side is in reset, through two ``sbe_clock_gate`` and one
-``sbe_clock_mux``, so that no ``B_CLK`` pulse is cut below its 0.4 ns minimum.
+``sbe_clock_mux``. The mux select has no reset and moves only at a core
+clock edge after a whole cycle with the core gate shut, while the link gate
+is shut, so no ``B_CLK`` pulse is cut below its 0.4 ns minimum. This holds
+also from the unknown state in which the switch runs for the 31 to 32 core
+cycles between power-up and the delayed core reset.
 With ``rx_clk`` stopped the read side is forced into reset about 64 core
 cycles after ``HOLD`` (see Output link), the switch waits at most 255 core
 cycles for the link clock's acknowledgement, and it holds the read side in
 reset directly once both gated clocks are stopped. When ``rst_n`` asserts during a
 test, the controller leaves through the states of a normal end and the switch
-returns the read clock to the link clock before the delayed core reset
-arrives.
+moves the select back to the link clock before the delayed core reset
+arrives. Both then wait, the controller for the switch and the switch for the
+link gate that ``rst_n`` holds shut, until the core reset clears them.
 It holds every ``MEN`` and ``BIST_MEN`` low for one cycle on each side of a
 ``BIST_EN`` change, as the datasheet requires, and an assertion in
 ``sbe_sram_2p`` checks that rule at every macro in simulation. ``HOLD`` stays
@@ -604,6 +612,7 @@ SRAM input hold of up to 1.09 ns       Shared mask and BIST nets, delay cells on
 Metal5 over the macros                 Grid straps leave half of the Metal5 tracks free
 Antennas on the trunk and pad nets     Jumpers and ``sg13g2_antennanp`` near the receiving gates
 FIFO read-clock switch for MBIST       Glitch-free switch, only while the read side is in reset
+Read-clock switch before core reset    Select moved only with both gates shut, link gate shut by ``rst_n``
 ``rst_n`` during MBIST                 Core reset delayed 32 cycles, the test stops in order first
 Soft reset near a link clock edge      Read side takes the reset through a synchronizer
 Reset of one side of a crossing FIFO   Both pointers cleared by either side's reset

@@ -101,7 +101,7 @@ reason = "chip and soft resets, each released into another domain through that d
 scheme = "static"
 modes = ["func"]
 from = ["core.clock_reset.read_clock_select_reg"]
-reason = "the read-clock select also holds the FIFO read side and the transmitter's kept state in reset; it changes only in MBIST, when the read side runs on the core clock, and only while both gated read clocks are stopped, so in functional use it stands still"
+reason = "the read-clock select also holds the FIFO read side and the transmitter's kept state in reset; it changes only in MBIST, when the read side runs on the core clock, and under rst_n, when the read side is held in reset, each time only while both gated read clocks are stopped, so in functional use it stands still"
 
 [[crossing]]
 scheme = "other"
