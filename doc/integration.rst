@@ -9,11 +9,12 @@ Interface, and the floorplan and the power grid in Floorplan and power grid.
 
 These notes describe release 1.4. Unless a section names another source,
 the figures come from the release 1.4 build of record, one ``make signoff`` of
-commit 5eb7ad5 (run record "Read-side reset fix: builds of record"), from its
-sign-off run and from the project's own checks on the same final database.
-That sign-off run passes every check but ``gatesim``, which stays open
-(section Known weaknesses), and the nine own checks of
-``scripts/signoff.sh`` pass on the same database. Release 1.4 keeps the
+commit 30cf545 (run record "Read-clock switch and antenna repair: builds of
+record"), from its sign-off run and from the project's own checks on the same
+final database. The release run of the sign-off command on that build gives
+SIGNOFF PASS, with every gate-level run of the final netlist passing from
+every start, and the nine own checks of ``scripts/signoff.sh`` pass on the
+same database. Release 1.4 keeps the
 floorplan, pads, power grid and clock structure of releases 1.1 to 1.3, has
 ``ERROR.FIRST_LAYER`` in its RTL, and resets the output FIFO's read side also
 while ``rx_clk`` is stopped. The earlier releases, which send stale words
@@ -142,13 +143,13 @@ activity comes from a simulation without cell delays.
 ==================  ============  ============  ===================
 Corner              Total (mW)    Pad cells     Core, without pads
 ==================  ============  ============  ===================
-slow_1p08V_125C     53.99         7.69          46.31
-typ_1p20V_25C       67.30         9.42          57.88
-fast_1p32V_m40C     82.30         11.44         70.86
+slow_1p08V_125C     53.99         7.68          46.31
+typ_1p20V_25C       67.27         9.41          57.86
+fast_1p32V_m40C     82.24         11.43         70.81
 ==================  ============  ============  ===================
 
 The sign-off power check, which runs at the typical corner only, gave
-67.24 mW, 0.1% less, of which 22.02 mW is drawn by the clock network. The
+67.20 mW, 0.1% less, of which 22.00 mW is drawn by the clock network. The
 project's session leaves 1,728 pins without the recorded activity, all of
 them SRAM outputs and the capture flops behind them.
 
@@ -198,17 +199,17 @@ against the mean of its clock's registers.
 ===========================================  ===============  ==============
 Figure                                       Limit            Measured
 ===========================================  ===============  ==============
-Core clock insertion from the pin, latest    3.5 ns           2.802 ns
-Core clock skew over 6,863 clock pins        0.6 ns           0.400 ns
-Link clock port registers from their mean    0.5 ns           0.419 ns
-Ring clock port registers from their mean    3 ns             0.034 ns
-Scan clock port registers from their mean    1.5 ns           1.362 ns
-Clock pin slew, typical corner               150 ps           67.3 ps
+Core clock insertion from the pin, latest    3.5 ns           2.820 ns
+Core clock skew over 6,864 clock pins        0.6 ns           0.464 ns
+Link clock port registers from their mean    0.5 ns           0.360 ns
+Ring clock port registers from their mean    3 ns             0.018 ns
+Scan clock port registers from their mean    1.5 ns           0.766 ns
+Clock pin slew, typical corner               150 ps           88.1 ps
 ===========================================  ===============  ==============
 
-At the typical and fast corners the link clock's port registers stand 0.260
-and 0.169 ns from their mean. The scan clock's latest port register is the
-first stage of the FIFO read side's reset synchronizer, 1.362 ns after the
+At the typical and fast corners the link clock's port registers stand 0.222
+and 0.145 ns from their mean. The scan clock's latest port register is the
+first stage of the FIFO read side's reset synchronizer, 0.766 ns after the
 mean, since the read side's tree hangs below the link clock mux and the
 read-clock mux in the test modes too.
 
@@ -254,27 +255,27 @@ views check read them back.
      - Hold slack, slow / typ / fast (ns)
    * - ``rx_data[15:0]``, ``rx_valid``
      - Valid from 4.0 ns after a rising ``rx_clk`` edge until the next edge
-     - 1.040 / 2.916 / 3.941
-     - 1.669 / 1.030 / 0.709
+     - 2.306 / 3.673 / 4.425
+     - 0.913 / 0.525 / 0.329
    * - ``tx_data[15:0]``, ``tx_valid``
      - Change between 0.3 and 5.0 ns after a rising ``tx_clk`` edge
-     - 1.670 / 2.862 / 3.517
-     - 1.183 / 0.423 / 0.037
+     - 1.639 / 2.841 / 3.501
+     - 1.176 / 0.437 / 0.045
    * - ``ring_in``
      - Valid from 40 ns after a rising ``ring_clk`` edge until the next edge
-     - 54.995 / 56.883 / 57.912
-     - 2.455 / 1.457 / 0.927
+     - 55.158 / 56.970 / 57.953
+     - 2.430 / 1.454 / 0.942
    * - ``ring_out``
      - Change within 40 ns after a rising ``ring_clk`` edge
-     - 54.224 / 56.419 / 57.490
-     - 4.761 / 2.682 / 1.724
+     - 54.063 / 56.314 / 57.440
+     - 4.639 / 2.618 / 1.683
 
 The worst input setup at the slow corner is ``rx_valid`` into the flow
 control's flop (``core.link_rx.ready_sync.d_reg``), behind the delay cells
 that hold repair put on it for the fast corner, and the worst input hold is
-``rx_data[12]`` at the fast corner. The worst output setup at the slow corner
+``rx_data[13]`` at the fast corner. The worst output setup at the slow corner
 is ``tx_data[8]``, and the worst output hold at the fast corner is
-``tx_data[2]``.
+``tx_data[4]``.
 
 The output link's data window follows from these slacks. The minimum output
 delay is -0.3 ns and the hold uncertainty 0.05 ns, so a word changes at the
@@ -287,15 +288,15 @@ launched it.
 Corner             Earliest change after the   Latest change after the
                    edge (ns)                   launching edge (ns)
 =================  ==========================  ========================
-slow_1p08V_125C    1.533                       3.130
-typ_1p20V_25C      0.773                       1.938
-fast_1p32V_m40C    0.387                       1.283
+slow_1p08V_125C    1.526                       3.161
+typ_1p20V_25C      0.787                       1.959
+fast_1p32V_m40C    0.395                       1.299
 =================  ==========================  ========================
 
 The receiver samples each word on the rising edge of ``tx_clk`` that follows
 the one that launched it. Over all three corners, a word is therefore stable
-at the pins from 3.130 ns after its launching edge until 0.387 ns after the
-sampling edge. Of those 0.387 ns, the constraints set 0.3 ns aside for the
+at the pins from 3.161 ns after its launching edge until 0.395 ns after the
+sampling edge. Of those 0.395 ns, the constraints set 0.3 ns aside for the
 receiver's own hold time and the board's clock-to-data skew together. Route
 ``tx_clk`` and ``tx_data`` with matched delay, and keep the receiver's hold
 time and that skew within 0.3 ns.
@@ -495,8 +496,8 @@ same budget that every other input has in the test modes.
 Chain  Scan in              Scan out             Flops  Lockup latches
 =====  ===================  ===================  =====  ==============
 0      ``rx_data[0]``       ``tx_data[0]``       929    2
-1      ``rx_data[1]``       ``tx_data[1]``       929    5
-2      ``rx_data[2]``       ``tx_data[2]``       928    1
+1      ``rx_data[1]``       ``tx_data[1]``       929    4
+2      ``rx_data[2]``       ``tx_data[2]``       929    1
 3      ``rx_data[3]``       ``tx_data[3]``       928    1
 4      ``rx_data[4]``       ``tx_data[4]``       928    1
 5      ``rx_data[5]``       ``tx_data[5]``       928    1
@@ -567,9 +568,9 @@ Power grid
 ----------
 
 The sign-off ir check solved each core rail at the typical corner's workload
-power without the pad cells (57.88 mW), fed at the twelve supply pads. Its
-currents are scaled here to 1.25 times the fast corner's power of 70.86 mW,
-that is by 1.25 x 70.86 / 57.88 = 1.530. The scaling assumes the same share
+power without the pad cells (57.86 mW), fed at the twelve supply pads. Its
+currents are scaled here to 1.25 times the fast corner's power of 70.81 mW,
+that is by 1.25 x 70.81 / 57.86 = 1.530. The scaling assumes the same share
 of current among the cells at every corner and the grid resistance of the
 typical run. The power is taken as drawn at 1.2 V, so the currents are about
 10% higher than the fast corner's own 1.32 V supply would give. The figures
@@ -578,8 +579,8 @@ come from ``make grid_check`` on the sign-off run of the build of record.
 ======  ==========  ==================  =============================
 Rail    Limit       Drop                Place
 ======  ==========  ==================  =============================
-VDD     2% (24 mV)  0.66% (7.9 mV)      (1634.9, 1530.9) um
-VSS     2% (24 mV)  0.72% (8.6 mV)      (1731.6, 1201.7) um
+VDD     2% (24 mV)  0.65% (7.8 mV)      (1850.4, 1364.6) um
+VSS     2% (24 mV)  0.67% (8.0 mV)      (1894.6, 1224.7) um
 ======  ==========  ==================  =============================
 
 The table gives the worst current density of every class of strap and via,
@@ -588,11 +589,11 @@ as a share of the technology LEF's DC limit, against the specification's
 via array on one cut layer. The Via1 to Via4 arrays of 10, 14 and 24 cuts join
 the follow-pins to the 4 um and 6 um TopMetal1 straps and to the 10 um
 TopMetal1 ring, and the 10 um straps are the pad straps (VDD on TopMetal2, VSS
-on TopMetal1). Both worst drops lie just east of the bank column, among
-the cells of the east tree and the bank wrappers' read side. The sign-off ir
-check finds its worst drops at the same places, at the hold buffer
-``hold10699`` (VDD, 0.43% at the typical corner's power) and the tree buffer
-``core_east_19881`` (VSS, 0.47%).
+on TopMetal1). Both worst drops lie east of the bank column, among the cells
+of the east tree. The sign-off ir check finds its worst drops at the same
+places, at the tree buffers ``clkbuf_3_6_0_core_east_tap_split_8`` (VDD,
+0.43% at the typical corner's power) and ``clkbuf_3_3_0_core_east_tap_split_8``
+(VSS, 0.44%).
 
 .. list-table::
    :header-rows: 1
@@ -603,44 +604,44 @@ check finds its worst drops at the same places, at the hold buffer
      - VSS
    * - Metal1 follow-pin 0.44 um
      - 1 mA/um
-     - 40.5%
-     - 28.4%
+     - 30.6%
+     - 40.1%
    * - Via1, 10 cuts, 3.98 x 0.44 um
      - 0.4 mA/cut
-     - 4.0%
-     - 2.5%
+     - 2.9%
+     - 2.7%
    * - Via1, 14 cuts, 5.62 x 0.44 um
      - 0.4 mA/cut
-     - 5.8%
-     - 4.8%
+     - 5.3%
+     - 5.2%
    * - Via1, 24 cuts, 9.72 x 0.44 um
      - 0.4 mA/cut
-     - 0.8%
      - 0.9%
+     - 1.2%
    * - Via2, 10 cuts, 3.98 x 0.29 um
      - 0.4 mA/cut
-     - 4.0%
-     - 2.5%
+     - 2.9%
+     - 2.7%
    * - Via2, 14 cuts, 5.62 x 0.29 um
      - 0.4 mA/cut
-     - 3.5%
-     - 3.2%
+     - 3.1%
+     - 3.1%
    * - Via2, 24 cuts, 9.72 x 0.29 um
      - 0.4 mA/cut
-     - 0.9%
      - 1.0%
+     - 1.3%
    * - Via3, 10 cuts, 3.98 x 0.29 um
      - 0.4 mA/cut
-     - 4.0%
-     - 2.5%
+     - 2.9%
+     - 2.7%
    * - Via3, 14 cuts, 5.62 x 0.29 um
      - 0.4 mA/cut
-     - 3.5%
-     - 3.2%
+     - 3.1%
+     - 3.1%
    * - Via3, 24 cuts, 9.72 x 0.29 um
      - 0.4 mA/cut
      - 0.9%
-     - 0.9%
+     - 1.2%
    * - Metal4 macro pins 2.81 um
      - 2 mA/um
      - 4.0%
@@ -648,19 +649,19 @@ check finds its worst drops at the same places, at the hold buffer
    * - Metal4 macro pins 4.42 um
      - 2 mA/um
      - 1.7%
-     - 2.9%
+     - 3.1%
    * - Via4, 10 cuts, 3.98 x 0.29 um
      - 0.4 mA/cut
-     - 4.0%
-     - 2.5%
+     - 2.9%
+     - 2.7%
    * - Via4, 14 cuts, 5.62 x 0.29 um
      - 0.4 mA/cut
-     - 4.6%
-     - 4.2%
+     - 4.0%
+     - 4.1%
    * - Via4, 24 cuts, 9.72 x 0.29 um
      - 0.4 mA/cut
      - 1.0%
-     - 1.0%
+     - 1.4%
    * - Via4, 24 cuts, 2.81 x 2 um (macro pins)
      - 0.4 mA/cut
      - 1.2%
@@ -672,27 +673,27 @@ check finds its worst drops at the same places, at the hold buffer
    * - Metal5 strap 2 um
      - 2 mA/um
      - 8.3%
-     - 8.4%
+     - 8.5%
    * - TopVia1, 4 cuts, 4 x 1.26 um
      - 1.4 mA/cut
-     - 2.9%
-     - 1.8%
+     - 2.0%
+     - 1.9%
    * - TopVia1, 6 cuts, 6 x 1.26 um
      - 1.4 mA/cut
-     - 2.7%
-     - 2.4%
+     - 2.3%
+     - 2.3%
    * - TopVia1, 11 cuts, 10 x 1.26 um
      - 1.4 mA/cut
      - 0.4%
-     - 0.5%
+     - 0.6%
    * - TopVia1, 4 cuts, 4 x 2 um
      - 1.4 mA/cut
      - 6.0%
      - 8.9%
    * - TopVia1, 6 cuts, 6 x 2 um
      - 1.4 mA/cut
-     - 5.2%
-     - 9.6%
+     - 5.1%
+     - 9.7%
    * - TopMetal1 strap 4 um
      - 15 mA/um
      - 4.2%
@@ -707,7 +708,7 @@ check finds its worst drops at the same places, at the hold buffer
      - 10.2%
    * - TopMetal1 ring 10 um
      - 15 mA/um
-     - 2.2%
+     - 2.1%
      - 2.5%
    * - TopVia2, 4 cuts, 4 x 4 um
      - 10 mA/cut
@@ -731,20 +732,20 @@ check finds its worst drops at the same places, at the hold buffer
      - 3.1%
    * - TopVia2, 25 cuts, 10 x 10 um
      - 10 mA/cut
-     - 1.9%
-     - 12.7%
+     - 1.8%
+     - 12.6%
    * - TopMetal2 strap 4 um
      - 16 mA/um
-     - 1.6%
-     - 1.9%
+     - 1.8%
+     - 2.0%
    * - TopMetal2 strap 10 um (pad straps)
      - 16 mA/um
      - 10.1%
      -
    * - TopMetal2 ring 10 um
      - 16 mA/um
-     - 6.1%
-     - 5.4%
+     - 6.0%
+     - 5.5%
 
 The LEF's limits are the kit's own. The kit's "SG13G2 Process
 Specification", section 2.15 "Maximum Current Densities", gives the same
@@ -777,10 +778,10 @@ LEF gives each metal layer's limit per um of width only, and the check
 applies it at every width. For the narrow lines, where the process
 specification gives a fixed current instead, this is the stricter reading.
 
-The metal of the via stacks stays under 1.7% of its layer's limit, the bond
-pads and the port pins under 0.9%, and the pad cells' supply pins under 4%.
-The standard cells' own Metal1 rails carry up to 0.099 mA on 0.26 um, which
-is 38% of 1 mA/um and 27% of the 0.36 mA that the process specification
+The metal of the via stacks stays under 2.3% of its layer's limit, the bond
+pads and the port pins under 0.9%, and the pad cells' supply pins reach 4.0%.
+The standard cells' own Metal1 rails carry up to 0.111 mA on 0.26 um, which
+is 43% of 1 mA/um and 31% of the 0.36 mA that the process specification
 gives a line of that width. They belong to the cell library and carry one
 cell's current, so they are reported but not judged.
 
@@ -825,44 +826,44 @@ the final database.
      - To the nearest gate, median and worst (um)
    * - ``core_clk``, pad to the first branch of the trunk (at the link clock
        mux)
-     - 7
      - 5
-     - 7
+     - 4
+     - 5
      - 0
-     - 4.5, 6.9
+     - 4.1, 6.9
    * - ``rx_clk`` and ``ring_clk``, pad to the first branch
      - 3
      - 3
      - 3
      - 0
-     - 9.2 to 13.8
+     - 5.2 to 6.3
    * - Pad-to-core nets
      - 29
      - 21
      - 29
      - 0
-     - 4.5, 11.8
+     - 4.2, 8.1
    * - SRAM pins
-     - 3,285
-     - 2,781
-     - 3,285
+     - 3,283
+     - 2,783
+     - 3,283
      - 0
-     - 16.4, 34.7
+     - 16.4, 39.0
    * - Other clock nets (the rest of the core clock trunk and its two
        branches, the link clock trunk)
-     - 8
-     - 8
-     - 7
-     - 1
-     - 5.9, 17.7
+     - 12
+     - 10
+     - 10
+     - 2
+     - 4.9, 8.7
    * - Other nets
-     - 268
-     - 157
-     - 26
-     - 242
-     - 8.5, 382.1
+     - 274
+     - 150
+     - 28
+     - 246
+     - 11.5, 1304.9
 
-In all the chip holds 3,600 diodes. No net carries a jumper, and every diode
+In all the chip holds 3,606 diodes. No net carries a jumper, and every diode
 stands on a net that reaches a gate. The route stage and the ECO stage take
 out a buffer that drives nothing but diodes, and the ECO stage moves its
 diodes onto the net that fed it. The sign-off antenna check found no net
@@ -873,7 +874,7 @@ area, and it sees the SRAMs only through their abstract.
 The stricter copy of the kit's antenna deck that the sign-off notes give
 (``make strict_antenna``) judges every net by the limit without a diode and
 drops a layer's ratio only once a diffusion has joined the net at that layer
-or below. On the final GDS of the release 1.4 build of record it ran for 21
+or below. On the final GDS of the release 1.4 build of record it ran for 24
 minutes and marked nothing.
 
 Hand-off views
@@ -930,7 +931,7 @@ forwarded clock on the model's pin, as the views check does:
 The models include the board driver (``sg13g2_buf_4``) on every input, so set
 no driving cell. The output delays are tables over a load of 1 to 15 pF. The
 models hold no on-chip variation. Against sign-off's 5% OCV figures they read
-every port slack 0.22 to 0.54 ns higher at the slow corner and 0.09 to
+every port slack 0.23 to 0.55 ns higher at the slow corner and 0.09 to
 0.23 ns higher at the fast corner, so give them a derate of your own or keep
 that margin. They also hold only the latest delay of each output, so take the
 output hold of the link from Port timing, not from the models.
@@ -960,12 +961,12 @@ The views hold these exceptions, as the views check counts them:
      - Case analyses
    * - ``func``
      - 25
-     - 3, on 7,426 scan data pins
+     - 3, on 7,427 scan data pins
      - 14
      - 3
    * - ``mbist``
      - 16
-     - 3, on 7,426 scan data pins
+     - 3, on 7,427 scan data pins
      - 8
      - 3
    * - ``shift``
@@ -1031,27 +1032,28 @@ record drops one at each corner.
    * - Netlist with SPEF and SDC in OpenSTA against sign-off's slack of every
        port endpoint, at each corner
      - 5 ps
-     - 0.0 ps at most
+     - 0.1 ps at most
    * - Liberty model against the netlist without derates, setup, and hold of
        the inputs
      - 10 ps
-     - 4.1 ps at most
+     - 4.2 ps at most
    * - Liberty model against the netlist without derates, output hold
      - 100 ps
-     - 61.4 ps at most, the model's latest-delay optimism
+     - 80.9 ps at most, the model's latest-delay optimism
 
 Design rules beyond the sign-off run
 ------------------------------------
 
 The sign-off run checks the kit's main DRC deck and leaves out its extra
 rules, as it does for any design of over 10,000 cells. On the final GDS of
-the release 1.4 build of record, as on those of every earlier release,
-``signoff run signoff/lielupe_sbe_extra_rules.toml --only drc`` ran the same
-deck with the extra rules in 34 minutes and passed, with no marker counted.
-It noted 822 markers where the
+the previous release 1.4 build (commit 5eb7ad5), as on those of every earlier
+release, ``signoff run signoff/lielupe_sbe_extra_rules.toml --only drc`` ran
+the same deck with the extra rules in 34 minutes and passed, with no marker
+counted. It noted 822 markers where the
 kit's bond pad meets its own I/O cell (Pad.fR on Metal2 to TopMetal2), which
 the sign-off command does not count on any run, and it does not look inside
-the kit's pad cells, bond pads and SRAM.
+the kit's pad cells, bond pads and SRAM. It was not run on the build of
+record.
 
 What was not run
 ----------------
@@ -1064,6 +1066,8 @@ What was not run
 - Liberty models of the test modes, and timing of the mode SDC views other
   than ``func`` in the views check, which reads them and counts their
   exceptions. Sign-off times all four modes on the database.
+- The kit's extra DRC rules on the final GDS of the build of record (section
+  Design rules beyond the sign-off run).
 
 The D = 64 derivative
 ---------------------
@@ -1194,7 +1198,6 @@ Known weaknesses
      - A running ``rx_clk`` below about 10 MHz can meet the core's reset of
        the output side (review row F1). Run it at 100 MHz or stop it.
 
-The survivors are not a sign-off miss. The read clock item is the one open
-row of ``signoff/pending``, so release 1.4's sign-off is OPEN, not PASS.
-The testbench passes on both netlists, and sign-off's gate-level runs pass
-on the synthesized netlist from every start.
+None of these is a sign-off miss, and ``signoff/pending`` is empty. The
+testbench passes on both netlists, and sign-off's gate-level runs pass on
+both from every start.

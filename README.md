@@ -77,11 +77,13 @@ are at D = 64.
 
 ## RTL freeze
 
-The RTL was frozen at commit a766f06. The freeze was lifted once since, for
-the fault that releases 1.4 and 2.0.1 fix: the output FIFO's read side is
-now reset also while `rx_clk` is stopped (commit 2eff323), and release
-1.3's `ERROR.FIRST_LAYER`, which release 1.3 had only as a patch and a
-metal-only change, was taken into `rtl/` (commit 7fc194d). The die outline is frozen at 2547.36 x 2360.00 um
+The RTL was frozen at commit a766f06. The freeze was lifted twice since,
+both times for releases 1.4 and 2.0.1. The first time, the output FIFO's
+read side was made to reset also while `rx_clk` is stopped (commit
+2eff323), and release 1.3's `ERROR.FIRST_LAYER`, which release 1.3 had only
+as a patch and a metal-only change, was taken into `rtl/` (commit 7fc194d).
+The second time, the read-clock switch was made safe from every power-up
+state (commit 30cf545). The die outline is frozen at 2547.36 x 2360.00 um
 (core 1836.96 x 1648.08 um), the outline that 53% utilization of the
 netlist of 8f8ad39 gives; the netlist of release 1.4 fills 53.2% of it at
 the floorplan.
@@ -293,6 +295,7 @@ has been seen to fail on a bad input.
 | `make check_floorplan`, `make check_floorplan_final` | The placed or final design against the floorplan targets: utilization, keep-outs, pin sides, macro orientation and gaps, channel widths, routing layers, scan chain balance, and the spare cells' share, inputs and reach |
 | `make scan_shift_test` | A shift of 600 bits through each of the eight scan chains of the latest netlist (Verilator, cells from the kit's Liberty) |
 | `make mbist_sim_test` | MBIST on all nine macros in the latest netlist, started and read over the ring, and one run per injected memory fault that must report it exactly |
+| `make powerup_test` | The read-clock switch of the RTL started from every combination of its registers and inputs under `rst_n`, and from random starts with a stopped `rx_clk` and random reset delay bits: no FIFO read clock pulse under 0.40 ns (Icarus, the kit's cell models); fails on a select that the delayed reset drops at once. CI runs it |
 | `make xcheck_test` | A four-state Icarus simulation of the final netlist in which no control output is unknown after reset (`scripts/xcheck/xcheck.sh` alone runs it on the RTL) |
 | `make clock_tree_test` | Core clock insertion from the pad and skew over every register and SRAM clock pin of the routed tree, slow corner |
 | `make grid_check_test` | Static drop and current density of every strap and via at 1.25 times the workload's power, from the sign-off run's files |
