@@ -1046,14 +1046,12 @@ Design rules beyond the sign-off run
 
 The sign-off run checks the kit's main DRC deck and leaves out its extra
 rules, as it does for any design of over 10,000 cells. On the final GDS of
-the previous release 1.4 build (commit 5eb7ad5), as on those of every earlier
-release, ``signoff run signoff/lielupe_sbe_extra_rules.toml --only drc`` ran
-the same deck with the extra rules in 34 minutes and passed, with no marker
-counted. It noted 822 markers where the
-kit's bond pad meets its own I/O cell (Pad.fR on Metal2 to TopMetal2), which
-the sign-off command does not count on any run, and it does not look inside
-the kit's pad cells, bond pads and SRAM. It was not run on the build of
-record.
+the build of record, ``signoff run signoff/lielupe_sbe_extra_rules.toml
+--only drc`` ran the same deck with the extra rules in 52 minutes and
+passed, with no marker counted, as on every earlier release. It noted 822
+markers where the kit's bond pad meets its own I/O cell (Pad.fR on Metal2 to
+TopMetal2), which the sign-off command does not count on any run, and it
+does not look inside the kit's pad cells, bond pads and SRAM.
 
 What was not run
 ----------------
@@ -1066,8 +1064,6 @@ What was not run
 - Liberty models of the test modes, and timing of the mode SDC views other
   than ``func`` in the views check, which reads them and counts their
   exceptions. Sign-off times all four modes on the database.
-- The kit's extra DRC rules on the final GDS of the build of record (section
-  Design rules beyond the sign-off run).
 
 The D = 64 derivative
 ---------------------
@@ -1078,10 +1074,12 @@ to 64 endpoints per layer-line in a stripe. It is release 1.4's function at
 registers, macros, port budgets and targets are those of release 1.4, and
 so is everything in the sections above unless this section says otherwise.
 ``ID`` reads ``0x5BE0_0040``, and a layer-line may carry up to 64 endpoints
-before ``COUNT_OVER`` is set. Its current release is 2.0.1, built from
-commit 5eb7ad5 (run record "Read-side reset fix: builds of record"). Its sign-off run passed every check but ``antenna``, which found one net
-over the rule (``net13197``, listed in ``signoff/pending``), so it is not
-signed off. Its gate-level runs passed from every start.
+before ``COUNT_OVER`` is set. Its current release is 2.0.1, one ``make
+signoff_d64`` of commit 30cf545 (run record "Read-clock switch and antenna
+repair: builds of record"), with the read-clock switch and the antenna step
+of release 1.4's build. The release run of the sign-off command on it gives
+SIGNOFF PASS. Its gate-level runs passed from every
+start, and its nine own checks passed.
 The outline and pad places below are those of every build of the
 derivative, since its floorplan script takes them from the frozen core
 width.

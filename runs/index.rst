@@ -236,3 +236,21 @@ that gives the figure was not reached.
      - 0
      - 0 router markers, 0 DRC markers
      - 1.053
+   * - `Read-clock switch and antenna repair: builds of record <23_read_clock_switch.rst>`_, release 1.4
+     - 30cf545
+     - GDS and views, SIGNOFF PASS (``--release``, 30 passed), own checks (9 of 9) pass
+     - +0.094 (sign-off)
+     - 0
+     - +0.044 (sign-off)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 0.920
+   * - `Read-clock switch and antenna repair: builds of record <23_read_clock_switch.rst>`_, release 2.0.1
+     - 30cf545
+     - GDS and views, SIGNOFF PASS (``--release``, 30 passed), own checks (9 of 9) pass
+     - +0.187 (sign-off)
+     - 0
+     - +0.047 (sign-off)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 1.056

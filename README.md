@@ -12,66 +12,66 @@ ring on a 2.55 x 2.36 mm die. A derivative at D = 64, `lielupe_sbe_d64`,
 stands on a 2.68 x 2.36 mm die with the same pads, links and registers.
 
 **Release 1.4 of `lielupe_sbe` and release 2.0.1 of `lielupe_sbe_d64` are
-built to GDS and views with timing closed, and every own check passes on
-both, but neither is signed off. Release 1.4's sign-off is OPEN: from two
-of its random starts, the final netlist's gate-level simulation stops at
-the first clock edge on a zero-width pulse of the output FIFO's read clock,
-before any reset has reached the core domain. Release 2.0.1's sign-off
-failed on one net over the antenna rule, now listed as open (section
-Status).** Both are full-layer revisions with one fix: a soft reset or
-`HOLD` made while `rx_clk` is stopped now resets the output FIFO's read
-side, which in releases 1.3 and 2.0 kept its old pointers and sent stale
-words once the clock ran again
-(section Release 1.4 and release 2.0.1). One `make signoff` and one `make
-signoff_d64` of commit 5eb7ad5 built both parts and ran their sign-off and
-own checks (run record "Read-side reset fix: builds of record").
+signed off: `signoff run --release` gives SIGNOFF PASS on each, with the
+lock and the recorded figures compared, and every own check passes on both
+final databases.** Both are full-layer revisions of releases 1.3 and 2.0
+with two fixes. A soft reset or `HOLD` made while `rx_clk` is stopped now
+resets the output FIFO's read side, which in releases 1.3 and 2.0 kept its
+old pointers and sent stale words once the clock ran again. The output
+FIFO's read-clock switch now keeps every `B_CLK` pulse whole from any
+power-up state, where before the delayed core reset could cut one (section
+Release 1.4 and release 2.0.1). One `make signoff` and one `make
+signoff_d64` of commit 30cf545 built both parts from empty folders and ran
+their sign-off and own checks (run record "Read-clock switch and antenna
+repair: builds of record").
 
-<img src="runs/pictures/22_release_1_4.png" width="420" alt="Release 1.4: final layout, 2547.36 by 2360.00 um, with the bank column in the middle and the output FIFO in the northeast corner">
+<img src="runs/pictures/23_release_1_4.png" width="420" alt="Release 1.4: final layout, 2547.36 by 2360.00 um, with the bank column in the middle and the output FIFO in the northeast corner">
 
 ## Targets and results
 
-Release 1.4's figures come from one `make signoff` of commit 5eb7ad5 and
+Release 1.4's figures come from one `make signoff` of commit 30cf545 and
 release 2.0.1's from one `make signoff_d64` of the same commit, each in a
-build folder whose stages up to the routed database were built from empty at
-commit a6f3690 with the same stage inputs (run record "Read-side reset fix:
-builds of record"). Slack is at the slow corner (1.08 V, 125 C) with 5% OCV
-and extracted parasitics, hold at every corner. Limits marked "project" are
-the project's own, tighter than the specification. Release 2.0.1's targets
-are at D = 64.
+clean clone with an empty build folder, and the sign-off verdicts from
+`signoff run --release` on those build folders (run record "Read-clock
+switch and antenna repair: builds of record"). Slack is at the slow corner
+(1.08 V, 125 C) with 5% OCV and extracted parasitics, hold at every corner.
+Limits marked "project" are the project's own, tighter than the
+specification. Release 2.0.1's targets are at D = 64.
 
 | Target | Limit | Release 1.4 | Release 2.0.1, D = 64 | Source |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | OPEN: 27 passed, `gatesim` pending (Status) | FAIL: 27 passed, `antenna` failed on one net, now pending (Status) | sign-off command |
-| Core clock setup, func and mbist | slack not negative; 20 ps (project) | +0.132 ns | +0.147 ns | sign-off `slack` |
-| Hold, every mode and corner | not negative; 20 ps (project) | +0.021 ns (`shift`, fast corner) | +0.036 ns (output link, fast corner) | sign-off `slack` |
-| Input link, output link, ring | budgets of the specification | met; input link setup +1.040 ns at the slow corner | met | sign-off `slack` |
-| Output link hold at the pins, fast corner | 0.3 ns beyond the edge (project) | met, +0.037 ns against `set_output_delay -min -0.3` | met, +0.036 ns | sign-off `slack` |
-| Output link setup at the pins, slow corner | 1.0 ns of slack (project) | 1.670 ns | 1.383 ns | sign-off `slack` |
+| Sign-off | SIGNOFF PASS | PASS, 30 passed (`--release`) | PASS, 30 passed (`--release`) | sign-off command |
+| Core clock setup, func and mbist | slack not negative; 20 ps (project) | +0.094 ns | +0.187 ns | sign-off `slack` |
+| Hold, every mode and corner | not negative; 20 ps (project) | +0.044 ns (`shift`, fast corner) | +0.047 ns (output link, fast corner) | sign-off `slack` |
+| Input link, output link, ring | budgets of the specification | met; input link setup +2.306 ns at the slow corner | met | sign-off `slack` |
+| Output link hold at the pins, fast corner | 0.3 ns beyond the edge (project) | met, +0.045 ns against `set_output_delay -min -0.3` | met, +0.047 ns | sign-off `slack` |
+| Output link setup at the pins, slow corner | 1.0 ns of slack (project) | 1.639 ns | 1.432 ns | sign-off `slack` |
 | `scan_en` into every SCE pin and clock gate, capture | slack not negative | met, live input | met, live input | sign-off `slack` |
-| Link clock port skew | 0.5 ns | 0.419 ns | 0.342 ns | sign-off `clocks` |
-| Scan clock port skew | 1.5 ns | 1.362 ns | 0.603 ns | sign-off `clocks` |
-| Clock slew | 150 ps | 67.3 ps (typical corner) | 69.1 ps | sign-off `clocks` |
-| Core clock insertion from the pad | 3.5 ns; 3.30 ns (project) | 2.802 ns | 2.941 ns | `make clock_tree` |
-| Core clock skew | 0.6 ns; 0.50 ns (project) | 0.400 ns | 0.371 ns | `make clock_tree` |
-| Routed tree before the ECO | skew 0.55 ns, insertion 3.35 ns (project) | 0.400 ns, 2.802 ns | 0.376 ns, 2.923 ns | route stage timing report |
-| ECO balance buffers | at most 16 (project) | 0 | 0 | ECO log |
-| Clock network power, typical corner | at most 28 mW (project) | 22.0 mW | 22.9 mW (goal 31 mW) | sign-off `power` (goal) |
-| Workload power, typical corner | at most 75 mW (project) | 67.2 mW | 69.8 mW (goal 80 mW) | sign-off `power` (goal) |
-| Static IR drop at 1.25 x peak power | at most 2% per rail | VDD 0.66%, VSS 0.72% at 1.25 x the fast corner's power (the highest) | VDD 0.79%, VSS 0.83% at 1.25 x the fast corner's power | `make grid_check` |
-| Static IR drop at the workload, typical corner | 1.6% per rail | 0.47% at worst | 0.54% at worst | sign-off `ir` |
-| Current density at 1.25 x peak power | at most 70% of the LEF DC limit | 40.5% at worst (a VDD Metal1 follow-pin) | 44.3% at worst (a VDD Metal1 follow-pin) | `make grid_check` |
+| Link clock port skew | 0.5 ns | 0.360 ns | 0.348 ns | sign-off `clocks` |
+| Scan clock port skew | 1.5 ns | 0.766 ns | 0.566 ns | sign-off `clocks` |
+| Clock slew | 150 ps | 88.1 ps (typical corner) | 79.7 ps | sign-off `clocks` |
+| Core clock insertion from the pad | 3.5 ns; 3.30 ns (project) | 2.820 ns | 2.992 ns | `make clock_tree` |
+| Core clock skew | 0.6 ns; 0.50 ns (project) | 0.464 ns | 0.427 ns | `make clock_tree` |
+| Routed tree before the ECO | skew 0.55 ns, insertion 3.35 ns (project) | 0.493 ns, 2.822 ns | 0.470 ns, 2.998 ns | route stage timing report |
+| ECO balance buffers | at most 16 (project) | 16 | 0 | ECO log |
+| Clock network power, typical corner | at most 28 mW (project) | 22.0 mW | 22.5 mW (goal 31 mW) | sign-off `power` (goal) |
+| Workload power, typical corner | at most 75 mW (project) | 67.2 mW | 69.4 mW (goal 80 mW) | sign-off `power` (goal) |
+| Static IR drop at 1.25 x peak power | at most 2% per rail | VDD 0.65%, VSS 0.67% at 1.25 x the fast corner's power (the highest) | VDD 0.63%, VSS 0.73% at 1.25 x the fast corner's power | `make grid_check` |
+| Static IR drop at the workload, typical corner | 1.6% per rail | 0.44% at worst | 0.48% at worst | sign-off `ir` |
+| Current density at 1.25 x peak power | at most 70% of the LEF DC limit | 40.1% at worst (a VSS Metal1 follow-pin) | 34.7% at worst (a VDD Metal1 follow-pin) | `make grid_check` |
 | Slew, capacitance, fanout | Liberty limits | no miss | no miss | sign-off `electrical` |
-| Scan chains | 8, balanced within 10% | 8 chains of 928 to 929 flops, the 54 spare flops among them, 13 lockup latches; shift passes on the final netlist | 8 chains of 1,022 to 1,023 flops, 13 lockup latches; shift passes | `make check_floorplan_final`, `make scan_shift_test` |
+| Scan chains | 8, balanced within 10% | 8 chains of 928 to 929 flops, the 54 spare flops among them, 12 lockup latches; shift passes on the final netlist | 8 chains of 1,022 to 1,023 flops, 12 lockup latches; shift passes | `make check_floorplan_final`, `make scan_shift_test` |
 | MBIST on the final netlist | every macro | 9 of 9 pass; injected faults reported where put | 9 of 9 pass; faults reported | `make mbist_sim_test` |
+| Read-clock switch from power-up states | no FIFO read clock pulse under 0.40 ns (project) | 36,384 of 36,384 starts pass on the RTL | the same RTL | `make powerup_test` |
 | Input link stalls, sustained workload | 0 | 0 | 0 | bench, `+test=workload` |
 | Merge cycles per line | at most 8D + 24 (280 at D = 32, 536 at D = 64) | 269 | 525 | bench, `+test=workload` |
-| Gate-level runs of every bench run | pass from three random starts and all ones | synthesized netlist pass; final netlist from starts 1 and 2 stops at 4.47 ns on a zero-width FIFO read clock pulse before reset (Status) | pass from every start | sign-off `gatesim` |
+| Gate-level runs of every bench run | pass from three random starts and all ones | pass from every start, on both netlists | pass from every start | sign-off `gatesim` |
 | DRC, LVS | no marker | 0, clean | 0, clean | sign-off `drc`, `lvs` |
-| Routing, antennas | no marker | 0 router markers, 0 antenna violations | 0 router markers; 1 antenna violation, `net13197` at 428.9 against 200 on Metal3 | sign-off `routing`, `antenna` |
-| Diodes on nets without a gate | none | 0 of 3,600 | 0 of 3,811 | `make antennas` |
-| Stricter antenna deck, extra-rules DRC | no marker (project) | 0 markers, pass | 10 markers, all on `net13197` (ratio 429.6); extra-rules DRC passes | `make strict_antenna`, `signoff/lielupe_sbe_extra_rules.toml` |
-| Core utilization | 53% at RTL freeze | 53.2% at floorplan, 59.0% routed | 53.1% at floorplan, 59.1% routed | floorplan log, `make check_floorplan_final` |
-| Spare cells | 0.8 to 1.5% of the logic cells; a group within about 250 um of every logic cell outside the pin channels; 4 groups within 100 um of the register block (project) | 476 spares in 37 groups, 1.20% of 39,512 logic cells; 216.4 um; 5 groups within 80.6 um | 556 spares in 42 groups, 1.15% of 48,150 logic cells; 210.5 um; 4 groups within 77.2 um | `make check_floorplan_final` |
+| Routing, antennas | no marker | 0 router markers, 0 antenna violations | 0 router markers, 0 antenna violations | sign-off `routing`, `antenna` |
+| Diodes on nets without a gate | none | 0 of 3,606 | 0 of 3,703 | `make antennas` |
+| Stricter antenna deck, extra-rules DRC | no marker (project) | 0 markers; extra-rules DRC passes | 0 markers; extra-rules DRC not run to its end | `make strict_antenna`, `signoff/lielupe_sbe_extra_rules.toml` |
+| Core utilization | 53% at RTL freeze | 53.7% at floorplan, 59.0% routed | 53.6% at floorplan, 59.2% routed | floorplan log, `make check_floorplan_final` |
+| Spare cells | 0.8 to 1.5% of the logic cells; a group within about 250 um of every logic cell outside the pin channels; 4 groups within 100 um of the register block (project) | 476 spares in 37 groups, 1.21% of 39,419 logic cells; 219.4 um; 5 groups within 81.3 um | 572 spares in 43 groups, 1.18% of 48,383 logic cells; 212.5 um; 4 groups within 78.4 um | `make check_floorplan_final` |
 | Mutants caught | 85% of 30, 70% of 20 | 90% (27 of 30 caught, 2 equivalent), 100% (20 of 20) | 86.7% (26 of 30 caught, 2 equivalent), 100% (20 of 20) | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 98.2% of lines, 97.4% of branches | 98.2% of lines, 97.9% of branches | sign-off `coverage` |
 
@@ -85,59 +85,58 @@ as a patch and a metal-only change, was taken into `rtl/` (commit 7fc194d).
 The second time, the read-clock switch was made safe from every power-up
 state (commit 30cf545). The die outline is frozen at 2547.36 x 2360.00 um
 (core 1836.96 x 1648.08 um), the outline that 53% utilization of the
-netlist of 8f8ad39 gives; the netlist of release 1.4 fills 53.2% of it at
+netlist of 8f8ad39 gives; the netlist of release 1.4 fills 53.7% of it at
 the floorplan.
 
 ## Status
 
 Closed, for release 1.4: every target of the specification and the
-project's release 1.1 targets in its build (section Targets and results),
-with 27 sign-off checks passed and
-the nine own checks passed on the final database: scan shift through all
-eight chains, MBIST on all nine macros with injected faults, the
-four-state check, core clock insertion and skew, IR drop and current
-density at 1.25 times the fast corner's workload power, the floorplan, scan
-and spare-cell targets, the hand-off views read back at every corner, the
-antenna count with no diode on a gateless net, and the base digests. The
-extra-rules DRC deck passes and the stricter antenna deck marks nothing on
-its GDS. `signoff run --release` was not run, since an item is open.
+project's targets in its build (section Targets and results), with
+SIGNOFF PASS from `signoff run --release` (30 checks passed, the lock and
+the recorded figures compared) and the nine own checks passed on the final
+database: scan shift through all eight chains, MBIST on all nine macros
+with injected faults, the four-state check, core clock insertion and skew,
+IR drop and current density at 1.25 times the fast corner's workload
+power, the floorplan, scan and spare-cell targets, the hand-off views read
+back at every corner, the antenna count with no diode on a gateless net,
+and the base digests. The stricter antenna deck marks nothing on its GDS,
+and the extra-rules DRC deck passes on it (52 minutes with `-j 3`).
 
 Closed, for release 2.0.1: every target of the specification at D = 64 and
-the project's targets but the antenna rule on one net, with 27 sign-off
-checks passed, the gate-level runs passed from every start, and the own
-checks passed on the final database (all nine, the command being the tenth step of `scripts/signoff.sh`). The extra-rules DRC deck passes on its GDS (53 minutes with `-j 3`), and the stricter antenna deck marks only the antenna net below.
+the project's targets, with SIGNOFF PASS from `signoff run --release` (30
+checks passed, the lock and the recorded figures compared) and the nine own
+checks passed on its
+final database. The stricter antenna deck marks nothing on its GDS. The
+extra-rules DRC deck was started on it and had not ended when the
+release was recorded (it passed on the GDS of the build of 5eb7ad5).
+
+Both builds' own sign-off runs (`make signoff`, `make signoff_d64`) gave
+SIGNOFF FAIL for one reason only: `signoff/pending` still listed the
+gate-level runs and the derivative's antenna net, and the sign-off command
+fails a pending row under which nothing fails. The rows were removed, and
+`signoff/pending` is empty. The power-up bench of the read-clock switch
+(`make powerup_test`) passes, and CI runs it.
 
 Open, or not run:
 
-- Sign-off of release 1.4 is OPEN, not PASS. The final netlist's gate-level
-  runs from random starts 1 and 2 stop at the first core clock edge (4.47
-  ns) on a zero-width pulse of the output FIFO's `B_CLK`, which the SRAM
-  model's pulse check rejects. At that time no reset has reached the core
-  domain: `rst_n` reaches it 31 to 32 core cycles late, so that a running
-  MBIST and the read-clock switch stop in order (review row T5). The switch
-  starts in a mixed state, with its select high, its core gate open and
-  several state bits set, and drops the select under the open gate. From
-  random start 3 and from all ones every run passes, and from starts 1 and 2
-  every run ends in BENCH PASS once that one error does not stop it (run
-  record "Read-side reset fix: builds of record"). The same hazard is in
-  release 2.0.1 and every earlier release, whose gate-level runs drew
-  other starts and passed. A fix must
-  keep the read clock running through an `rst_n` that meets a running MBIST
-  and still keep the switch from moving its select under an open gate at
-  power-up; it is a design change for review, and is listed in
-  `signoff/pending`.
-- Release 2.0.1's sign-off run gave SIGNOFF FAIL on one check, `antenna`:
-  `net13197`, which feeds `fanout13390`, has a cumulative Metal3 ratio of
-  428.9 against 200, and the stricter antenna deck marks the same net at
-  429.6. The last ECO round's three repair passes inserted diodes and left
-  it over the rule, and no round was left after it. A scripted antenna
-  repair on the routed database is open. The item is in `signoff/pending`,
-  which makes it OPEN, but the sign-off run was not repeated with the row.
-- The core clock's routed skew is 0.400 ns on release 1.4, against 0.211 ns
-  on release 1.2's build of record with the same flow (0.187 ns at the tree
-  stage). It meets both the specification's 0.6 ns and the project's 0.50
-  ns. The cause was not traced.
-- The bench's runs took 49 to 64 s in the sign-off runs, over the 40 s that
+- The release 1.4 ECO stage used all 16 of the project's balance buffers
+  in its first round, and the core clock's routed skew is 0.464 ns against
+  the project's 0.50 ns (0.211 ns on release 1.2's build of record with the
+  same flow). The cause of the wider skew since release 1.4 was not traced.
+- Review findings of the read-clock switch change, listed and not changed
+  in the design (design review, section "Review of the read-clock switch
+  change"): `rst_n` clears the link gate's enable at a time unrelated to
+  `rx_clk`, which inside the gate latch's window could pass a runt to the
+  output FIFO while `rst_n` holds it in reset (G2); `rx_ready` can rise up
+  to three link cycles before the output FIFO's read side leaves reset
+  after a RESUME written before `rx_clk` runs (G3); and a `rx_clk` stopped
+  high keeps the link gate open (G6), so the sender must stop it low. The
+  constraint comment on `read_clock_select_reg` in `constraints/func.sdc`
+  still says that the select moves only in MBIST (G7), and the switch's new
+  RTL comments are longer than the project's style (G8); both files are
+  left as laid out. No project bench asserts `rst_n` during MBIST with
+  `rx_clk` stopped; that case ran only in the review's own bench.
+- The bench's runs took 51 to 59 s in the sign-off runs, over the 40 s that
   the sign-off command's note asks for (a note, not a failure).
 - The core clock tree keeps `sg13g2_buf_16` at its roots and on the level
   above the leaves, which the tree builder sizes itself. Sized down to
@@ -181,30 +180,53 @@ constraints bound the new reset path, the sign-off configurations list it
 as a reset crossing, and the specification, interface and integration
 notes say what the chip now does.
 
+The first builds of both parts with that fix (commit 5eb7ad5, run record
+"Read-side reset fix: builds of record") were not signed off, and are not
+releases. From two random starts, the gate-level runs of release 1.4's
+final netlist stopped on a zero-width pulse of the output FIFO's `B_CLK`:
+the core domain takes `rst_n` 31 to 32 core cycles late, so that a running
+MBIST stops in order (review row T5), and until then the read-clock switch
+ran from its power-up state, and the delayed core reset dropped its select
+asynchronously in the edge that an open core gate passed. Releases 1.4 and
+2.0.1 also carry the fix for that (commit 30cf545):
+
+- The switch's select has no reset and moves only at a core clock edge
+  after a whole cycle with the core gate shut, following a select request
+  that the delayed core reset clears.
+- `rst_n` clears the link gate's enable at once and holds it clear until
+  the core domain has left reset, so the select never moves beside an open
+  link gate under reset. The output FIFO's read side therefore leaves reset
+  a few link cycles after the core domain.
+
+The power-up bench (`scripts/powerup`) starts the switch from every
+combination of its registers and inputs under `rst_n` and from 20,000
+random starts. It passes 36,384 of 36,384, where release 1.4's first
+switch passed 4,463 of 8,192 in the bench's first version. The earlier
+builds' derivative failed its sign-off on one antenna net that the ECO
+stage's diodes did not protect. The ECO stage now resizes a gate that its
+repair passes leave over the rule to a drive whose gate area brings it
+under the limit (`flow/antenna_resize.tcl`).
+
 Release 1.4 is a full-layer build of `lielupe_sbe` from its RTL, with
 `ERROR.FIRST_LAYER` in `rtl/` instead of release 1.3's metal-only change,
 on release 1.2's outline, pads, grid and clock structure. Release 2.0.1 is
 the derivative built the same way from the same RTL with its own patches.
-Both keep their pads, pin order, outline, registers and port budgets. The
-ECO stage now makes the change files' resizes before it loads the round's
-global routes and extraction: the derivative's third round stopped on
-EST-0104 without that (run record "Read-side reset fix: builds of record").
-
-Release 1.4 reached its views in 1 h 57 min from an empty folder, and at
-commit 5eb7ad5 its ECO stage, views, sign-off and own checks took 1 h 31 min,
-with the same databases as before (run record). Against release 1.3 it has
-255 more logic cells (39,176), the same outline, +0.132 ns of setup
-(+0.084 ns), +0.021 ns of hold (+0.045 ns), 2.802 ns and 0.400 ns of core
-clock insertion and skew (2.611 and 0.213 ns) and 67.2 mW of workload power
-(66.9 mW). Release 2.0.1 has 47,683 logic cells (47,284 in release 2.0),
-+0.147 ns of setup, +0.036 ns of hold and 69.8 mW (+0.097 ns, +0.052 ns,
-69.3 mW).
+Both keep their pads, pin order, outline, registers and port budgets.
+Release 1.4 was built, signed off and checked in 2 h 57 min from an empty
+folder and release 2.0.1 in 4 h 13 min, side by side on 15 cores. Against
+release 1.3, release 1.4 has 39,072 logic cells (38,921), the same outline,
++0.094 ns of setup (+0.084 ns), +0.044 ns of hold (+0.045 ns), 2.820 ns and
+0.464 ns of core clock insertion and skew (2.611 and 0.213 ns) and 67.2 mW
+of workload power (66.9 mW). Release 2.0.1 has 47,873 logic cells (47,284
+in release 2.0), +0.187 ns of setup, +0.047 ns of hold and 69.4 mW
+(+0.097 ns, +0.052 ns, 69.3 mW).
 
 ## Earlier releases
 
 Each earlier release builds from its own commit with `make signoff` (and
 `make signoff_d64` for the derivative). All of them carry the read-side
-reset fault that releases 1.4 and 2.0.1 fix.
+reset fault and the read-clock switch that releases 1.4 and 2.0.1 fix; their
+gate-level runs passed from the random starts that their netlists drew.
 
 | Release | Part | What it is | Commit | Run record |
 |---|---|---|---|---|
@@ -220,25 +242,27 @@ Test command: `make ci`
 
 `make ci` runs two chains side by side, since they share no files. The
 first makes the bench copy (`make source`), runs the function checks of the
-sign-off command on it (lock, design, bench, coverage, mutants), the flow
+sign-off command on it (lock, design, bench, coverage, mutants), the power-up
+bench of the read-clock switch with its bad-input case, the flow
 through placement with the spares and the scan chains, the early sign-off
 of the placed database and the floorplan check with its bad-input cases.
 The second runs the same for the D = 64 derivative on its own copy: lock,
 design and bench, the flow through placement, the early run and the
-floorplan check with its bad-input cases. Run by `.ci/run` on a clean clone of commit 9c1d1a6 with an empty HOME, the first chain took 1,025 s (6 passed) and the second 677 s (6 passed), side by side, about 17 minutes in all. Later commits change only the documents, the run records and `signoff/pending`.
+floorplan check with its bad-input cases. Run by `.ci/run` on a clean clone of commit 2215212 with an empty HOME, the first chain took 1,211 s (7 passed) and the second 768 s (6 passed), side by side, about 20 minutes in all, beside other runs on the machine. Later commits change only the documents, the run records and the recorded sign-off figures.
 
 `make signoff` builds every stage of `lielupe_sbe` from a clean checkout to
 the GDS and the hand-off views, makes the bench copy, and runs the sign-off
 (`signoff/lielupe_sbe.toml`) and the own checks (`scripts/signoff.sh`). It
 fails if either does. `make signoff_d64` does the same for the derivative
-in `build/lielupe_sbe_d64/`. With `THREADS=4` and `SIGNOFF_JOBS=6` on 15 cores, side by side, release 1.4 took about 2 h 40 min from an empty folder to its last own check and the derivative about 4 h 30 min (run record "Read-side reset fix: builds of record", where each build was made in two steps). Every stage is rebuilt when the
+in `build/lielupe_sbe_d64/`. With `THREADS=4` and `SIGNOFF_JOBS=6` on 15 cores, side by side, release 1.4 took 2 h 57 min from an empty folder to its last own check and the derivative 4 h 13 min (run record "Read-clock switch and antenna repair: builds of record"). Every stage is rebuilt when the
 content of its inputs changes, and a new test rebuilds only the bench copy;
 `build` may be a link to a folder outside the checkout. Two runs on the final
 GDS are kept out of `make signoff` for their time: the kit's extra DRC rules
 (`signoff run signoff/lielupe_sbe_extra_rules.toml --only drc --out
 build/signoff_extra_rules`, or `signoff/lielupe_sbe_d64_extra_rules.toml`)
 and `make strict_antenna` (with the settings of `make d64_settings` for the
-derivative). On release 1.4 the extra rules took 34 minutes with `-j 4` and the stricter antenna deck 21 minutes; on the derivative the deck took 30 minutes.
+derivative). On release 1.4 the stricter antenna deck took 24 minutes and on the derivative 32 minutes, and the extra rules on release 1.4 took 52
+minutes with `-j 3`, beside other runs.
 
 The bench, its vectors and the model are those of release 1.2, and the
 patches of later releases are applied to a copy: `eco/model.patch` and
@@ -277,7 +301,7 @@ of over 10,000 cells does; `signoff/lielupe_sbe_extra_rules.toml` runs them.
 | `tests/cases/` | Test vectors and check inputs written by the project |
 | `constraints/` | SDC by mode: `func`, `mbist`, `shift`, `capture` |
 | `flow/` | Yosys, OpenROAD and KLayout scripts, one for each stage |
-| `scripts/` | The project's own checks |
+| `scripts/` | The project's own checks, the power-up bench of the read-clock switch among them |
 | `signoff/` | Sign-off configurations, locked limits and the list of open items |
 | `eco/` | Release 1.3's model and bench patches, which the bench copy applies; its RTL patch, the edit on release 1.2's spares and its routing, and the recorded base digests, which run at commit ab71c09 |
 | `stopped_clock/` | The bench patch with the stopped-clock reset test |
