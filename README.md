@@ -69,7 +69,7 @@ specification. Release 2.0.1's targets are at D = 64.
 | DRC, LVS | no marker | 0, clean | 0, clean | sign-off `drc`, `lvs` |
 | Routing, antennas | no marker | 0 router markers, 0 antenna violations | 0 router markers, 0 antenna violations | sign-off `routing`, `antenna` |
 | Diodes on nets without a gate | none | 0 of 3,606 | 0 of 3,703 | `make antennas` |
-| Stricter antenna deck, extra-rules DRC | no marker (project) | 0 markers; extra-rules DRC passes | 0 markers; extra-rules DRC not run to its end | `make strict_antenna`, `signoff/lielupe_sbe_extra_rules.toml` |
+| Stricter antenna deck, extra-rules DRC | no marker (project) | 0 markers; extra-rules DRC passes | 0 markers; extra-rules DRC passes | `make strict_antenna`, `signoff/lielupe_sbe_extra_rules.toml` |
 | Core utilization | 53% at RTL freeze | 53.7% at floorplan, 59.0% routed | 53.6% at floorplan, 59.2% routed | floorplan log, `make check_floorplan_final` |
 | Spare cells | 0.8 to 1.5% of the logic cells; a group within about 250 um of every logic cell outside the pin channels; 4 groups within 100 um of the register block (project) | 476 spares in 37 groups, 1.21% of 39,419 logic cells; 219.4 um; 5 groups within 81.3 um | 572 spares in 43 groups, 1.18% of 48,383 logic cells; 212.5 um; 4 groups within 78.4 um | `make check_floorplan_final` |
 | Mutants caught | 85% of 30, 70% of 20 | 90% (27 of 30 caught, 2 equivalent), 100% (20 of 20) | 86.7% (26 of 30 caught, 2 equivalent), 100% (20 of 20) | sign-off `mutants` |
@@ -106,9 +106,8 @@ Closed, for release 2.0.1: every target of the specification at D = 64 and
 the project's targets, with SIGNOFF PASS from `signoff run --release` (30
 checks passed, the lock and the recorded figures compared) and the nine own
 checks passed on its
-final database. The stricter antenna deck marks nothing on its GDS. The
-extra-rules DRC deck was started on it and had not ended when the
-release was recorded (it passed on the GDS of the build of 5eb7ad5).
+final database. The stricter antenna deck marks nothing on its GDS, and
+the extra-rules DRC deck passes on it (57 minutes with `-j 3`).
 
 Both builds' own sign-off runs (`make signoff`, `make signoff_d64`) gave
 SIGNOFF FAIL for one reason only: `signoff/pending` still listed the
@@ -261,8 +260,8 @@ GDS are kept out of `make signoff` for their time: the kit's extra DRC rules
 (`signoff run signoff/lielupe_sbe_extra_rules.toml --only drc --out
 build/signoff_extra_rules`, or `signoff/lielupe_sbe_d64_extra_rules.toml`)
 and `make strict_antenna` (with the settings of `make d64_settings` for the
-derivative). On release 1.4 the stricter antenna deck took 24 minutes and on the derivative 32 minutes, and the extra rules on release 1.4 took 52
-minutes with `-j 3`, beside other runs.
+derivative). On release 1.4 the stricter antenna deck took 24 minutes and on the derivative 32 minutes, and the extra rules took 52 and 57 minutes
+with `-j 3`, beside other runs.
 
 The bench, its vectors and the model are those of release 1.2, and the
 patches of later releases are applied to a copy: `eco/model.patch` and
