@@ -7,9 +7,13 @@ set core [$block getCoreArea]
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core ring, VSS inside VDD
+# Core ring, VSS inside VDD. The two 10 um rings run side by side along the
+# whole core, so their spacing is the kit's 5.0 um for TopMetal2 lines wider
+# than 5.0 um over a parallel run of more than 50 um (TM2.bR), not the 2.0 um
+# of narrow lines; TopMetal1 takes the same spacing, so that the rings of the
+# two layers meet at the corners.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 4.0 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 \
     -core_offsets 4.0
 
 # Follow-pins on the rows
