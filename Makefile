@@ -545,6 +545,13 @@ strict_antenna: $(BUILD)/6_final.gds
 strict_antenna_test:
 	PYTHON_EXE=$(PYTHON_EXE) scripts/strict_antenna/test.sh $(BUILD)/strict_antenna_test
 
+# The TopMetal2 wide-line deck, which the sign-off configurations run as an
+# own deck, must mark two 10 um lines 4 um apart and a 4 um line 3 um beside
+# a 10 um line, mark nothing on a clean layout, and stop on a missing GDS
+.PHONY: tm2_wide_space_test
+tm2_wide_space_test:
+	PYTHON_EXE=$(PYTHON_EXE) scripts/tm2_wide_space/test.sh $(BUILD)/tm2_wide_space_test
+
 # Build the chip to its layout and views, and run its whole sign-off and
 # own checks. It takes hours.
 signoff: source $(BUILD)/6_final.gds eco views

@@ -107,8 +107,11 @@ kit's supply pads break its rules where they abut another pad. The east row
 holds 20 pads and 4 filler gaps (1,640 um) and is centred on its edge.
 
 The core starts 35 um inside the pads' inner edge. The gap holds the core
-ring (4 um offset, a 10 um VSS ring, 4 um spacing and a 10 um VDD ring, 28 um
-in all) and 7 um of clearance to the pads. With the origin snapped to the track
+ring (4 um offset, a 10 um VSS ring, 5 um spacing and a 10 um VDD ring, 29 um
+in all) and at least 6 um of clearance to the pads. The rings' spacing is
+the kit's TM2.bR: 5.0 um beside a TopMetal2 line wider than 5.0 um over a
+parallel run of more than 50 um, which the north and south sides, on
+TopMetal2, run for their whole length. With the origin snapped to the track
 grid, the core holds 436 rows of 3.78 um, 1,648.08 um.
 
 The outline is frozen. Its core width was set so that the cells and macros

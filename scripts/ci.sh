@@ -45,6 +45,10 @@ release_chain() {
     # bench fail on a select that the delayed reset drops at once
     step powerup make powerup_test BUILD="$build"
 
+    # See the project's TopMetal2 wide-line deck mark a layout that breaks
+    # the rule and pass a clean one
+    step tm2_wide_space make tm2_wide_space_test BUILD="$build"
+
     # Build through placement with the scan chains, with the constraint checks of
     # global placement in func and mbist
     step place make gplace place BUILD="$build" THREADS="$threads"

@@ -79,6 +79,11 @@ reason = "each output pad drives the specification's 5 pF board load, above the 
 [decks]
 extra_rules = false
 
+# The kit's rule TM2.bR (5.0 um beside a TopMetal2 line wider than 5.0 um
+# over a parallel run of more than 50 um), in the project's own deck, since
+# the kit's deck as installed marks nothing on two 10 um lines 4 um apart
+own = ["scripts/tm2_wide_space/tm2_wide_space.drc"]
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"

@@ -39,3 +39,8 @@ model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_b
 
 [decks]
 extra_rules = true
+
+# The kit's rule TM2.bR (5.0 um beside a TopMetal2 line wider than 5.0 um
+# over a parallel run of more than 50 um), in the project's own deck, since
+# the kit's deck as installed marks nothing on two 10 um lines 4 um apart
+own = ["scripts/tm2_wide_space/tm2_wide_space.drc"]
