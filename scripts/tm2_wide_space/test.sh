@@ -1,15 +1,12 @@
 #!/usr/bin/env bash
-# The TopMetal2 wide-line deck must mark two 10 um lines 4 um apart over
-# 100 um, and a 4 um line 3 um beside a 10 um line over 80 um; it must mark
-# nothing on 10 um lines 5 um apart, on 10 um lines 4 um apart over only
-# 40 um, on a 4 um strap that ends on a 10 um line, and on 4 um lines 2 um
-# apart; and a missing GDS must stop it.
+# TopMetal2 wide-line deck test
 set -uo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 work=$(realpath -m "${1:-build/tm2_wide_space_test}")
 deck=$here/tm2_wide_space.drc
 mkdir -p "$work"
 
+# Draw two layouts that break the rule and one that keeps it
 "${PYTHON_EXE:-python3}" - "$work" <<'PY' || { echo "tm2_wide_space_test: FAIL, no test layouts"; exit 1; }
 import sys
 import klayout.db as db
@@ -34,7 +31,7 @@ for name, boxes in cases.items():
     layout.write(f"{sys.argv[1]}/{name}.gds")
 PY
 
-# Run the deck on one layout and print its marker count, or fail
+# Run the deck on one layout and print its marker count
 markers() {
     local name=$1
     rm -f "$work/$name.lyrdb"
@@ -51,6 +48,8 @@ print(sum(1 for item in root.iterfind("items/item")))
 PY
 }
 
+# Expect a stop on a missing GDS, markers on the bad layouts and none on
+# the clean one
 status=0
 if markers missing >"$work/missing.out" 2>&1; then
     echo "tm2_wide_space_test: FAIL, a missing GDS passed"; status=1
