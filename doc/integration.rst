@@ -9,13 +9,13 @@ Interface, and the floorplan and the power grid in Floorplan and power grid.
 
 These notes describe release 1.4. Unless a section names another source,
 the figures come from the release 1.4 build of record, one ``make signoff`` of
-commit 30cf545 (run record "Read-clock switch and antenna repair: builds of
-record"), from its sign-off run and from the project's own checks on the same
-final database. The release run of the sign-off command on that build gives
+commit 357e356 (run record "TopMetal2 ring spacing: builds of record"), from
+its sign-off run and from the project's own checks on the same final
+database. The release run of the sign-off command on that build gives
 SIGNOFF PASS, with every gate-level run of the final netlist passing from
 every start, and the nine own checks of ``scripts/signoff.sh`` pass on the
-same database. Release 1.4 keeps the
-floorplan, pads, power grid and clock structure of releases 1.1 to 1.3, has
+same database. Release 1.4 keeps the floorplan, pads, power grid and clock structure of releases 1.1 to
+1.3, but with its two core rings 5.0 um apart instead of 4.0 um. It has
 ``ERROR.FIRST_LAYER`` in its RTL, and resets the output FIFO's read side also
 while ``rx_clk`` is stopped. The earlier releases, which send stale words
 after a soft reset made with ``rx_clk`` stopped, are listed in the README
@@ -143,13 +143,13 @@ activity comes from a simulation without cell delays.
 ==================  ============  ============  ===================
 Corner              Total (mW)    Pad cells     Core, without pads
 ==================  ============  ============  ===================
-slow_1p08V_125C     53.99         7.68          46.31
-typ_1p20V_25C       67.27         9.41          57.86
-fast_1p32V_m40C     82.24         11.43         70.81
+slow_1p08V_125C     53.98         7.68          46.30
+typ_1p20V_25C       67.26         9.41          57.85
+fast_1p32V_m40C     82.22         11.43         70.80
 ==================  ============  ============  ===================
 
 The sign-off power check, which runs at the typical corner only, gave
-67.20 mW, 0.1% less, of which 22.00 mW is drawn by the clock network. The
+67.19 mW, 0.1% less, of which 21.99 mW is drawn by the clock network. The
 project's session leaves 1,728 pins without the recorded activity, all of
 them SRAM outputs and the capture flops behind them.
 
@@ -199,17 +199,17 @@ against the mean of its clock's registers.
 ===========================================  ===============  ==============
 Figure                                       Limit            Measured
 ===========================================  ===============  ==============
-Core clock insertion from the pin, latest    3.5 ns           2.820 ns
-Core clock skew over 6,864 clock pins        0.6 ns           0.464 ns
-Link clock port registers from their mean    0.5 ns           0.360 ns
+Core clock insertion from the pin, latest    3.5 ns           2.819 ns
+Core clock skew over 6,864 clock pins        0.6 ns           0.499 ns
+Link clock port registers from their mean    0.5 ns           0.359 ns
 Ring clock port registers from their mean    3 ns             0.018 ns
-Scan clock port registers from their mean    1.5 ns           0.766 ns
-Clock pin slew, typical corner               150 ps           88.1 ps
+Scan clock port registers from their mean    1.5 ns           0.780 ns
+Clock pin slew, typical corner               150 ps           85.5 ps
 ===========================================  ===============  ==============
 
-At the typical and fast corners the link clock's port registers stand 0.222
-and 0.145 ns from their mean. The scan clock's latest port register is the
-first stage of the FIFO read side's reset synchronizer, 0.766 ns after the
+At the typical and fast corners the link clock's port registers stand 0.220
+and 0.143 ns from their mean. The scan clock's latest port register is the
+first stage of the FIFO read side's reset synchronizer, 0.780 ns after the
 mean, since the read side's tree hangs below the link clock mux and the
 read-clock mux in the test modes too.
 
@@ -255,20 +255,20 @@ views check read them back.
      - Hold slack, slow / typ / fast (ns)
    * - ``rx_data[15:0]``, ``rx_valid``
      - Valid from 4.0 ns after a rising ``rx_clk`` edge until the next edge
-     - 2.306 / 3.673 / 4.425
+     - 2.307 / 3.673 / 4.425
      - 0.913 / 0.525 / 0.329
    * - ``tx_data[15:0]``, ``tx_valid``
      - Change between 0.3 and 5.0 ns after a rising ``tx_clk`` edge
-     - 1.639 / 2.841 / 3.501
-     - 1.176 / 0.437 / 0.045
+     - 1.640 / 2.841 / 3.502
+     - 1.175 / 0.430 / 0.041
    * - ``ring_in``
      - Valid from 40 ns after a rising ``ring_clk`` edge until the next edge
-     - 55.158 / 56.970 / 57.953
-     - 2.430 / 1.454 / 0.942
+     - 55.159 / 56.971 / 57.953
+     - 2.429 / 1.453 / 0.942
    * - ``ring_out``
      - Change within 40 ns after a rising ``ring_clk`` edge
-     - 54.063 / 56.314 / 57.440
-     - 4.639 / 2.618 / 1.683
+     - 54.062 / 56.313 / 57.439
+     - 4.640 / 2.618 / 1.684
 
 The worst input setup at the slow corner is ``rx_valid`` into the flow
 control's flop (``core.link_rx.ready_sync.d_reg``), behind the delay cells
@@ -288,15 +288,15 @@ launched it.
 Corner             Earliest change after the   Latest change after the
                    edge (ns)                   launching edge (ns)
 =================  ==========================  ========================
-slow_1p08V_125C    1.526                       3.161
-typ_1p20V_25C      0.787                       1.959
-fast_1p32V_m40C    0.395                       1.299
+slow_1p08V_125C    1.525                       3.160
+typ_1p20V_25C      0.780                       1.959
+fast_1p32V_m40C    0.391                       1.298
 =================  ==========================  ========================
 
 The receiver samples each word on the rising edge of ``tx_clk`` that follows
 the one that launched it. Over all three corners, a word is therefore stable
-at the pins from 3.161 ns after its launching edge until 0.395 ns after the
-sampling edge. Of those 0.395 ns, the constraints set 0.3 ns aside for the
+at the pins from 3.160 ns after its launching edge until 0.391 ns after the
+sampling edge. Of those 0.391 ns, the constraints set 0.3 ns aside for the
 receiver's own hold time and the board's clock-to-data skew together. Route
 ``tx_clk`` and ``tx_data`` with matched delay, and keep the receiver's hold
 time and that skew within 0.3 ns.
@@ -568,9 +568,9 @@ Power grid
 ----------
 
 The sign-off ir check solved each core rail at the typical corner's workload
-power without the pad cells (57.86 mW), fed at the twelve supply pads. Its
-currents are scaled here to 1.25 times the fast corner's power of 70.81 mW,
-that is by 1.25 x 70.81 / 57.86 = 1.530. The scaling assumes the same share
+power without the pad cells (57.85 mW), fed at the twelve supply pads. Its
+currents are scaled here to 1.25 times the fast corner's power of 70.80 mW,
+that is by 1.25 x 70.80 / 57.85 = 1.530. The scaling assumes the same share
 of current among the cells at every corner and the grid resistance of the
 typical run. The power is taken as drawn at 1.2 V, so the currents are about
 10% higher than the fast corner's own 1.32 V supply would give. The figures
@@ -580,7 +580,7 @@ come from ``make grid_check`` on the sign-off run of the build of record.
 Rail    Limit       Drop                Place
 ======  ==========  ==================  =============================
 VDD     2% (24 mV)  0.65% (7.8 mV)      (1850.4, 1364.6) um
-VSS     2% (24 mV)  0.67% (8.0 mV)      (1894.6, 1224.7) um
+VSS     2% (24 mV)  0.67% (8.0 mV)      (1889.3, 1224.7) um
 ======  ==========  ==================  =============================
 
 The table gives the worst current density of every class of strap and via,
@@ -604,8 +604,8 @@ places, at the tree buffers ``clkbuf_3_6_0_core_east_tap_split_8`` (VDD,
      - VSS
    * - Metal1 follow-pin 0.44 um
      - 1 mA/um
-     - 30.6%
-     - 40.1%
+     - 30.9%
+     - 39.7%
    * - Via1, 10 cuts, 3.98 x 0.44 um
      - 0.4 mA/cut
      - 2.9%
@@ -636,7 +636,7 @@ places, at the tree buffers ``clkbuf_3_6_0_core_east_tap_split_8`` (VDD,
      - 2.7%
    * - Via3, 14 cuts, 5.62 x 0.29 um
      - 0.4 mA/cut
-     - 3.1%
+     - 3.0%
      - 3.1%
    * - Via3, 24 cuts, 9.72 x 0.29 um
      - 0.4 mA/cut
@@ -644,7 +644,7 @@ places, at the tree buffers ``clkbuf_3_6_0_core_east_tap_split_8`` (VDD,
      - 1.2%
    * - Metal4 macro pins 2.81 um
      - 2 mA/um
-     - 4.0%
+     - 3.9%
      - 2.1%
    * - Metal4 macro pins 4.42 um
      - 2 mA/um
@@ -657,11 +657,11 @@ places, at the tree buffers ``clkbuf_3_6_0_core_east_tap_split_8`` (VDD,
    * - Via4, 14 cuts, 5.62 x 0.29 um
      - 0.4 mA/cut
      - 4.0%
-     - 4.1%
+     - 4.0%
    * - Via4, 24 cuts, 9.72 x 0.29 um
      - 0.4 mA/cut
      - 1.0%
-     - 1.4%
+     - 1.3%
    * - Via4, 24 cuts, 2.81 x 2 um (macro pins)
      - 0.4 mA/cut
      - 1.2%
@@ -692,7 +692,7 @@ places, at the tree buffers ``clkbuf_3_6_0_core_east_tap_split_8`` (VDD,
      - 8.9%
    * - TopVia1, 6 cuts, 6 x 2 um
      - 1.4 mA/cut
-     - 5.1%
+     - 5.2%
      - 9.7%
    * - TopMetal1 strap 4 um
      - 15 mA/um
@@ -700,7 +700,7 @@ places, at the tree buffers ``clkbuf_3_6_0_core_east_tap_split_8`` (VDD,
      - 4.8%
    * - TopMetal1 strap 6 um
      - 15 mA/um
-     - 4.8%
+     - 4.7%
      - 4.0%
    * - TopMetal1 strap 10 um (pad straps)
      - 15 mA/um
@@ -724,7 +724,7 @@ places, at the tree buffers ``clkbuf_3_6_0_core_east_tap_split_8`` (VDD,
      - 3.3%
    * - TopVia2, 10 cuts, 10 x 4 um
      - 10 mA/cut
-     - 0.6%
+     - 0.5%
      - 1.1%
    * - TopVia2, 15 cuts, 6 x 10 um
      - 10 mA/cut
@@ -740,7 +740,7 @@ places, at the tree buffers ``clkbuf_3_6_0_core_east_tap_split_8`` (VDD,
      - 2.0%
    * - TopMetal2 strap 10 um (pad straps)
      - 16 mA/um
-     - 10.1%
+     - 10.0%
      -
    * - TopMetal2 ring 10 um
      - 16 mA/um
@@ -778,10 +778,10 @@ LEF gives each metal layer's limit per um of width only, and the check
 applies it at every width. For the narrow lines, where the process
 specification gives a fixed current instead, this is the stricter reading.
 
-The metal of the via stacks stays under 2.3% of its layer's limit, the bond
+The metal of the via stacks stays under 2.2% of its layer's limit, the bond
 pads and the port pins under 0.9%, and the pad cells' supply pins reach 4.0%.
-The standard cells' own Metal1 rails carry up to 0.111 mA on 0.26 um, which
-is 43% of 1 mA/um and 31% of the 0.36 mA that the process specification
+The standard cells' own Metal1 rails carry up to 0.110 mA on 0.26 um, which
+is 42% of 1 mA/um and 31% of the 0.36 mA that the process specification
 gives a line of that width. They belong to the cell library and carry one
 cell's current, so they are reported but not judged.
 
@@ -857,13 +857,13 @@ the final database.
      - 2
      - 4.9, 8.7
    * - Other nets
-     - 274
-     - 150
+     - 278
+     - 153
      - 28
-     - 246
-     - 11.5, 1304.9
+     - 250
+     - 11.8, 1304.9
 
-In all the chip holds 3,606 diodes. No net carries a jumper, and every diode
+In all the chip holds 3,610 diodes. No net carries a jumper, and every diode
 stands on a net that reaches a gate. The route stage and the ECO stage take
 out a buffer that drives nothing but diodes, and the ECO stage moves its
 diodes onto the net that fed it. The sign-off antenna check found no net
@@ -931,7 +931,7 @@ forwarded clock on the model's pin, as the views check does:
 The models include the board driver (``sg13g2_buf_4``) on every input, so set
 no driving cell. The output delays are tables over a load of 1 to 15 pF. The
 models hold no on-chip variation. Against sign-off's 5% OCV figures they read
-every port slack 0.23 to 0.55 ns higher at the slow corner and 0.09 to
+every port slack 0.23 to 0.56 ns higher at the slow corner and 0.09 to
 0.23 ns higher at the fast corner, so give them a derate of your own or keep
 that margin. They also hold only the latest delay of each output, so take the
 output hold of the link from Port timing, not from the models.
@@ -1032,14 +1032,14 @@ record drops one at each corner.
    * - Netlist with SPEF and SDC in OpenSTA against sign-off's slack of every
        port endpoint, at each corner
      - 5 ps
-     - 0.1 ps at most
+     - 0.0 ps at most
    * - Liberty model against the netlist without derates, setup, and hold of
        the inputs
      - 10 ps
-     - 4.2 ps at most
+     - 4.3 ps at most
    * - Liberty model against the netlist without derates, output hold
      - 100 ps
-     - 80.9 ps at most, the model's latest-delay optimism
+     - 80.8 ps at most, the model's latest-delay optimism
 
 Design rules beyond the sign-off run
 ------------------------------------
@@ -1047,11 +1047,21 @@ Design rules beyond the sign-off run
 The sign-off run checks the kit's main DRC deck and leaves out its extra
 rules, as it does for any design of over 10,000 cells. On the final GDS of
 the build of record, ``signoff run signoff/lielupe_sbe_extra_rules.toml
---only drc`` ran the same deck with the extra rules in 52 minutes and
+--only drc`` ran the same deck with the extra rules in 38 minutes and
 passed, with no marker counted, as on every earlier release. It noted 822
 markers where the kit's bond pad meets its own I/O cell (Pad.fR on Metal2 to
 TopMetal2), which the sign-off command does not count on any run, and it
 does not look inside the kit's pad cells, bond pads and SRAM.
+
+Every sign-off run also checks the kit's recommended rule TM2.bR with a deck
+of the project's own (``scripts/tm2_wide_space``). The rule asks 5.0 um of
+space beside a TopMetal2 line wider than 5.0 um over a parallel run of more
+than 50 um. The kit's deck, run with ``run_drc.py --table=topmetal2``,
+marked nothing on two 10 um lines 4 um apart over 100 um, so it cannot be
+relied on for this rule. The two 10 um core rings stand 5.0 um apart for
+the rule, and the project's deck marks nothing on the build of record. The
+GDS of earlier releases has the rings 4.0 um apart and breaks the rule
+along the north and south sides.
 
 What was not run
 ----------------

@@ -2,20 +2,20 @@ name,figure,value
 lielupe_sbe,bench_merge_cycles,269
 lielupe_sbe,bench_rx_stall_cycles,0
 lielupe_sbe,bench_sort_depth,32
-lielupe_sbe,cell_area_um2,919560
+lielupe_sbe,cell_area_um2,919687
 lielupe_sbe,core_area_um2,3.02746e+06
 lielupe_sbe,die_area_um2,6.01177e+06
 lielupe_sbe,excepted_endpoints,31923
 lielupe_sbe,exceptions,56
-lielupe_sbe,hold_slack_ns,0.044159
+lielupe_sbe,hold_slack_ns,0.041095
 lielupe_sbe,max_delays_ns,7.14
 lielupe_sbe,merge_fill_cycles,13
 lielupe_sbe,period_ns,7.14
-lielupe_sbe,power_mw,67.2031
-lielupe_sbe,setup_slack_ns,0.093527
+lielupe_sbe,power_mw,67.1932
+lielupe_sbe,setup_slack_ns,0.212729
 lielupe_sbe,synth_cells,51288
 lielupe_sbe,timed_endpoints,82327
-lielupe_sbe,wire_length_um,3.2311e+06
+lielupe_sbe,wire_length_um,3.23231e+06
 lielupe_sbe_d64,bench_merge_cycles,525
 lielupe_sbe_d64,bench_rx_stall_cycles,0
 lielupe_sbe_d64,bench_sort_depth,64
