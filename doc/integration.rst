@@ -1085,11 +1085,11 @@ registers, macros, port budgets and targets are those of release 1.4, and
 so is everything in the sections above unless this section says otherwise.
 ``ID`` reads ``0x5BE0_0040``, and a layer-line may carry up to 64 endpoints
 before ``COUNT_OVER`` is set. Its current release is 2.0.1, one ``make
-signoff_d64`` of commit 30cf545 (run record "Read-clock switch and antenna
-repair: builds of record"), with the read-clock switch and the antenna step
-of release 1.4's build. The release run of the sign-off command on it gives
-SIGNOFF PASS. Its gate-level runs passed from every
-start, and its nine own checks passed.
+signoff_d64`` of commit 357e356 (run record "TopMetal2 ring spacing: builds
+of record"), with the read-clock switch, the antenna step and the ring
+spacing of release 1.4's build. The release run of the sign-off command on
+it gives SIGNOFF PASS. Its gate-level runs passed from every start, and its
+nine own checks passed.
 The outline and pad places below are those of every build of the
 derivative, since its floorplan script takes them from the frozen core
 width.

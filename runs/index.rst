@@ -254,3 +254,21 @@ that gives the figure was not reached.
      - 0
      - 0 router markers, 0 DRC markers
      - 1.056
+   * - `TopMetal2 ring spacing: builds of record <24_ring_spacing.rst>`_, release 1.4
+     - 357e356
+     - GDS and views, SIGNOFF PASS (``--release``, 30 passed, TM2.bR deck included), own checks (9 of 9) pass
+     - +0.213 (sign-off)
+     - 0
+     - +0.041 (sign-off)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 0.920
+   * - `TopMetal2 ring spacing: builds of record <24_ring_spacing.rst>`_, release 2.0.1
+     - 357e356
+     - GDS and views, SIGNOFF PASS (``--release``, 30 passed, TM2.bR deck included), own checks (9 of 9) pass
+     - +0.134 (sign-off)
+     - 0
+     - +0.051 (sign-off)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 1.057

@@ -19,20 +19,20 @@ lielupe_sbe,wire_length_um,3.23231e+06
 lielupe_sbe_d64,bench_merge_cycles,525
 lielupe_sbe_d64,bench_rx_stall_cycles,0
 lielupe_sbe_d64,bench_sort_depth,64
-lielupe_sbe_d64,cell_area_um2,1.05573e+06
+lielupe_sbe_d64,cell_area_um2,1.05689e+06
 lielupe_sbe_d64,core_area_um2,3.24817e+06
 lielupe_sbe_d64,die_area_um2,6.32782e+06
 lielupe_sbe_d64,excepted_endpoints,34935
 lielupe_sbe_d64,exceptions,56
-lielupe_sbe_d64,hold_slack_ns,0.047499
+lielupe_sbe_d64,hold_slack_ns,0.051281
 lielupe_sbe_d64,max_delays_ns,7.14
 lielupe_sbe_d64,merge_fill_cycles,13
 lielupe_sbe_d64,period_ns,7.14
-lielupe_sbe_d64,power_mw,69.4104
-lielupe_sbe_d64,setup_slack_ns,0.187088
+lielupe_sbe_d64,power_mw,69.4227
+lielupe_sbe_d64,setup_slack_ns,0.134304
 lielupe_sbe_d64,synth_cells,102693
 lielupe_sbe_d64,timed_endpoints,90559
-lielupe_sbe_d64,wire_length_um,3.62384e+06
+lielupe_sbe_d64,wire_length_um,3.62914e+06
 lielupe_sbe_eco,bench_merge_cycles,269
 lielupe_sbe_eco,bench_rx_stall_cycles,0
 lielupe_sbe_eco,bench_sort_depth,32

@@ -15,25 +15,27 @@ stands on a 2.68 x 2.36 mm die with the same pads, links and registers.
 signed off: `signoff run --release` gives SIGNOFF PASS on each, with the
 lock and the recorded figures compared, and every own check passes on both
 final databases.** Both are full-layer revisions of releases 1.3 and 2.0
-with two fixes. A soft reset or `HOLD` made while `rx_clk` is stopped now
+with three fixes. A soft reset or `HOLD` made while `rx_clk` is stopped now
 resets the output FIFO's read side, which in releases 1.3 and 2.0 kept its
 old pointers and sent stale words once the clock ran again. The output
 FIFO's read-clock switch now keeps every `B_CLK` pulse whole from any
 power-up state, where before the delayed core reset could cut one (section
-Release 1.4 and release 2.0.1). One `make signoff` and one `make
-signoff_d64` of commit 30cf545 built both parts from empty folders and ran
-their sign-off and own checks (run record "Read-clock switch and antenna
-repair: builds of record").
+Release 1.4 and release 2.0.1). The two core rings now stand 5.0 um apart,
+as the kit's rule TM2.bR asks beside wide TopMetal2 lines, where earlier
+releases had 4.0 um. One `make signoff`
+and one `make signoff_d64` of commit 357e356 built both parts from empty
+folders and ran their sign-off and own checks (run record "TopMetal2 ring
+spacing: builds of record").
 
-<img src="runs/pictures/23_release_1_4.png" width="420" alt="Release 1.4: final layout, 2547.36 by 2360.00 um, with the bank column in the middle and the output FIFO in the northeast corner">
+<img src="runs/pictures/24_release_1_4.png" width="420" alt="Release 1.4: final layout, 2547.36 by 2360.00 um, with the bank column in the middle and the output FIFO in the northeast corner">
 
 ## Targets and results
 
-Release 1.4's figures come from one `make signoff` of commit 30cf545 and
+Release 1.4's figures come from one `make signoff` of commit 357e356 and
 release 2.0.1's from one `make signoff_d64` of the same commit, each in a
 clean clone with an empty build folder, and the sign-off verdicts from
-`signoff run --release` on those build folders (run record "Read-clock
-switch and antenna repair: builds of record"). Slack is at the slow corner
+`signoff run --release` of commit 1f2e78d's configurations on those build
+folders (run record "TopMetal2 ring spacing: builds of record"). Slack is at the slow corner
 (1.08 V, 125 C) with 5% OCV and extracted parasitics, hold at every corner.
 Limits marked "project" are the project's own, tighter than the
 specification. Release 2.0.1's targets are at D = 64.
@@ -41,24 +43,24 @@ specification. Release 2.0.1's targets are at D = 64.
 | Target | Limit | Release 1.4 | Release 2.0.1, D = 64 | Source |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | PASS, 30 passed (`--release`) | PASS, 30 passed (`--release`) | sign-off command |
-| Core clock setup, func and mbist | slack not negative; 20 ps (project) | +0.094 ns | +0.187 ns | sign-off `slack` |
-| Hold, every mode and corner | not negative; 20 ps (project) | +0.044 ns (`shift`, fast corner) | +0.047 ns (output link, fast corner) | sign-off `slack` |
-| Input link, output link, ring | budgets of the specification | met; input link setup +2.306 ns at the slow corner | met | sign-off `slack` |
-| Output link hold at the pins, fast corner | 0.3 ns beyond the edge (project) | met, +0.045 ns against `set_output_delay -min -0.3` | met, +0.047 ns | sign-off `slack` |
-| Output link setup at the pins, slow corner | 1.0 ns of slack (project) | 1.639 ns | 1.432 ns | sign-off `slack` |
+| Core clock setup, func and mbist | slack not negative; 20 ps (project) | +0.213 ns | +0.134 ns | sign-off `slack` |
+| Hold, every mode and corner | not negative; 20 ps (project) | +0.041 ns (`func` and `mbist`, fast corner) | +0.051 ns (output link, fast corner) | sign-off `slack` |
+| Input link, output link, ring | budgets of the specification | met; input link setup +2.307 ns at the slow corner | met | sign-off `slack` |
+| Output link hold at the pins, fast corner | 0.3 ns beyond the edge (project) | met, +0.041 ns against `set_output_delay -min -0.3` | met, +0.051 ns | sign-off `slack` |
+| Output link setup at the pins, slow corner | 1.0 ns of slack (project) | 1.640 ns | 1.510 ns | sign-off `slack` |
 | `scan_en` into every SCE pin and clock gate, capture | slack not negative | met, live input | met, live input | sign-off `slack` |
-| Link clock port skew | 0.5 ns | 0.360 ns | 0.348 ns | sign-off `clocks` |
-| Scan clock port skew | 1.5 ns | 0.766 ns | 0.566 ns | sign-off `clocks` |
-| Clock slew | 150 ps | 88.1 ps (typical corner) | 79.7 ps | sign-off `clocks` |
-| Core clock insertion from the pad | 3.5 ns; 3.30 ns (project) | 2.820 ns | 2.992 ns | `make clock_tree` |
-| Core clock skew | 0.6 ns; 0.50 ns (project) | 0.464 ns | 0.427 ns | `make clock_tree` |
-| Routed tree before the ECO | skew 0.55 ns, insertion 3.35 ns (project) | 0.493 ns, 2.822 ns | 0.470 ns, 2.998 ns | route stage timing report |
+| Link clock port skew | 0.5 ns | 0.359 ns | 0.351 ns | sign-off `clocks` |
+| Scan clock port skew | 1.5 ns | 0.780 ns | 0.575 ns | sign-off `clocks` |
+| Clock slew | 150 ps | 85.5 ps (typical corner) | 78.5 ps | sign-off `clocks` |
+| Core clock insertion from the pad | 3.5 ns; 3.30 ns (project) | 2.819 ns | 2.993 ns | `make clock_tree` |
+| Core clock skew | 0.6 ns; 0.50 ns (project) | 0.499 ns | 0.460 ns | `make clock_tree` |
+| Routed tree before the ECO | skew 0.55 ns, insertion 3.35 ns (project) | 0.511 ns, 2.807 ns | 0.449 ns, 2.995 ns | route stage timing report |
 | ECO balance buffers | at most 16 (project) | 16 | 0 | ECO log |
 | Clock network power, typical corner | at most 28 mW (project) | 22.0 mW | 22.5 mW (goal 31 mW) | sign-off `power` (goal) |
 | Workload power, typical corner | at most 75 mW (project) | 67.2 mW | 69.4 mW (goal 80 mW) | sign-off `power` (goal) |
 | Static IR drop at 1.25 x peak power | at most 2% per rail | VDD 0.65%, VSS 0.67% at 1.25 x the fast corner's power (the highest) | VDD 0.63%, VSS 0.73% at 1.25 x the fast corner's power | `make grid_check` |
 | Static IR drop at the workload, typical corner | 1.6% per rail | 0.44% at worst | 0.48% at worst | sign-off `ir` |
-| Current density at 1.25 x peak power | at most 70% of the LEF DC limit | 40.1% at worst (a VSS Metal1 follow-pin) | 34.7% at worst (a VDD Metal1 follow-pin) | `make grid_check` |
+| Current density at 1.25 x peak power | at most 70% of the LEF DC limit | 39.7% at worst (a VSS Metal1 follow-pin) | 35.1% at worst (a VDD Metal1 follow-pin) | `make grid_check` |
 | Slew, capacitance, fanout | Liberty limits | no miss | no miss | sign-off `electrical` |
 | Scan chains | 8, balanced within 10% | 8 chains of 928 to 929 flops, the 54 spare flops among them, 12 lockup latches; shift passes on the final netlist | 8 chains of 1,022 to 1,023 flops, 12 lockup latches; shift passes | `make check_floorplan_final`, `make scan_shift_test` |
 | MBIST on the final netlist | every macro | 9 of 9 pass; injected faults reported where put | 9 of 9 pass; faults reported | `make mbist_sim_test` |
@@ -67,8 +69,9 @@ specification. Release 2.0.1's targets are at D = 64.
 | Merge cycles per line | at most 8D + 24 (280 at D = 32, 536 at D = 64) | 269 | 525 | bench, `+test=workload` |
 | Gate-level runs of every bench run | pass from three random starts and all ones | pass from every start, on both netlists | pass from every start | sign-off `gatesim` |
 | DRC, LVS | no marker | 0, clean | 0, clean | sign-off `drc`, `lvs` |
+| Space beside TopMetal2 lines over 5 um wide, run over 50 um (kit rule TM2.bR) | 5.0 um | 0 markers, rings 5.0 um apart | 0 markers, rings 5.0 um apart | sign-off `drc`, own deck `own/tm2_wide_space` |
 | Routing, antennas | no marker | 0 router markers, 0 antenna violations | 0 router markers, 0 antenna violations | sign-off `routing`, `antenna` |
-| Diodes on nets without a gate | none | 0 of 3,606 | 0 of 3,703 | `make antennas` |
+| Diodes on nets without a gate | none | 0 of 3,610 | 0 of 3,870 | `make antennas` |
 | Stricter antenna deck, extra-rules DRC | no marker (project) | 0 markers; extra-rules DRC passes | 0 markers; extra-rules DRC passes | `make strict_antenna`, `signoff/lielupe_sbe_extra_rules.toml` |
 | Core utilization | 53% at RTL freeze | 53.7% at floorplan, 59.0% routed | 53.6% at floorplan, 59.2% routed | floorplan log, `make check_floorplan_final` |
 | Spare cells | 0.8 to 1.5% of the logic cells; a group within about 250 um of every logic cell outside the pin channels; 4 groups within 100 um of the register block (project) | 476 spares in 37 groups, 1.21% of 39,419 logic cells; 219.4 um; 5 groups within 81.3 um | 572 spares in 43 groups, 1.18% of 48,383 logic cells; 212.5 um; 4 groups within 78.4 um | `make check_floorplan_final` |
@@ -92,36 +95,44 @@ the floorplan.
 
 Closed, for release 1.4: every target of the specification and the
 project's targets in its build (section Targets and results), with
-SIGNOFF PASS from `signoff run --release` (30 checks passed, the lock and
-the recorded figures compared) and the nine own checks passed on the final
-database: scan shift through all eight chains, MBIST on all nine macros
-with injected faults, the four-state check, core clock insertion and skew,
-IR drop and current density at 1.25 times the fast corner's workload
+SIGNOFF PASS from `signoff run --release` (30 checks passed, the
+lock and the recorded figures compared) and the nine own checks passed on
+the final database: scan shift through all eight chains, MBIST on all nine
+macros with injected faults, the four-state check, core clock insertion and
+skew, IR drop and current density at 1.25 times the fast corner's workload
 power, the floorplan, scan and spare-cell targets, the hand-off views read
 back at every corner, the antenna count with no diode on a gateless net,
-and the base digests. The stricter antenna deck marks nothing on its GDS,
-and the extra-rules DRC deck passes on it (52 minutes with `-j 3`).
+and the base digests. The sign-off run's `drc` check includes the project's
+deck for the kit's rule TM2.bR, which marks nothing. The stricter antenna
+deck marks nothing on its GDS, and the extra-rules DRC deck passes on it
+(38 minutes with `-j 3`).
 
 Closed, for release 2.0.1: every target of the specification at D = 64 and
-the project's targets, with SIGNOFF PASS from `signoff run --release` (30
-checks passed, the lock and the recorded figures compared) and the nine own
-checks passed on its
-final database. The stricter antenna deck marks nothing on its GDS, and
-the extra-rules DRC deck passes on it (57 minutes with `-j 3`).
+the project's targets, with SIGNOFF PASS from `signoff run --release`
+(30 checks passed, the lock and the recorded figures compared) and
+the nine own checks passed on its final database. The TM2.bR deck marks
+nothing. The stricter antenna deck marks nothing on its GDS, and the
+extra-rules DRC deck passes on it (44 minutes with `-j 3`).
 
-Both builds' own sign-off runs (`make signoff`, `make signoff_d64`) gave
-SIGNOFF FAIL for one reason only: `signoff/pending` still listed the
-gate-level runs and the derivative's antenna net, and the sign-off command
-fails a pending row under which nothing fails. The rows were removed, and
-`signoff/pending` is empty. The power-up bench of the read-clock switch
-(`make powerup_test`) passes, and CI runs it.
+The kit's deck holds TM2.bR among its recommended rules, but run here
+(`run_drc.py --table=topmetal2`) it marked nothing on two 10 um TopMetal2
+lines 4 um apart over 100 um. So the sign-off configurations run
+`scripts/tm2_wide_space/tm2_wide_space.drc` as an own deck
+(`decks.own`), and `make tm2_wide_space_test`, which CI runs, sees it mark
+such layouts. The power-up bench of the read-clock switch (`make
+powerup_test`) passes, and CI runs it. `signoff/pending` is empty.
 
 Open, or not run:
 
-- The release 1.4 ECO stage used all 16 of the project's balance buffers
-  in its first round, and the core clock's routed skew is 0.464 ns against
-  the project's 0.50 ns (0.211 ns on release 1.2's build of record with the
-  same flow). The cause of the wider skew since release 1.4 was not traced.
+- Release 1.4's core clock skew is 0.499 ns against the project's 0.50 ns,
+  met by 1 ps. Its ECO stage used all 16 of the project's balance buffers
+  in its first round. The routed skew was 0.211 ns on release 1.2's build
+  of record with the same flow, and the cause of the wider skew since
+  release 1.4 was not traced.
+- Every earlier release, and the builds of commit 30cf545, have the core
+  rings 4.0 um apart and break TM2.bR on the north and south sides
+  (`lielupe_sbe:drc:rule/TM2.bR`, two markers on release 1.4's GDS of
+  30cf545).
 - Review findings of the read-clock switch change, listed and not changed
   in the design (design review, section "Review of the read-clock switch
   change"): `rst_n` clears the link gate's enable at a time unrelated to
@@ -135,8 +146,9 @@ Open, or not run:
   RTL comments are longer than the project's style (G8); both files are
   left as laid out. No project bench asserts `rst_n` during MBIST with
   `rx_clk` stopped; that case ran only in the review's own bench.
-- The bench's runs took 51 to 59 s in the sign-off runs, over the 40 s that
-  the sign-off command's note asks for (a note, not a failure).
+- The bench's runs took 42 s in release 1.4's release run and 45 s in
+  release 2.0.1's, over the 40 s that the sign-off command's note asks for
+  (a note, not a failure).
 - The core clock tree keeps `sg13g2_buf_16` at its roots and on the level
   above the leaves, which the tree builder sizes itself. Sized down to
   `sg13g2_buf_8` on the placed tree of release 1.1 they saved 2.6 mW but
@@ -208,16 +220,17 @@ under the limit (`flow/antenna_resize.tcl`).
 
 Release 1.4 is a full-layer build of `lielupe_sbe` from its RTL, with
 `ERROR.FIRST_LAYER` in `rtl/` instead of release 1.3's metal-only change,
-on release 1.2's outline, pads, grid and clock structure. Release 2.0.1 is
+on release 1.2's outline, pads, grid and clock structure, but with the core
+rings 5.0 um apart instead of 4.0 um. Release 2.0.1 is
 the derivative built the same way from the same RTL with its own patches.
 Both keep their pads, pin order, outline, registers and port budgets.
-Release 1.4 was built, signed off and checked in 2 h 57 min from an empty
-folder and release 2.0.1 in 4 h 13 min, side by side on 15 cores. Against
+Release 1.4 was built, signed off and checked in 2 h 48 min from an empty
+folder and release 2.0.1 in 4 h 3 min, side by side on 15 cores. Against
 release 1.3, release 1.4 has 39,072 logic cells (38,921), the same outline,
-+0.094 ns of setup (+0.084 ns), +0.044 ns of hold (+0.045 ns), 2.820 ns and
-0.464 ns of core clock insertion and skew (2.611 and 0.213 ns) and 67.2 mW
++0.213 ns of setup (+0.084 ns), +0.041 ns of hold (+0.045 ns), 2.819 ns and
+0.499 ns of core clock insertion and skew (2.611 and 0.213 ns) and 67.2 mW
 of workload power (66.9 mW). Release 2.0.1 has 47,873 logic cells (47,284
-in release 2.0), +0.187 ns of setup, +0.047 ns of hold and 69.4 mW
+in release 2.0), +0.134 ns of setup, +0.051 ns of hold and 69.4 mW
 (+0.097 ns, +0.052 ns, 69.3 mW).
 
 ## Earlier releases
@@ -225,7 +238,9 @@ in release 2.0), +0.187 ns of setup, +0.047 ns of hold and 69.4 mW
 Each earlier release builds from its own commit with `make signoff` (and
 `make signoff_d64` for the derivative). All of them carry the read-side
 reset fault and the read-clock switch that releases 1.4 and 2.0.1 fix; their
-gate-level runs passed from the random starts that their netlists drew.
+gate-level runs passed from the random starts that their netlists drew. All
+of them also have the core rings 4.0 um apart, which breaks the kit's rule
+TM2.bR along the north and south sides.
 
 | Release | Part | What it is | Commit | Run record |
 |---|---|---|---|---|
@@ -242,25 +257,26 @@ Test command: `make ci`
 `make ci` runs two chains side by side, since they share no files. The
 first makes the bench copy (`make source`), runs the function checks of the
 sign-off command on it (lock, design, bench, coverage, mutants), the power-up
-bench of the read-clock switch with its bad-input case, the flow
+bench of the read-clock switch with its bad-input case, the test of the
+TopMetal2 wide-line deck, the flow
 through placement with the spares and the scan chains, the early sign-off
 of the placed database and the floorplan check with its bad-input cases.
 The second runs the same for the D = 64 derivative on its own copy: lock,
 design and bench, the flow through placement, the early run and the
-floorplan check with its bad-input cases. Run by `.ci/run` on a clean clone of commit 2215212 with an empty HOME, the first chain took 1,211 s (7 passed) and the second 768 s (6 passed), side by side, about 20 minutes in all, beside other runs on the machine. Later commits change only the documents, the run records and the recorded sign-off figures.
+floorplan check with its bad-input cases. Run by `.ci/run` on a clean clone of commit 47c6fa2 with an empty HOME, the first chain took 979 s (8 passed) and the second 626 s (6 passed), side by side, about 16 minutes in all, beside other runs on the machine. Later commits change only comments, the documents, the run records and the recorded sign-off figures.
 
 `make signoff` builds every stage of `lielupe_sbe` from a clean checkout to
 the GDS and the hand-off views, makes the bench copy, and runs the sign-off
 (`signoff/lielupe_sbe.toml`) and the own checks (`scripts/signoff.sh`). It
 fails if either does. `make signoff_d64` does the same for the derivative
-in `build/lielupe_sbe_d64/`. With `THREADS=4` and `SIGNOFF_JOBS=6` on 15 cores, side by side, release 1.4 took 2 h 57 min from an empty folder to its last own check and the derivative 4 h 13 min (run record "Read-clock switch and antenna repair: builds of record"). Every stage is rebuilt when the
+in `build/lielupe_sbe_d64/`. With `THREADS=4` and `SIGNOFF_JOBS=6` on 15 cores, side by side, release 1.4 took 2 h 48 min from an empty folder to its last own check and the derivative 4 h 3 min (run record "TopMetal2 ring spacing: builds of record"). Every stage is rebuilt when the
 content of its inputs changes, and a new test rebuilds only the bench copy;
 `build` may be a link to a folder outside the checkout. Two runs on the final
 GDS are kept out of `make signoff` for their time: the kit's extra DRC rules
 (`signoff run signoff/lielupe_sbe_extra_rules.toml --only drc --out
 build/signoff_extra_rules`, or `signoff/lielupe_sbe_d64_extra_rules.toml`)
 and `make strict_antenna` (with the settings of `make d64_settings` for the
-derivative). On release 1.4 the stricter antenna deck took 24 minutes and on the derivative 32 minutes, and the extra rules took 52 and 57 minutes
+derivative). On release 1.4 the stricter antenna deck took 24 minutes and on the derivative 28 minutes, and the extra rules took 38 and 44 minutes
 with `-j 3`, beside other runs.
 
 The bench, its vectors and the model are those of release 1.2, and the
@@ -325,5 +341,6 @@ has been seen to fail on a bad input.
 | `make antennas_test` | The antenna diode count (`make antennas`), which fails on a diode on a net without a gate |
 | `make views_check_test` | The hand-off views read back, each mode's view SDC with its count of bounds |
 | `make gds_digest_test` | The GDS digest with its dates masked (`make gds_digest`), to compare the GDS of two builds |
+| `make tm2_wide_space_test` | The project's deck for the kit's rule TM2.bR, which the sign-off configurations run as an own deck: markers on two 10 um TopMetal2 lines 4 um apart and on a 4 um line 3 um beside a 10 um line over 80 um, none on a clean layout, a stop on a missing GDS. CI runs it |
 | `make strict_antenna_test` | The stricter antenna deck's run (`make strict_antenna`): markers counted on an inverter with a 400 um input strip, none on the bare inverter, a stop on a missing GDS |
 | `python3 model/test_sbe_model.py` | The reference model against hand-worked cases |
